@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below was
+shown with a concrete failing case. The table gives the fix and the test or
+run that covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Levels (-6000, -3000, 0, 3000, 6000), e = 1000, then x = 8000. The
+       rule gives v = 8191, code 4 and e = 2191. A loop that adds e to a
+       precomputed x - L[4] gives e = 3000, and the codes diverge.
+     - serious
+     - The loop detects the overflow of x + e with a parallel add and then
+       takes sat14(8191 - L[i]) or sat14(-8192 - L[i]), computed when the
+       levels are written. The same flag corrects the compares at the range
+       ends.
+     - ``quantizer_edges`` (held full-scale sum, L4 below 8191, outer
+       levels equal at the bound); model unit test of the case
+   * - R2
+     - Back-to-back fires. The first setup item for the next event reaches
+       tile 0 while its last samples are still in the pipeline and
+       overwrites a weight and delay.
+     - serious
+     - The stop carries the same per-tile offset as the start. Setup waits
+       at least 27 idle bus cycles after the stop (offset 6, pipeline 6,
+       dwell 15).
+     - ``back_to_back`` (fires cut while pulses are active)
+   * - R3
+     - One domain is reset alone while the other samples a held transfer.
+       Held address and data change under the sampling edge, or a stale
+       acknowledge completes the next transfer, or a waiting transfer is
+       executed twice.
+     - serious
+     - Held address, data and direction have no reset. Both sides reset
+       their handshake flops when either domain is in reset. A waiting
+       transfer ends with ERROR when the core enters reset. No request
+       starts until the acknowledge is idle.
+     - ``reset_core``, ``reset_fabric`` (each reset at each phase of a
+       write and a read, with read-back)
+   * - R4
+     - The fabric reset is released before edge n and the first address
+       phase is sampled at n + 1. A synchronized slave reset is still active
+       and loses the transfer.
+     - serious
+     - The slave's protocol flops take ``ahb_hresetn`` directly, timed as an
+       input of ``ahb_hclk``. Only the copy for the core domain is
+       synchronized.
+     - ``reset_fabric`` (write and read in the first cycle after the reset)
+   * - R5
+     - Minimum dwell 8, fire length 1000, an element-beam starting at
+       t_s = 995. Code 4 is chosen at 995, and forcing code 2 at 1000 cuts it
+       after 5 samples.
+     - serious
+     - The end of the fire requests code 2 under the dwell rule, so an
+       element reaches code 2 at most 15 samples later. The model does the
+       same.
+     - ``quantizer_edges`` (fire ending inside a dwell)
+   * - R6
+     - The plan's flops alone take 204,000 um2, leaving 9.3 um2 for each
+       other cell of a 20,000-cell tile.
+     - serious
+     - The outline is derived from the first synthesis (flops at 63.5 um2,
+       other cells at about 11.5 um2), and the top floorplan follows it.
+     - the first synthesis's cell count and area in the run records; the
+       outline derivation in the specification
+   * - R7
+     - All t_s = 0 and a one-word template. Tile 3's elements have R = -2,
+       never receive word 1 and play the preloaded word that lies past the
+       template.
+     - minor
+     - The past-end rule applies to the preload too. R is signed.
+     - ``delay_phases`` (one- and two-word templates at zero delay in every
+       tile)
+   * - R8
+     - A fabric read of a template memory during a fire changes the output
+       before the feeder's capture, and waiting instead stalls the bus for
+       the whole fire.
+     - minor
+     - Such a read gets an ERROR response. Writes use the cycles that the
+       feeder leaves free.
+     - ``ahb_access`` (template read and write during a fire)
+   * - R9
+     - With the tiles' trees at 2.7 ns and 1 ns of top trunk, a code
+       register balanced to the tile flops misses the 2.6 ns output budget.
+     - minor
+     - The code register is clocked early, within the 0.6 ns skew limit.
+     - sign-off timing of the code outputs; the insertion and skew script
+   * - R10
+     - ``rst_n`` falls inside the address hold window of a table memory
+       during a write. An address register with a reset moves and a wrong
+       word is written.
+     - minor
+     - No reset on the memory address, data and mask registers.
+     - ``reset_core`` (core reset during table writes, read-back of the
+       neighbouring words)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A template or ``BASE`` is changed while armed. The next fire plays the
+       preloaded old words 0 and 1 and then new data.
+     - serious
+     - Setup takes copies of the beam registers. A write to a template, the
+       active table or a setup register while armed or in setup restarts
+       setup.
+     - ``config_while_armed``
+   * - S2
+     - ``rst_n`` asserts just after an edge during a template write. The
+       enable registers clear asynchronously inside the memory's hold
+       window.
+     - serious
+     - The memory enables and the logic that drives them take a reset whose
+       assertion and release are both synchronized to ``clk``.
+     - ``reset_core`` (core reset during table writes, read-back)
+   * - S3
+     - A fabric template read is granted one cycle before a fire starts. The
+       feeder's first read changes the output before the fabric's capture.
+     - serious
+     - Template reads are no longer granted once the registered fire is
+       seen while armed. The feeder's first read of a fire is four edges
+       after the fire register. Setup starts only after a granted read is
+       captured.
+     - ``ahb_access`` (template read just before a fire)
+   * - S4
+     - For one parity of the fire length the stop falls on a stream word.
+       Either the word is lost or the fire is one cycle too long.
+     - serious
+     - Bus kind 7 carries a stream word and the stop in one cycle.
+     - ``back_to_back`` (both parities of fire length with a template still
+       playing)
