@@ -99,7 +99,7 @@ Every transfer is 32 bits wide and word aligned. Byte addresses:
    * - ``0x2400``
      - ``TABLE[1]``
      - delay and apodization table 1, 256 entries
-   * - ``0x3000`` to ``0x3044``
+   * - ``0x3000`` to ``0x3040``
      - registers
      - see Registers
 
@@ -211,8 +211,10 @@ Registers
        the next fire plays; bits 31:16 ``MISSED``, fire pulses ignored,
        saturating at 65535
 
-Unused register bits read as 0 and are ignored on writes. Template word
-addresses wrap: word j of a beam is read at ``BASE + j`` modulo 256.
+Unused register bits read as 0 and are ignored on writes. ``LEVEL`` reads
+back its 14 bits without sign extension. Template word addresses wrap: word j
+of a beam is read at ``BASE + j`` modulo 256, so a ``LENGTH`` above 256 plays
+stored words again. Writing 0 to ``SWAP`` leaves a pending request in place.
 
 Operation
 ---------
@@ -241,7 +243,10 @@ a register write during a fire changes only later fires.
 
 Clearing ``ENABLE`` while armed or in setup disarms at once. Clearing it during
 a fire lets the fire and its drain finish, and the block then stays idle.
-Setting it again starts at event 0.
+Setting it again (from 0 to 1) starts at event 0. Writing 1 while it is
+already set restarts setup for the same event. When ``EVENTS`` is lowered
+below the current event, the current event is still played once and the
+sequencer then returns to event 0.
 
 Writes while armed or in setup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +256,8 @@ While setup runs or the block is armed, a write to ``CONTROL``,
 active table clears ``ARMED`` and restarts setup once the write is done. The
 next fire therefore always uses one consistent set of templates, tables and
 registers. A fire pulse during the restarted setup is counted in ``MISSED``.
-Writes to the idle table and to ``STATUS`` do not restart setup.
+Writes to the idle table and to ``STATUS``, reads, and transfers that get an
+ERROR response do not restart setup.
 
 Table swap
 ~~~~~~~~~~
