@@ -225,7 +225,8 @@ Firing
 After you set ``ENABLE``, the sequencer runs setup for the first event and
 then sets ``ARMED``. Setup takes less than 200 core cycles. A ``fire`` pulse
 while ``ARMED`` is set starts a fire. A pulse is a core cycle in which
-``fire`` is high after a cycle in which it was low. A pulse while the block is
+``fire`` is high after a cycle in which it was low. The ``fire`` input register
+resets high, so a trigger held high through a reset is not a pulse. A pulse while the block is
 not armed, including while it is disabled, in setup or firing, is ignored and
 counted in ``MISSED``.
 
@@ -255,7 +256,12 @@ While setup runs or the block is armed, a write to ``CONTROL``,
 ``FIRE_LENGTH``, ``EVENTS``, ``DWELL``, ``BEAM``, ``LEVEL``, a template or the
 active table clears ``ARMED`` and restarts setup once the write is done. The
 next fire therefore always uses one consistent set of templates, tables and
-registers. A fire pulse during the restarted setup is counted in ``MISSED``.
+registers. A fire pulse during the restarted setup is counted in ``MISSED``. Register
+writes take effect at once. A template or active-table write that arrives
+during setup waits until setup is done and then restarts it. A fire pulse in
+the cycle in which a write completes while armed, or in the cycle after, still
+fires with the copies taken before the write, and setup runs again after that
+fire.
 Writes to the idle table and to ``STATUS``, reads, and transfers that get an
 ERROR response do not restart setup.
 
@@ -315,17 +321,20 @@ The two resets are independent. Neither clears the template or table
 memories.
 
 A core reset (``rst_n`` low) clears every register to its reset value, stops a
-fire, and sets every element's code to 2. While the core domain is in reset,
-and for up to three fabric cycles after ``rst_n`` falls, the slave answers
-every transfer with ERROR. Once ``rst_n`` has been high for four core cycles
-and four fabric cycles, transfers are served again. A core reset during a
-memory write either completes the write or never starts it. It never writes
+fire, and sets every element's code to 2. The slave sees the core reset
+through a two-flop synchronizer. A transfer that waits for the core domain
+when ``rst_n`` falls ends with ERROR within three fabric cycles, and every
+transfer while the core domain is in reset gets ERROR. Once ``rst_n`` has
+been high for four fabric cycles, transfers are served again, and the core
+control logic runs four core cycles after ``rst_n`` rises. A core reset during
+a memory write either completes the write or never starts it. It never writes
 another word.
 
 A fabric reset (``ahb_hresetn`` low) resets the AHB-Lite slave and ends the
-transfer in progress. A write that had already reached the core domain is done
-once. The core domain keeps its registers and keeps firing. The first transfer
-after ``ahb_hresetn`` rises, in the very first cycle, is served.
+transfer in progress. A transfer that the core domain had already taken is
+completed there once but never acknowledged, and the next transfer waits until
+it is done. The core domain keeps its registers and keeps firing. The first
+transfer after ``ahb_hresetn`` rises, in the very first cycle, is served.
 
 Scan
 ----
