@@ -1,0 +1,19 @@
+# Tools of the flow and their options
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+THREADS ?= 8
+
+# Synthesis reads its settings from the environment that the Makefile exports
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Layout steps run one script each. The floorplan step reads the constraints first and runs
+# strict, so that a constraint that matches nothing stops it (LPN-0300).
+PNR_RUN = $(PNR) -exit
+PNR_STRICT_RUN = $(PNR) --no-guess -exit
+
+# Scripts that only read a database
+PNR_READ = $(PNR) -exit
