@@ -1,0 +1,119 @@
+# Bracketfungus-TXBF build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+DESIGNS ?= designs
+BUILD ?= build
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TILE := $(BUILD)/txbf_tile
+TOP := $(BUILD)/txbf_top
+
+design_files = $(if $(wildcard $(DESIGNS)/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json))
+
+# Rewrite a stage's stamp only when the content of its inputs or its settings change, so
+# that the stage and all after it are redone on content, not on dates.
+stamp = mkdir -p $(dir $(1)) && { echo '$(strip $(3))'; sha256sum $(2); } > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
+
+KIT_VIEWS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLOW_COMMON := flow/settings.tcl flow/tracks.tcl flow/scan.tcl tools/tools.mk $(KIT_VIEWS)
+
+SRAM_48 := RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_32 := RM_IHPSG13_1P_256x32_c2_bm_bist
+# A macro view from the platform where it has one, else from the kit
+sram_view = $(firstword $(wildcard $(PLATFORM)/$(1)) $(SRAM_KIT)/$(1))
+SRAM_LIBS := $(foreach sram,$(SRAM_48) $(SRAM_32),$(call sram_view,lib/$(sram)_slow_1p08V_125C.lib))
+SRAM_VIEWS := $(foreach sram,$(SRAM_48) $(SRAM_32),$(call sram_view,lef/$(sram).lef)) $(SRAM_LIBS)
+
+# Level settings
+txbf_tile_FILES := $(call design_files,txbf_tile)
+txbf_tile_RESETS := rst_n
+txbf_tile_BLACKBOXES :=
+txbf_tile_MACRO_LIBS :=
+txbf_tile_VIEWS :=
+
+TILE_VIEWS := $(TILE)/views/txbf_tile.lef $(TILE)/views/txbf_tile_slow.lib
+txbf_top_FILES := $(call design_files,txbf_top)
+txbf_top_RESETS := rst_n ahb_hresetn
+txbf_top_BLACKBOXES := txbf_tile
+txbf_top_MACRO_LIBS := $(SRAM_LIBS) $(TILE)/views/txbf_tile_slow.lib
+txbf_top_VIEWS := $(SRAM_VIEWS) $(TILE_VIEWS)
+
+.PHONY: all synth-tile global-tile place-tile abstract-tile check-tile synth-top global-top place-top check-top clean-tile clean-top FORCE
+
+all: $(if $(txbf_tile_FILES),place-tile check-tile) $(if $(txbf_top_FILES),place-top check-top)
+
+synth-tile: $(TILE)/synth/txbf_tile.v
+global-tile: $(TILE)/4_1_global.odb
+place-tile: $(TILE)/4_2_place.odb
+abstract-tile: $(TILE_VIEWS)
+check-tile: $(TILE)/check_floorplan.rpt
+synth-top: $(TOP)/synth/txbf_top.v
+global-top: $(TOP)/4_1_global.odb
+place-top: $(TOP)/4_2_place.odb
+check-top: $(TOP)/check_floorplan.rpt
+
+# Stages of one level: synthesis, floorplan with scan flops, power grid, global placement with
+# scan chains, detailed placement, and the floorplan check
+define level_rules
+$(BUILD)/$(1)/synth/inputs: FORCE $$(filter $(BUILD)/%,$$($(1)_MACRO_LIBS))
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$(call stamp,$$@,$(DESIGNS)/$(1).json $$($(1)_FILES) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $$(KIT_VIEWS) $$($(1)_MACRO_LIBS),$$($(1)_RESETS) $$($(1)_BLACKBOXES) $$(THREADS))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_THREADS=$$(THREADS) SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_FILES="$$($(1)_FILES)" SYNTH_RESETS="$$($(1)_RESETS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/logs/1_synth.log
+
+$(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/synth/$(1).v FORCE $$(filter $(BUILD)/%,$$($(1)_VIEWS))
+	@$$(call stamp,$$@,$$< flow/floorplan.tcl flow/$(1).cfg.tcl flow/$(1).floorplan.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),$$(THREADS))
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_STRICT_RUN) flow/floorplan.tcl 2>&1 | tee $$(@D)/logs/2_floorplan.log
+
+$(BUILD)/$(1)/3_power.inputs: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	@$$(call stamp,$$@,$$< flow/power.tcl flow/$(1).cfg.tcl flow/$(1).pdn.tcl $$(FLOW_COMMON),$$(THREADS))
+
+$(BUILD)/$(1)/3_power.odb: $(BUILD)/$(1)/3_power.inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/power.tcl 2>&1 | tee $$(@D)/logs/3_power.log
+
+$(BUILD)/$(1)/4_1_global.inputs: $(BUILD)/$(1)/3_power.odb FORCE
+	@$$(call stamp,$$@,$$< flow/place_global.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON),$$(THREADS))
+
+$(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/4_1_global.inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/place_global.tcl 2>&1 | tee $$(@D)/logs/4_1_global.log
+
+$(BUILD)/$(1)/4_2_place.inputs: $(BUILD)/$(1)/4_1_global.odb FORCE
+	@$$(call stamp,$$@,$$< flow/place_detail.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON),$$(THREADS))
+
+$(BUILD)/$(1)/4_2_place.odb: $(BUILD)/$(1)/4_2_place.inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/place_detail.tcl 2>&1 | tee $$(@D)/logs/4_2_place.log
+
+$(BUILD)/$(1)/check_floorplan.rpt: $(BUILD)/$(1)/4_1_global.odb scripts/check_floorplan.tcl flow/$(1).cfg.tcl signoff/$(1).limits.toml
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) CHECK_STAGE=4_1_global $$(PNR_READ) scripts/check_floorplan.tcl 2>&1 | tee $$@.log
+	mv $$@.log $$@
+
+clean-$(subst txbf_,,$(1)):
+	rm -rf $(BUILD)/$(1)
+endef
+
+$(eval $(call level_rules,txbf_tile))
+$(eval $(call level_rules,txbf_top))
+
+# Tile views for the top: a LEF abstract, and a timing model at each corner written in a
+# session of its own, from constraints without drivers
+$(TILE)/abstract.inputs: $(TILE)/4_2_place.odb FORCE
+	@$(call stamp,$@,$< flow/abstract.tcl flow/txbf_tile.cfg.tcl constraints/txbf_tile.sdc $(FLOW_COMMON),$(THREADS))
+
+$(TILE)/views/txbf_tile.lef $(TILE)/views/txbf_tile_slow.lib $(TILE)/views/txbf_tile_typ.lib $(TILE)/views/txbf_tile_fast.lib &: $(TILE)/abstract.inputs
+	for corner in slow typ fast; do \
+	  FLOW_LEVEL=txbf_tile FLOW_BUILD=$(TILE) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner \
+	  $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(TILE)/logs/abstract_$$corner.log; \
+	done
+
+FORCE:

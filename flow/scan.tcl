@@ -1,0 +1,225 @@
+# Scan insertion by database edits
+
+# Follow a clock pin back through clock gates, buffers and inverters to its port.
+proc scan_clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set input ""
+    foreach pin {CLK A} {
+      set found [$cell findITerm $pin]
+      if {$found ne "NULL"} {
+        set input $found
+        break
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Replace each flop by its scan twin, keeping name and connections, and hold it in
+# functional mode through scan_en until the chains are stitched.
+proc scan_swap {twins scan_enable} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $twins $name]} {
+      continue
+    }
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set inst_name [$inst getName]
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $name]] "${inst_name}__scan"]
+    odb::dbInst_destroy $inst
+    $twin rename $inst_name
+    foreach {pin net} $connections {
+      [$twin findITerm $pin] connect $net
+    }
+    [$twin findITerm SCE] connect $enable_net
+    incr count
+  }
+
+  # Give the clock gates that synthesis added the same test enable
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set sce [$inst findITerm SCE]
+    if {[$sce getNet] ne $enable_net} {
+      set old [$sce getNet]
+      $sce disconnect
+      $sce connect $enable_net
+      scan_remove_tie $old
+      incr gates
+    }
+  }
+  puts "scan: $count flops replaced by scan flops, $gates clock gates moved onto $scan_enable"
+  return $count
+}
+
+# Remove a tie cell whose net has no other load, with its net.
+proc scan_remove_tie {net} {
+  if {$net eq "NULL"} {
+    return
+  }
+  set loads 0
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0 && $tie ne ""
+      && [string match "sg13g2_tie*" [[$tie getMaster] getName]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
+# A first synchronizer stage takes its data from another clock domain, a tie cell or a port.
+proc scan_first_stage {inst domain domains} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match "sg13g2_tie*" [[$driver getMaster] getName]]} {
+      return 1
+    }
+    if {[dict exists $domains [$driver getName]] && [dict get $domains [$driver getName]] ne $domain} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Stitch the scan flops of each clock domain into chains by location. Each spec entry is
+# {clock port, scan input ports, scan output ports}. A domain is cut into vertical strips,
+# one a chain, and each strip is walked in rows that alternate direction.
+proc scan_stitch {specs buffer_cell} {
+  set block [ord::get_db_block]
+  set domains {}
+  foreach inst [$block getInsts] {
+    set sce [$inst findITerm SCE]
+    set scd [$inst findITerm SCD]
+    if {$sce eq "NULL" || $scd eq "NULL"} {
+      continue
+    }
+    dict set domains [$inst getName] [scan_clock_port [$inst findITerm CLK]]
+  }
+
+  foreach spec $specs {
+    lassign $spec clock inputs outputs
+    set flops {}
+    dict for {name domain} $domains {
+      if {$domain eq $clock} {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        lappend flops [list $x $y $inst]
+      }
+    }
+    set chains [llength $inputs]
+    set total [llength $flops]
+    if {$total < $chains} {
+      error "scan: $total flops on $clock for $chains chains"
+    }
+
+    # Cut into strips of equal count, left to right
+    set flops [lsort -integer -index 0 $flops]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set first [expr {$chain * $total / $chains}]
+      set last [expr {($chain + 1) * $total / $chains - 1}]
+      set strip [lrange $flops $first $last]
+
+      # Walk rows bottom to top, turning at each row
+      set order {}
+      foreach item $strip {
+        lassign $item x y inst
+        set row [expr {$y / $row_height}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend order [list $row $key $inst]
+      }
+      set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+      set cells [lmap item $order { lindex $item 2 }]
+
+      # Never end a chain on a first synchronizer stage
+      set end [expr {[llength $cells] - 1}]
+      if {[scan_first_stage [lindex $cells $end] $clock $domains]} {
+        for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+          if {![scan_first_stage [lindex $cells $index] $clock $domains]} {
+            set moved [lindex $cells $index]
+            set cells [linsert [lreplace $cells $index $index] end $moved]
+            break
+          }
+        }
+      }
+
+      # Connect scan input, flop to flop, scan output
+      set in_term [$block findBTerm [lindex $inputs $chain]]
+      set net [$in_term getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [lindex $inputs $chain]]
+        $in_term connect $net
+      }
+      foreach inst $cells {
+        set scd [$inst findITerm SCD]
+        $scd disconnect
+        $scd connect $net
+        set q [$inst findITerm Q]
+        set net [$q getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+          $q connect $net
+        }
+      }
+      # Drive the scan output through a buffer of its own, placed at the last flop
+      set out_name [lindex $outputs $chain]
+      set out_term [$block findBTerm $out_name]
+      set old [$out_term getNet]
+      if {$old ne "NULL"} {
+        $out_term disconnect
+        scan_remove_tie $old
+      }
+      set suffix [string trim [regsub -all {[^A-Za-z0-9]+} $out_name _] _]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "${suffix}_buffer"]
+      $buffer setLocation {*}[[lindex $cells end] getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set port_net [odb::dbNet_create $block "${suffix}_port"]
+      [$buffer findITerm X] connect $port_net
+      $out_term connect $port_net
+      puts "scan: chain [lindex $inputs $chain] to [lindex $outputs $chain] on $clock, [llength $cells] flops"
+    }
+  }
+}

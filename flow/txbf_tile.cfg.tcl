@@ -1,0 +1,49 @@
+# Tile settings
+
+set top txbf_tile
+set sdc_file constraints/txbf_tile.sdc
+
+# Floorplan
+set utilization 0.58
+set aspect 2.0
+set margin_x 3.84
+set margin_y 7.56
+
+# Routing
+set signal_layers Metal2-Metal4
+set pin_layer_long Metal3
+set pin_layer_south Metal2
+
+# South edge, west to east: scan inputs, controls with the clock in the middle, scan outputs
+set south_pins {scan_in[0] scan_in[1] scan_in[2] scan_in[3] rst_n test_mode clk scan_en scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+# Power grid
+set strap_width 1.8
+set strap_pitch 50.0
+
+# Placement
+set place_density 0.66
+
+# Scan chains: clock port, scan inputs, scan outputs
+set scan_chains {
+  {clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}}
+}
+set chain_count 4
+
+# Pin sides for the floorplan check: pattern, edge, layer
+set pin_sides {
+  bus_in_* west Metal3
+  code_out* west Metal3
+  bus_out_* east Metal3
+  code_in* east Metal3
+  clk south Metal2
+  rst_n south Metal2
+  scan_en south Metal2
+  test_mode south Metal2
+  scan_in* south Metal2
+  scan_out* south Metal2
+}
+set pin_pairs {
+  bus_in_* bus_out_*
+  code_in* code_out*
+}

@@ -1,0 +1,260 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+load_libraries
+set stage $::env(CHECK_STAGE)
+read_db $build/$stage.odb
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {ok text} {
+  if {$ok} {
+    puts "check: pass  $text"
+  } else {
+    puts "check: FAIL  $text"
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  expr {double($value) / $::units}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+
+# Read the routing limits from the specification's limits file
+set limits [read [open signoff/$level.limits.toml]]
+regexp {top_layer *= *"([^"]+)"} $limits -> limit_top_layer
+regexp {top_supply_layer *= *"([^"]+)"} $limits -> limit_supply_layer
+set tech [[ord::get_db] getTech]
+set limit_level [[$tech findLayer $limit_top_layer] getRoutingLevel]
+
+# Routing layers of the flow's settings
+lassign [split $signal_layers -] low_layer high_layer
+result [expr {[[$tech findLayer $high_layer] getRoutingLevel] <= $limit_level}] \
+  "signal layers $signal_layers stay at or below $limit_top_layer"
+
+# Utilization of the synthesized netlist with scan flops, against the core
+if {[info exists utilization]} {
+  set netlist_area 0.0
+  set total_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set total_area [expr {$total_area + $area}]
+    if {[$inst getSourceType] eq "NETLIST" || [$inst getSourceType] eq "NONE"} {
+      set netlist_area [expr {$netlist_area + $area}]
+    }
+  }
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set used [expr {100.0 * $netlist_area / $core_area}]
+  result [expr {abs($used - 100.0 * $utilization) <= 2.0}] \
+    [format "utilization of the netlist %.1f%% (target %.0f%% +-2), with placement buffers %.1f%%" \
+      $used [expr {100.0 * $utilization}] [expr {100.0 * $total_area / $core_area}]]
+}
+
+# Aspect of the outline
+if {[info exists aspect]} {
+  set ratio [expr {$die_height / $die_width}]
+  result [expr {abs($ratio - $aspect) <= 0.01 * $aspect}] \
+    [format "outline %.2f x %.2f um, height over width %.3f (target %.1f)" $die_width $die_height $ratio $aspect]
+}
+
+# Pin sides, layers and offsets
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return {}
+}
+
+proc pin_side {box} {
+  lassign $box layer x0 y0 x1 y1
+  set die [[ord::get_db_block] getDieArea]
+  if {$x0 <= [$die xMin]} { return west }
+  if {$x1 >= [$die xMax]} { return east }
+  if {$y0 <= [$die yMin]} { return south }
+  if {$y1 >= [$die yMax]} { return north }
+  return inside
+}
+
+foreach {pattern side layer} $pin_sides {
+  set bad {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match $pattern $name] || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count
+    set box [pin_box $name]
+    if {$box eq "" || [pin_side $box] ne $side || ($layer ne "*" && [lindex $box 0] ne $layer)} {
+      lappend bad $name
+    }
+  }
+  result [expr {$count > 0 && [llength $bad] == 0}] \
+    "$count pins $pattern on the $side edge on $layer[expr {[llength $bad] ? ", wrong: [lrange $bad 0 4]" : ""}]"
+}
+
+foreach {from_pattern to_pattern} $pin_pairs {
+  set bad {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match $from_pattern $name]} {
+      continue
+    }
+    incr count
+    set other [string map [list [string trimright $from_pattern *] [string trimright $to_pattern *]] $name]
+    set a [pin_box $name]
+    set b [pin_box $other]
+    if {$a eq "" || $b eq "" || [lindex $a 2] != [lindex $b 2] || [lindex $a 4] != [lindex $b 4]} {
+      lappend bad $name
+    }
+  }
+  result [expr {$count > 0 && [llength $bad] == 0}] \
+    "$count pins $from_pattern at the same offsets as $to_pattern[expr {[llength $bad] ? ", wrong: [lrange $bad 0 4]" : ""}]"
+}
+
+# Supply pins on the level's supply layer
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  set layers {}
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  result [expr {$layers eq $limit_supply_layer}] "supply pins of $net on $limit_supply_layer (found: $layers)"
+}
+
+# Pin order along the south edge, west to east
+if {[info exists south_pins]} {
+  set last -1
+  set bad {}
+  foreach name $south_pins {
+    set box [pin_box $name]
+    if {$box eq "" || [lindex $box 1] <= $last} {
+      lappend bad $name
+    } else {
+      set last [lindex $box 1]
+    }
+  }
+  result [expr {[llength $bad] == 0}] \
+    "[llength $south_pins] south pins in their order west to east[expr {[llength $bad] ? ", out of order: [lrange $bad 0 4]" : ""}]"
+}
+
+# Macros: inside the core, apart and fixed. An SRAM's pins lie along its south edge in R0,
+# so each SRAM must face the next one on its pin side, mirrored the other way, across a
+# band of logic. Tiles keep R0, so that their pins abut.
+proc boxes_overlap {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set apart 1
+  foreach other $macros {
+    if {$other ne $inst && [boxes_overlap $box [$other getBBox]]} {
+      set apart 0
+    }
+  }
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  set facing 1
+  set text "R0"
+  if {[string match RM_* [[$inst getMaster] getName]]} {
+    set up [expr {[$inst getOrient] eq "MX"}]
+    set facing 0
+    set text "facing nothing"
+    set nearest ""
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other eq $inst || ![string match RM_* [[$other getMaster] getName]] || [$other_box xMin] != [$box xMin]} {
+        continue
+      }
+      set gap [expr {$up ? [$other_box yMin] - [$box yMax] : [$box yMin] - [$other_box yMax]}]
+      if {$gap >= 0 && ($nearest eq "" || $gap < $nearest_gap)} {
+        set nearest $other
+        set nearest_gap $gap
+      }
+    }
+    if {$nearest ne ""} {
+      set facing [expr {[$nearest getOrient] eq ($up ? "R0" : "MX")}]
+      set text [format "facing %s across %.1f um" [$nearest getName] [expr {$nearest_gap / double($units)}]]
+    }
+  } else {
+    set facing [expr {[$inst getOrient] eq "R0"}]
+  }
+  result [expr {$inside && $apart && $fixed && $facing}] \
+    "macro [$inst getName] [$inst getOrient] $text, inside the core, apart and fixed"
+}
+
+# Scan chains: walk each from its input port through scan flops to its output port
+if {$stage ne "2_floorplan"} {
+  set chains 0
+  set on_chain 0
+  foreach spec $scan_chains {
+    lassign $spec clock inputs outputs
+    foreach input $inputs output $outputs {
+      set net [[$block findBTerm $input] getNet]
+      set length 0
+      set ends ""
+      while {$net ne "NULL" && $length < 1000000} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set next [[[$iterm getInst] findITerm Q] getNet]
+            incr length
+          } elseif {[[$iterm getInst] getName] eq "[string trim [regsub -all {[^A-Za-z0-9]+} $output _] _]_buffer"} {
+            set ends [[[[$iterm getInst] findITerm X] getNet] getBTerms]
+          }
+        }
+        if {$ends ne ""} {
+          break
+        }
+        set net $next
+      }
+      set reached [expr {$ends ne "" && [[lindex $ends 0] getName] eq $output}]
+      result [expr {$reached && $length > 0}] "chain $input to $output on $clock, $length flops"
+      if {$reached} {
+        incr chains
+        incr on_chain $length
+      }
+    }
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      incr scan_flops
+    }
+  }
+  result [expr {$chains == $chain_count}] "$chains chains (target $chain_count)"
+  result [expr {$on_chain == $scan_flops}] "$on_chain of $scan_flops scan flops on a chain"
+}
+
+puts "check: $failures failures"
+if {$failures > 0} {
+  exit 1
+}
