@@ -20,3 +20,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# Port budgets of the tile: the neighbour's register drives the abutted edge.
+# The wire across the tile is paid on the side that crosses it, so the bus input
+# and the code output get 5.05 ns and the other side 2.0 ns of the 7.05 ns.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "bus_in_*"
+modes = ["func"]
+input_ns = [0.0, 5.05]
+
+[[timing.port]]
+name = "code_out*"
+modes = ["func"]
+output_ns = [0.0, 5.05]

@@ -33,3 +33,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*", "tile_scan_in*", "tile_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# Drivers and loads of every port, and the budgets of the reset and scan ports
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
