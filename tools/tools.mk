@@ -17,3 +17,6 @@ PNR_STRICT_RUN = $(PNR) --no-guess -exit
 
 # Scripts that only read a database
 PNR_READ = $(PNR) -exit
+
+# Equivalence of a netlist with the RTL: tools/equiv.sh LEVEL NETLIST
+EQUIV_RUN = tools/equiv.sh

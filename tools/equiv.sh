@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# Equivalence of a placed netlist with the RTL
+#
+# usage: tools/equiv.sh LEVEL NETLIST
+# The checker refuses paths through links and inputs in its working folder, so the job runs in
+# the real build folder with its inputs one folder below. Scan is compared in functional mode:
+# scan_en is held at 0 and the scan outputs come off both designs.
+set -euo pipefail
+
+level=$1
+netlist=$2
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+threads=${THREADS:-8}
+build=$(realpath build)/$level
+work=$build/equiv
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# Collect the design's files
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$level.json)
+libs=($platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib)
+blackboxes=()
+scan_ports=(scan_out)
+if [ "$level" = txbf_top ]; then
+  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  libs+=($sram/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
+  libs+=($build/../txbf_tile/views/txbf_tile_slow.lib)
+  blackboxes=(--blackbox txbf_tile)
+  scan_ports=(scan_out tile_scan_out)
+fi
+
+# Write the reference without the scan outputs
+echo "equiv: reference of $level"
+lib_options=()
+for lib in "${libs[@]}"; do
+  lib_options+=(--lib "$lib")
+done
+remove_options=()
+for port in "${scan_ports[@]}"; do
+  remove_options+=(--remove-port "$port")
+done
+gatesyn ref --top "$level" "${lib_options[@]}" "${blackboxes[@]}" "${remove_options[@]}" \
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $files
+
+# Copy the netlist without the scan outputs
+echo "equiv: netlist $netlist"
+python3 - "$netlist" "$work/in/net.v" "${scan_ports[@]}" <<'PY'
+import re, sys
+source, target, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(source).read()
+for port in ports:
+    # Drop the port from the header and turn its declaration into a wire
+    text, count = re.subn(r',\s*%s\s*(?=[,)])' % port, '', text, count=1)
+    if count != 1:
+        sys.exit(f"equiv: port {port} not found in {source}")
+    text = re.sub(r'\boutput(\s*\[[^\]]*\])?\s+%s\s*;' % port, lambda m: f"wire{m.group(1) or ''} {port};", text, count=1)
+open(target, 'w').write(text)
+PY
+cp -r "$build/synth/hints" "$work/in/hints"
+
+# Write the job
+clocks="['clk']"
+control=""
+if [ "$level" = txbf_top ]; then
+  clocks="['clk', 'ahb_hclk']"
+  control="control_rule: off"
+fi
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$level'"
+  echo "verilog_design2_top: '$level'"
+  echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: $clocks"
+  echo "constants: {scan_en: 0, test_mode: 0}"
+  echo "hints: ['in/hints']"
+  echo "threads: $threads"
+  echo "budget_wall_s: 1800"
+  echo "report_json: report.json"
+  echo "log_file: equiv.log"
+  [ -n "$control" ] && echo "$control"
+} > "$work/job.yaml"
+
+# Prove; only exit 0 passes
+echo "equiv: proving $level"
+cd "$work"
+set +e
+eqcheck --config job.yaml
+status=$?
+set -e
+if [ $status -ne 0 ]; then
+  echo "equiv: FAIL ($level, exit $status)"
+  exit 1
+fi
+echo "equiv: PASS ($level)"
