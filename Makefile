@@ -117,3 +117,4 @@ $(TILE)/views/txbf_tile.lef $(TILE)/views/txbf_tile_slow.lib $(TILE)/views/txbf_
 	done
 
 FORCE:
+include ci.mk

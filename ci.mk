@@ -1,0 +1,32 @@
+# Continuous integration checks
+
+CI_OUT := $(BUILD)/ci
+SIGNOFF := signoff
+
+.PHONY: ci ci-model ci-bench ci-flow ci-equiv ci-early
+
+ci: ci-model ci-bench ci-flow ci-equiv ci-early
+	@echo "ci: every check passed"
+
+# Model unit tests, and the committed cases equal to what the generator writes
+ci-model:
+	python3 -m pytest -q model/test_model.py
+	python3 model/gen_cases.py
+	git diff --exit-code -- tests/cases
+
+# Testbench on the RTL, at both levels
+ci-bench:
+	$(SIGNOFF) run signoff/txbf_tile.toml --only lock,design,bench --out $(CI_OUT)/tile_bench
+	$(SIGNOFF) run signoff/txbf_top.toml --only lock,design,bench --out $(CI_OUT)/top_bench
+
+# Tile flow through global placement, with the floorplan and scan targets
+ci-flow: global-tile check-tile
+
+# Placed tile netlist against the RTL
+ci-equiv: global-tile
+	THREADS=$(THREADS) $(EQUIV_RUN) txbf_tile $(TILE)/4_1_global.v
+
+# Constraints of each level before routing: the placed tile, the synthesized top
+ci-early: global-tile synth-top
+	$(SIGNOFF) run signoff/txbf_tile.toml --early $(TILE)/4_1_global.def --out $(CI_OUT)/tile_early
+	$(SIGNOFF) run signoff/txbf_top.toml --early $(TOP)/synth/txbf_top.v --out $(CI_OUT)/top_early
