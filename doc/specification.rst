@@ -12,7 +12,7 @@ blocks for 64 elements.
 The block is built on IHP SG13G2 as a top level, ``txbf_top``, and four
 identical hardened tiles, ``txbf_tile`` (``u_tile0`` to ``u_tile3``, west to
 east). Each tile serves four elements. The ports, registers and responses are
-in the interface page.
+specified in the document Interface.
 
 Arithmetic
 ----------
@@ -43,8 +43,9 @@ Quantizer
   At the fire's origin c = 2, e = 0 and n = 15. For each sample:
 
   1. v = sat14(x + e).
-  2. For i = 0 to 3, with h_i = L[i] + L[i+1] (15 bits), the compare u_i is
-     2v >= h_i if h_i < 0, and 2v > h_i otherwise.
+  2. For i = 0 to 3, with h_i = L[i] + L[i+1] (15 bits), the threshold m_i
+     is ceil(h_i / 2) if h_i < 0 and floor(h_i / 2) + 1 otherwise. The
+     compare u_i holds when v >= m_i.
   3. The request q is the number of compares u_i that hold (0 to 4). From
      sample ``FIRE_LENGTH`` + 1 on, q = 2.
   4. If n < D the code is held: c' = c. Otherwise c' = q, except that a step
@@ -143,6 +144,38 @@ loaded at edge G + 2 + t_s + 8k. It takes s[k+1] from the buffer as the buffer
 was before that edge, and s[k] from the buffer for k = 0, otherwise from the
 segment before.
 
+The table item loads the element-beam's delay counter with the coarse delay C
+and a phase of 7 - F, and the counter then holds until the fire's origin. From
+sample 0 on it counts once a sample. The phase wraps to 0 at every sample
+t_s + 8k, and the coarse count steps down at every wrap. The wrap that finds
+the coarse count at 0 starts the element-beam. From then on the coarse count
+holds -(k + 1), and its low three bits address s[k+1] in the buffer.
+
+The segment register holds the two samples s[k] and s[k+1]. The
+interpolation stage forms the slope s[k+1] - s[k] (13 bits) and y, and gives 0
+until the element-beam has started. The apodization stage multiplies by W and
+also adds the products of beams 0 and 1 and of beams 2 and 3, so that the
+beam-sum stage holds one add and the saturation.
+
+Quantizer loop
+~~~~~~~~~~~~~~
+
+The configuration item writes the levels, the thresholds m_i and two
+constants for each level, sat14(8191 - L[i]) and sat14(-8192 - L[i]), into
+the tile's configuration registers. A threshold of -8192 or 8192 is stored as
+a flag that makes its compare always or never hold, so every stored threshold
+lies in -8191 to 8191.
+
+The beam-sum stage forms x - L[i] for the five levels and m_i - x for the four
+thresholds. The quantizer then closes its loop in one cycle:
+
+- The compare u_i is e >= m_i - x. For a threshold in -8191 to 8191 this
+  equals v >= m_i whether or not x + e saturates.
+- An add of x + e in parallel detects the overflow of v.
+- The dwell hold and the outer swing rule select the code c'.
+- The new error is sat14((x - L[c']) + e), or the constant of level c' for
+  the direction of the overflow, through a five-way multiplexer.
+
 Element-beam buffer window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -153,8 +186,13 @@ G + t_s + 32j - 46. Word j is first needed by the load of segment 4j - 1, at
 edge G + t_s + 32j - 6. So word j may be written at any edge from
 G + t_s + 32j - 46 to G + t_s + 32j - 7, a window of 40 edges. The feeder
 serves each element once every 32 cycles, so every delay phase has a round
-whose word falls into the window. A depth below 8 shrinks the window below
-32 edges and needs another schedule.
+whose word falls into the window.
+
+For a depth D the window is 8 D - 24 edges. A depth of 7 leaves exactly 32
+edges, with no margin for the schedule below, and a depth of 5 or 6 leaves
+less than one round, so every depth below 8 needs another schedule. The RTL
+builds the buffer from whole words, so 8 is the only depth in the accepted
+range of 5 to 8 that it supports as written.
 
 Fire sequence and latency
 -------------------------
@@ -221,7 +259,13 @@ Setup
 
 Setup sends, in this order: the 64 table items of the event (entries
 64 x event to 64 x event + 63 of the active table), one configuration item,
-and the preload items for words 0 and 1. A preload word j is read from
+and the preload items for words 0 and 1. Setup lasts 138 core cycles,
+numbered from 0. The copies of ``BASE``, ``LENGTH`` and ``FIRE_LENGTH`` are
+taken in cycle 0. The table is read in the even cycles from 2 to 128, and each
+item is on the bus four cycles after its read, from cycle 6 to 132. The start
+round R of each entry is written into the schedule array two cycles after its
+item. The configuration item follows in cycle 133 and the preload items in
+cycles 134 and 136. A preload word j is read from
 ``BASE[b]`` + j when j < ``LENGTH``, and is zero otherwise, so a short
 template never plays data past its end. Each memory is read at most every
 other cycle during setup too.
@@ -235,18 +279,821 @@ latest tile (tile 0, offset 6) starts 6 cycles late. Setup changes the
 element-beams and the levels and dwell, so no setup item may reach a tile
 before that tile's tail is done. The sequencer leaves at least 27 idle bus
 cycles after the stop (offset 6, pipeline 6, dwell 15) before the first setup
-item.
+item. It stays in its drain state for 21 cycles after the stop is on the bus,
+and the first table item follows 6 cycles into setup, so the gap is exactly
+27 cycles.
+
+
+Units and sizes
+---------------
+
+Every module is in a file of its own. The memories, clock gates and
+synchronizers are instantiated only through their wrappers
+(``txbf_sram_256x48``, ``txbf_sram_256x32``, ``txbf_clock_gate``,
+``txbf_bit_sync`` and ``txbf_reset_sync``). The flop counts below are those
+of the first synthesis.
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 50 12
+
+   * - unit
+     - instance
+     - contents
+     - flops
+   * - AHB-Lite slave
+     - ``u_ahb``
+     - transfer state on ``ahb_hclk``, the request, the held address,
+       direction and write data, the fabric domain's copy of the core reset,
+       the acknowledge synchronizer
+     - 91
+   * - core-side access
+     - ``u_access``
+     - request synchronizer, the core domain's copy of the fabric reset,
+       access state, copy of the transfer, memory grants, setup restart,
+       response register
+     - 94
+   * - registers
+     - ``u_registers``
+     - ``CONTROL``, ``FIRE_LENGTH``, ``EVENTS``, ``DWELL``, ``BEAM[0]`` to
+       ``BEAM[3]``, ``LEVEL[0]`` to ``LEVEL[4]`` and the read-back
+     - 164
+   * - sequencer
+     - ``u_sequencer``
+     - ``fire`` input register and edge detect, state, setup and drain
+       counters, fire sample counter, event index, active table, ``MISSED``
+     - 94
+   * - feeder
+     - ``u_feeder``
+     - setup copies of ``BASE`` and ``LENGTH``, setup items, start round
+       computation, slot counter, three-stage slot pipeline, bus register
+     - 626
+   * - schedule array
+     - ``u_feeder.u_schedule``
+     - 64 start rounds R(e,b) of 13 bits, signed, one clock gate each
+     - 832
+   * - template memories
+     - ``u_template0`` to ``u_template3``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist`` with its enables, address, data
+       and mask registers, read tracking and capture register
+     - 4 x 157
+   * - table memories
+     - ``u_table0``, ``u_table1``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, as above without a mask
+     - 2 x 77
+   * - code register
+     - ``code_q``
+     - 48 bits, reset to code 2 in every element
+     - 48
+   * - core reset synchronizers
+     - ``u_core_reset_sync``, ``u_control_reset_sync``
+     - see Resets
+     - 4
+
+The sequencer has five states. It waits in IDLE until ``ENABLE`` is set, runs
+SETUP for 138 cycles, stays ARMED until a fire pulse, is FIRING until the stop
+and then in DRAIN for 21 cycles, after which it returns to SETUP, or to IDLE
+when ``ENABLE`` is clear. A restart from the access unit sends ARMED back to
+SETUP and SETUP back to its cycle 0. A fire pulse takes precedence over a
+restart in the same cycle.
+
+The feeder prepares each slot three stages ahead of its read request. Stage A
+reads the four start rounds of the slot's element from the schedule array,
+stage B forms j = r - R for each beam, and stage C decides whether the word is
+sent and whether it is read, and forms the address ``BASE`` + j. A four-stage
+delay carries the element, the send, half and read flags to the bus register
+in step with the memory read. The feeder and the access unit never request one
+memory in the same cycle.
+
+The AHB-Lite slave moves through IDLE, CAPTURE, PENDING and WAIT for a
+transfer that it passes to the core domain, and through ERROR_FIRST and
+ERROR_SECOND for an ERROR response. The access unit moves through IDLE,
+DECODE, MEMORY, READ_WAIT and RELEASE.
+
+Tile units
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 46 12
+
+   * - unit
+     - instance
+     - contents
+     - flops
+   * - bus stage
+     - ``u_bus``
+     - bus register (229 bits), item decode, start and stop offset
+       (6 stages each)
+     - 241
+   * - configuration
+     - ``u_config``
+     - levels, thresholds m_0 to m_3 with their always and never flags, the
+       saturated error constants, minimum dwell
+     - 273
+   * - element-beams
+     - ``g_element_beam[0..15]``
+     - weight, two-word template buffer, delay counter, segment register,
+       interpolation register, apodization multiplier
+     - 16 x 160
+   * - beam sums
+     - ``g_element[0..3].u_beam_sum``
+     - pair sums, saturated sum, level and threshold differences
+     - 4 x 179
+   * - quantizers
+     - ``g_element[0..3].u_quantizer``
+     - error, code and dwell count
+     - 4 x 21
+   * - stage valid flags
+     - ``txbf_tile``
+     - fire window through the five stages before the quantizer
+     - 5
+   * - code chain
+     - ``code_chain``
+     - bits 35 to 0 of ``code_in``
+     - 36
+
+Size of the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - clock gates
+     - cell area (um2)
+     - estimate (cells)
+   * - ``txbf_tile``
+     - 23,277
+     - 3,915
+     - 129
+     - 378,671
+     - 20,000
+   * - ``txbf_top``, its own
+     - 6,524 (6,514 standard cells, 6 SRAMs, 4 tiles)
+     - 2,735
+     - 111
+     - 171,265 standard cells, 382,377 SRAMs
+     - 13,000
+
+The tile is 16% above its estimate. The template buffers hold 1,536 of its
+flops (16 element-beams of 8 samples of 12 bits). A ``TEMPLATE_DEPTH`` of 5
+would remove 576 of them with their read multiplexers and bring the count
+nearer 20,000, but the feeder schedule needs a depth of 8 (see Element-beam
+buffer window), so the depth stays 8.
+
+The top's own count is about half its estimate of 13,000. No logic was added
+or removed to reach either estimate.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in func
+     - period in shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 7.27 ns (137.5 MHz)
+     - 40 ns
+     - 0.22 ns
+     - 0.05 ns
+   * - ``ahb_hclk``
+     - ``ahb_hclk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.6 ns
+     - 0.05 ns
+
+The two clocks are asynchronous. Every check uses derates of 5%, early and
+late, on cells and nets. Setup and hold are met at the slow corner (1.08 V,
+125 C) and at the fast corner (1.32 V, -40 C). The SRAMs' fast view is the
+kit's at -55 C.
+
+Clock trees
+~~~~~~~~~~~
+
+The insertion delay is at most 2.7 ns from a tile's ``clk`` pin to any of its
+sinks, and at most 4.6 ns from the top's ``clk`` port to any sink of the
+block. The skew over every core-domain sink of the block, the tiles' flops
+included, is at most 0.6 ns. It is measured flat, across both levels.
+
+Inside the tile the tree builder aims at 0.2 ns of skew and clusters at most 8
+sinks on a buffer, because the cells' Liberty limits fanout to 8. At the top,
+``clk`` enters at the middle of the tile row, so the trunk to the four tiles'
+``clk`` pins is symmetric. The top's own registers and SRAM clock pins are
+delayed to match the tiles' internal latency, with the code register as the
+exception below. The fabric clock serves only the AHB-Lite slave and needs no
+balance with ``clk``.
+
+Code register
+~~~~~~~~~~~~~
+
+The code bus must be valid 2.6 ns before the pulser interface's edge. Counted
+from the edge at the top's ``clk`` port, the code register must launch within
+7.27 - 2.6 - 0.22 = 4.45 ns, less its clock-to-output, the port buffer and the
+wire to the pin (about 0.85 ns at the slow corner). Its clock may therefore
+arrive at most about 3.6 ns after the port. A code register balanced to the
+tile flops, behind up to 2.7 ns of tile tree and the top's trunk, would arrive
+later (Design review, case R9). The tree clocks the code register early, and
+the skew limit bounds how early.
+
+With the code register at 3.6 ns, every other core-domain sink must arrive by
+4.2 ns. The trunk must then reach the tiles' ``clk`` pins within 4.2 ns less
+the tiles' own insertion delay, which is 1.5 ns if a tile uses its full
+2.7 ns. The early clock takes up to 0.6 ns from the path between tile 0's
+``code_out`` pins and the code register.
+
+Note that the constraints count the code outputs' hold from the mean clock
+arrival at the top's registers, with a minimum output delay of 0. A code
+register clocked earlier than that mean by more than its clock-to-output needs
+hold delay on the code outputs at the fast corner, and the 2.6 ns budget must
+still be met with that delay in place.
+
+Memory reads
+~~~~~~~~~~~~
+
+Every memory is read at most every other cycle. The read access takes about
+5.3 to 5.5 ns at the slow corner, so the read data goes straight into a
+capture register whose clock gate opens only on the second edge after the read
+edge. The constraints state this as a multicycle path of two cycles for setup
+from every SRAM clock pin, and keep the hold check on the read edge itself.
+Each memory wrapper asserts that no read is requested in the cycle after a
+read and that a read and a write are never requested together, which keeps the
+memory's output stable until it is captured. A write in the cycle between
+leaves the output unchanged.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is the integrated gate ``sg13g2_slgcp_1`` behind the wrapper
+``txbf_clock_gate``, with its test enable on ``scan_en``, so every gate is
+open while the chains shift. In the tile the RTL gates the buffer word writes,
+the delay counters, the segment loads, the weights and the configuration
+registers. At the top it gates the schedule array, the setup copies, the
+register fields and the memories' address, data and capture registers.
+Synthesis adds gates for other wide enables, and the floorplan step moves
+their test enable from a tie cell onto ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - in the RTL
+     - added by synthesis
+     - total
+   * - ``txbf_tile``
+     - 81
+     - 48
+     - 129
+   * - ``txbf_top``
+     - 94
+     - 17
+     - 111
+
+Crossings
+~~~~~~~~~
+
+A transfer crosses from ``ahb_hclk`` to ``clk`` and back by a request and
+acknowledge handshake. The address, direction and write data are held stable
+from before the request until the acknowledge returns, and the response data
+and error are held from before the acknowledge until the next transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 34 20
+
+   * - signal
+     - from, to
+     - scheme
+     - bound
+   * - request
+     - ``ahb_hclk``, ``clk``
+     - two-stage synchronizer ``u_access.u_request_sync``
+     - 7.27 ns
+   * - held address, direction, write data
+     - ``ahb_hclk``, ``clk``
+     - qualified by the synchronized request
+     - 7.27 ns
+   * - acknowledge
+     - ``clk``, ``ahb_hclk``
+     - two-stage synchronizer ``u_ahb.u_acknowledge_sync``
+     - 7.27 ns
+   * - response data and error
+     - ``clk``, ``ahb_hclk``
+     - qualified by the synchronized acknowledge
+     - 7.27 ns
+   * - ``rst_n``
+     - port, both clocks
+     - reset synchronizers (see Resets)
+     - 7.27 ns from the port
+   * - ``ahb_hresetn`` into the core domain
+     - port, ``clk``
+     - reset synchronizers (see Resets)
+     - 9 + 7.27 = 16.27 ns
+
+Every bound is a maximum delay without clock latency. One core period between
+the clocks lets a held word settle before the synchronized signal that
+qualifies it is seen. ``ahb_hresetn`` is an input of ``ahb_hclk`` with the
+9 ns AHB-Lite input delay, and enters the core domain's synchronizer straight
+from its port, so its bound adds one core period to that delay. Hold between
+the two clocks and from ``rst_n`` is not checked, because the bounds replace
+it and every release is synchronized.
+
+Resets
+------
+
+There is one reset for each clock domain. Each is asserted asynchronously and
+reaches each domain through reset synchronizers of that domain, with one
+exception. The AHB-Lite slave's protocol registers take ``ahb_hresetn``
+directly, timed as an input of ``ahb_hclk``, so that a transfer in the first
+cycle after the fabric reset is served (Design review, case R4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 26
+
+   * - synchronizer
+     - clock
+     - input
+     - assertion
+     - feeds
+   * - ``u_core_reset_sync``
+     - ``clk``
+     - ``rst_n``
+     - asynchronous
+     - tiles, code register
+   * - ``u_control_reset_sync``
+     - ``clk``
+     - the one above
+     - synchronous
+     - registers, sequencer, feeder, access unit, memory enables
+   * - ``u_access.u_fabric_reset_sync``
+     - ``clk``
+     - ``ahb_hresetn``
+     - asynchronous
+     - the one below
+   * - ``u_access.u_fabric_control_sync``
+     - ``clk``
+     - the one above
+     - synchronous
+     - the access unit's handshake clear
+   * - ``u_ahb.u_core_reset_sync``
+     - ``ahb_hclk``
+     - ``rst_n``
+     - asynchronous
+     - the request flop, and through a bit synchronizer the slave's state
+
+Each synchronizer has two stages and releases on the second edge. A
+synchronous-assert stage follows an asynchronous one of the same clock, which
+stretches any reset pulse to two cycles, so it sees every reset. In test mode
+every reset synchronizer passes its input straight through, so ``rst_n`` and
+``ahb_hresetn`` reach every flop directly during scan.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+When ``rst_n`` falls, the tiles and the code register are reset at once, so
+every element shows code 2. The control logic's reset follows two edges later
+and acts on a clock edge. Every register returns to its reset value, so
+``ENABLE`` is clear and the block stays idle until it is programmed again, and
+a fire in progress stops. The register fields behind clock gates
+(``FIRE_LENGTH``, ``BEAM`` and ``LEVEL``) are reset through their gates, which
+open while the reset is asserted. The template and table memories keep their
+contents.
+
+In the fabric domain, ``rst_n`` clears the request flop at once through the
+slave's own synchronizer. The synchronized copy ends a transfer that waits for
+the core domain with ERROR, and gives ERROR to every transfer until the core
+domain is out of reset. A transfer that the core domain had taken is either
+done once or not done, and is never repeated. The port timing of these
+responses is given in Interface, section Resets.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+When ``ahb_hresetn`` falls, the slave's protocol registers and its request are
+reset at once and the transfer in progress ends. The held address and data
+have no reset and keep their values (Design review, case R3). The core domain
+sees the fabric reset through its synchronizers. An access that it had already
+taken is completed once but not acknowledged, its acknowledge is cleared, and
+it takes no new request until its copy of the fabric reset is released. The
+registers, the sequencer and a fire in progress are not affected. A transfer
+in the first cycle after ``ahb_hresetn`` rises is accepted at once and waits,
+if need be, until the core domain takes it.
 
 Reset and the memories
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The address, data and mask registers in front of each memory have no reset,
 so that a reset near a clock edge cannot move them inside the memory's hold
 window. The memory enables, and the sequencer, feeder and core-side access
 logic that drive them, take a reset whose assertion and release are both
-synchronized to ``clk``. An access therefore either completes or never
-starts, whichever reset falls.
+synchronized to ``clk`` (Design review, case S2). An access therefore either
+completes or never starts, whichever reset falls.
 
-Each memory's read data is captured exactly two cycles after its read edge,
-which the constraints state as a multicycle path and the testbench checks by
-assertion.
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ahb_hclk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 7.27 ns
+     - 20 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+
+Sign-off times both modes. The layout steps time a third constraint mode,
+``implement``, with the functional clocks and ``test_mode`` at 0 but with
+``scan_en`` left free under a 2.0 ns input budget, so that placement and
+repair also see the scan paths.
+
+Every flop is replaced by its scan twin (``sg13g2_sdfrbpq``, ``sg13g2_sdfrbp``)
+after the floorplan, and the chains are stitched by location after global
+placement. Each clock domain is cut into vertical strips of equal flop count,
+one for each chain, and each strip is walked row by row in alternating
+direction. A chain stays within one clock domain and never ends on the first
+stage of a synchronizer. Each scan output is driven by a buffer placed at the
+last flop of its chain. The repair step gives ``scan_en`` a buffer tree within
+the slew, load and fanout limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - flops per chain (first placement)
+   * - ``txbf_tile``
+     - ``scan_in[3:0]`` to ``scan_out[3:0]``
+     - ``clk``
+     - 978 or 979
+   * - ``txbf_top``
+     - ``scan_in[4:0]`` to ``scan_out[4:0]``
+     - ``clk``
+     - 528 or 529
+   * - ``txbf_top``
+     - ``scan_in[5]`` to ``scan_out[5]``
+     - ``ahb_hclk``
+     - 91
+
+At the top, chain c of tile k is reached through ``tile_scan_in[4k+c]`` and
+``tile_scan_out[4k+c]``.
+
+Port budgets and the tile boundary
+----------------------------------
+
+Port budgets count from the mean clock arrival at the level's registers, with
+a minimum delay of 0 for hold. Every input is driven through a buffer no
+stronger than ``sg13g2_buf_4``.
+
+Tile ports
+~~~~~~~~~~
+
+Abutted tiles share a cycle of 7.27 - 0.22 = 7.05 ns between the register of
+one and the register of the next. The wire across a tile is paid by the side
+that crosses it. The bus register sits at the west edge and drives the east
+edge, so the driving tile spends 5.05 ns and the receiving tile 2.0 ns. The
+code chain register also sits at the west edge and takes ``code_in`` from the
+east edge, so there the receiving tile spends 5.05 ns. The budgets of each
+pair add up to 7.05 ns, so tiles that each meet their own budgets meet each
+other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - time left inside the tile
+   * - ``bus_in_*``
+     - 5.05 ns
+     -
+     - 2.0 ns, west pins to the bus register
+   * - ``bus_out_*``
+     -
+     - 2.0 ns
+     - 5.05 ns, bus register to the east pins
+   * - ``code_in*``
+     - 2.0 ns
+     -
+     - 5.05 ns, east pins to the code chain register
+   * - ``code_out*``
+     -
+     - 5.05 ns
+     - 2.0 ns, code registers to the west pins
+   * - ``rst_n``
+     - 2.0 ns
+     -
+     - released by the top's synchronizer, recovery within the rest
+   * - ``scan_in*``, ``scan_out*``
+     - 2.0 ns
+     - 2.0 ns
+     -
+
+Each tile output sees the input buffer of an abutted neighbour and under
+30 um of wire, about 6 fF, taken as 10 fF. At the top, the feeder's bus
+register drives tile 0's ``bus_in`` pins within the 5.05 ns budget, and the
+path from tile 0's ``code_out`` pins to the code register has the 5.05 ns of
+that port less the code register's early clock.
+
+Top ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - load
+   * - ``fire``
+     - ``clk``
+     - 3.3 ns
+     -
+     -
+   * - ``code[47:0]``
+     - ``clk``
+     -
+     - 2.6 ns
+     - 10 fF
+   * - AHB-Lite inputs, ``ahb_hresetn`` included
+     - ``ahb_hclk``
+     - 9.0 ns
+     -
+     -
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - ``ahb_hclk``
+     -
+     - 10.0 ns
+     - 20 fF
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``, ``tile_scan_in``,
+       ``tile_scan_out``
+     - ``clk``
+     - 2.0 ns
+     - 2.0 ns
+     - 10 fF
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``ahb_hclk``
+     - 2.0 ns
+     - 2.0 ns
+     - 10 fF
+   * - ``rst_n``
+     - none
+     - bounded at 7.27 ns (see Crossings)
+     -
+     -
+
+The code bus ends at the abutting pulser interface, whose input buffer and
+under 50 um of wire are taken as 10 fF. The AHB-Lite outputs run to the
+fabric bridge, taken as 20 fF. ``scan_en`` and ``test_mode`` are fixed in each
+mode.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile outline is derived from the synthesized cell area with every flop at
+the area of its scan twin (63.5 um2 for ``sg13g2_sdfrbpq_1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - cell area with scan flops
+     - 435,605 um2
+   * - core area at 58% utilization
+     - 751,043 um2
+   * - core width at 1:2, sqrt(751,043 / 2)
+     - 612.80 um, 1,277 sites of 0.48 um = 612.96 um
+   * - die width, with 3.84 um margins
+     - 620.64 um
+   * - rows, (2 x 620.64 - 2 x 7.56) / 3.78
+     - 324 rows of 3.78 um = 1,224.72 um
+   * - die height, with 7.56 um margins
+     - 1,239.84 um
+   * - utilization, aspect
+     - 58.03%, 1:1.998
+
+The floorplan step computes these from the netlist, so the outline follows the
+synthesis until the RTL is frozen.
+
+Tile pins
+~~~~~~~~~
+
+The bus and the code chain use 277 pin slots on each long edge, on Metal3, at
+a pitch of about 4.42 um. Each slot holds one bus bit or one code bit at the
+same height on both edges, ``bus_in_*`` and ``code_out*`` on the west edge and
+``bus_out_*`` and ``code_in*`` on the east edge, so abutted tiles connect pin
+to pin. The edge is cut into four bands from the south, one for each element.
+Band e holds a quarter of the bus bits in field order (``word``, ``aux``,
+``kind``, ``pos``) and the code bits 3e to 3e+2 of every tile's 12, so that the
+code chain of element e stays in its band.
+
+The service pins are on the south edge, on Metal2, 19.2 um apart with ``clk``
+at the middle. West to east they are ``scan_in[0]`` to ``scan_in[3]``,
+``rst_n``, ``test_mode``, ``clk``, ``scan_en`` and ``scan_out[0]`` to
+``scan_out[3]``. Placement is driven by timing, with no fences.
+
+Top die
+~~~~~~~
+
+The top is derived from the tile outline and the SRAM sizes (the 256x48 macro
+is 596.48 x 118.78 um, the 256x32 macro 416.64 x 118.78 um). West to east it
+holds the SRAM column, the feeder column and the four tiles abutted in a row,
+over a south strip that carries the code bus west past the SRAMs to its pins
+and the clock, reset and scan nets to each tile's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - core margins
+     - east and west, north and south
+     - 10.08 um, 11.34 um
+   * - south strip
+     -
+     - 60.48 um
+   * - SRAM column
+     - 20.16 um halo each side of the 596.48 um macros, snapped to sites
+     - x from 10.08 to 647.04 um
+   * - feeder column
+     -
+     - 250.08 um, x from 647.04 to 897.12 um
+   * - tile row
+     - 4 x 620.64 um, no channel
+     - x from 897.12 to 3379.68 um, y from 71.82 um
+   * - die width
+     - 897.12 + 4 x 620.64 + 10.08
+     - 3,389.76 um
+   * - die height
+     - 71.82 + 1,239.84 + 30.24 north strip + 11.34, in rows of 3.78 um
+     - 1,353.24 um
+
+The SRAMs stand in three facing pairs, south to north: beams 0 and 1, beams 2
+and 3, the two tables. The lower macro of a pair is mirrored (MX) and the
+upper is not, so that both rows of pins face the band of feeder logic between
+them. The column is as tall as the tile row, with 40.32 um between pairs, so
+each band is (1,239.84 - 2 x 40.32) / 3 - 2 x 118.78 = 148.84 um high. Rows
+are cut within the 20.16 um halo around every SRAM. The feeder column holds
+the schedule array and the bus register against tile 0's west edge.
+
+Top pins
+~~~~~~~~
+
+Every top pin is on the south edge, on Metal2. West to east:
+
+1. ``code[0]`` to ``code[47]`` in element order, under the SRAM column.
+2. The AHB-Lite group, from the feeder column east, in this order:
+   ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr[0]`` to
+   ``ahb_haddr[15]``, ``ahb_htrans[0]``, ``ahb_htrans[1]``, ``ahb_hwrite``,
+   ``ahb_hsize[0]`` to ``ahb_hsize[2]``, ``ahb_hburst[0]`` to
+   ``ahb_hburst[2]``, ``ahb_hprot[0]`` to ``ahb_hprot[3]``,
+   ``ahb_hmastlock``, ``ahb_hready``, ``ahb_hwdata[0]`` to ``ahb_hwdata[31]``,
+   ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[0]`` to ``ahb_hrdata[31]``.
+3. ``clk`` at the middle of the tile row, then the narrow pins ``rst_n``,
+   ``fire``, ``scan_en``, ``test_mode``, the top chains in pairs
+   (``scan_in[0]``, ``scan_out[0]`` to ``scan_in[5]``, ``scan_out[5]``) and
+   the tile chains in pairs (``tile_scan_in[0]``, ``tile_scan_out[0]`` to
+   ``tile_scan_in[15]``, ``tile_scan_out[15]``).
+
+The positions are given in Integration notes, section Pin order.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - supply
+   * - ``txbf_tile``
+     - Metal2 to Metal4 (Metal1 inside the cells)
+     - Metal1 rails, Metal4 straps, Metal5 straps as the supply pins
+   * - ``txbf_top``
+     - Metal2 to TopMetal1
+     - Metal1 rails, TopMetal1 straps as the supply pins, Metal5 straps over
+       the SRAMs' Metal4 supply pins
+
+TopMetal2 belongs to the chip.
+
+Power
+-----
+
+The tile's grid has 0.44 um Metal1 rails on every row, and 1.8 um straps on
+Metal4 (north to south) and Metal5 (east to west) at a pitch of 50 um. The
+Metal5 straps are the tile's supply pins.
+
+The top's grid has Metal1 rails and TopMetal1 straps 10 um wide at a pitch of
+120 um (north to south) over the whole die, joined by via stacks. The SRAMs'
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north to south on Metal4,
+so each SRAM gets 4 um Metal5 straps at a pitch of 20 um across them, joined
+to TopMetal1. The TopMetal1 straps drop onto the tiles' Metal5 straps where
+they cross. The TopMetal1 straps are the top's supply pins.
+
+The static IR drop is at most 3% of the supply on each rail. Drops add through
+the hierarchy, so the limit is split between the levels. At most 1.5% is spent
+inside the tile, from its Metal5 straps to its cells, and at most 1.5% at the
+top, from its TopMetal1 straps to its cells and to the tiles' straps.
+
+Verification plan
+-----------------
+
+The Python model is bit-exact to this specification and writes the expected
+codes of every fire into the case files that the testbench plays. The
+self-checking top-level testbench drives both clocks and the AHB-Lite port,
+compares ``code`` with the model's codes in every cycle of every fire, and
+checks code 2 in every element between fires and during a core reset. The
+tiles are tested where they stand, through the top. Each run is named by its
+``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - run
+     - covers
+     - review cases
+   * - ``workload``
+     - sustained fires of 1,200 to 2,000 samples over both tables and four
+       events, a table written and swapped while armed. Gives the activity
+       for power.
+     -
+   * - ``delay_phases``
+     - every t_s modulo 32 in every tile, one- and two-word templates at zero
+       and small delays
+     - R7
+   * - ``quantizer_edges``
+     - ties below, at and above zero, saturation with a held full-scale sum
+       and L4 below 8191, outer levels at and equal at the bounds, levels out
+       of order, equal levels, dwells of 0 to 15, outer swings, a fire ending
+       inside a dwell
+     - R1, R5
+   * - ``back_to_back``
+     - fires as soon as armed, cut while pulses play, fire lengths of both
+       parities with a template still playing, fires of 1 and 2 samples
+     - R2, S4
+   * - ``pingpong``
+     - one to four events, swaps while armed and during a fire, idle table
+       and ``STATUS`` writes while armed, disable and enable
+     -
+   * - ``config_while_armed``
+     - reset values and bit masks, ERROR responses, ``MISSED``, templates,
+       ``BASE``, levels, dwell, lengths and the table changed while armed
+     - S1
+   * - ``ahb_access``
+     - every register and memory word, every ERROR case, IDLE and BUSY
+       transfers, transfers back to back, template reads during and just
+       before a fire, template writes during a fire
+     - R8, S3
+   * - ``reset_core``
+     - a core reset at each phase of a write and a read, swept across
+       transfers, during table and template writes with read-back of the
+       neighbouring words, while transfers wait, mid-fire, and a transfer in
+       the first cycle after it
+     - R3, R10, S2
+   * - ``reset_fabric``
+     - a fabric reset at each phase of a transfer, swept across transfers,
+       mid-fire, and a write and a read in the first cycle after it
+     - R3, R4
+
+Every run reports ``BENCH PASS`` or ``BENCH FAIL``. The first fire with an
+active code gives ``FIGURE latency_cycles``, which must be 17 (see Fire
+sequence and latency). The workload gives ``FIGURE codes_per_cycle``, the
+element codes that match the model per core cycle of its fires, which must be
+16. The memory wrappers' assertions (see Memory reads) are active in every
+run.
+
+Beyond the sign-off checks, the project's own scripts cover a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across the tiles and the top, the
+agreement of the tile's timing models with the routed, extracted tile within
+60 ps, and the insertion delay and skew limits above.
