@@ -20,3 +20,6 @@ PNR_READ = $(PNR) -exit
 
 # Equivalence of a netlist with the RTL: tools/equiv.sh LEVEL NETLIST
 EQUIV_RUN = tools/equiv.sh
+
+# Testbench runs with the memory assertions bound in: tools/run_bench.sh ENGINE [PLUSARGS]
+BENCH_RUN = tools/run_bench.sh $(SIM)

@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Top-level testbench runs in poppy or Verilator
+# Usage: tools/run_bench.sh [poppy|verilator] [PLUSARGS...]
+# Without plusargs every run listed in designs/txbf_top.json is made. The memory access
+# assertions in tb/sram_binds.sv are bound into the RTL here; gate-level runs leave them out.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+engine=${1:-poppy}
+shift || true
+design=designs/txbf_top.json
+work=build/tb/$engine
+mkdir -p "$work"
+
+# Read the sources, runs and core clock period from the design description
+json() {
+  python3 -c "import json, sys; d = json.load(open('$design')); $1"
+}
+mapfile -t rtl < <(json 'print("\n".join(d["files"]))')
+mapfile -t bench < <(json 'print("\n".join(d["bench"]["files"]))')
+period=$(json 'print(d["clocks"][0]["period_ns"])')
+top=$(json 'print(d["bench"]["top"])')
+if [ $# -gt 0 ]; then
+  runs=("$@")
+else
+  mapfile -t runs < <(json 'print("\n".join(d["bench"]["plusargs"]))')
+fi
+
+# Copy the clock gate cell and its primitive out of the kit's cell library
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cells=$work/kit_cells.v
+{
+  grep -m1 timescale "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  awk '/^primitive ihp_latch /,/^endprimitive/' "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  echo '`celldefine'
+  awk '/^module sg13g2_slgcp_1 /,/^endmodule/' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  echo '`endcelldefine'
+} > "$cells"
+grep -q "module sg13g2_slgcp_1" "$cells"
+memories=(
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+)
+checks=(tb/sram_checks.sv tb/sram_binds.sv)
+sources=("$cells" "${memories[@]}" "${rtl[@]}" "${bench[@]}" "${checks[@]}")
+
+# Build once for Verilator
+if [ "$engine" = verilator ]; then
+  echo "building with Verilator in $work"
+  verilator --binary --timing --assert -Wno-fatal -DFUNCTIONAL -j 8 --top-module "$top" \
+    -Mdir "$work/obj" -o simv "${sources[@]}" > "$work/build.log" 2>&1 ||
+    { tail -20 "$work/build.log"; exit 1; }
+elif [ "$engine" != poppy ]; then
+  echo "unknown engine $engine (poppy or verilator)"
+  exit 2
+fi
+
+# Make each run and judge its log
+failed=0
+for run in "${runs[@]}"; do
+  read -r -a arguments <<< "$run"
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log=$work/$name.log
+  start=$(date +%s.%N)
+  status=0
+  if [ "$engine" = verilator ]; then
+    "$work/obj/simv" "${arguments[@]}" "+period_ns=$period" > "$log" 2>&1 || status=$?
+  else
+    poppy sim --top "$top" --threads 4 --cache "$work/cache" -nospecify +define+FUNCTIONAL \
+      "${sources[@]}" "${arguments[@]}" "+period_ns=$period" > "$log" 2>&1 || status=$?
+  fi
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] &&
+     ! grep -q -E 'BENCH FAIL|%Error|Assertion failed|^ERROR' "$log"; then
+    printf '%-28s PASS  %6.1f s\n' "$name" "$seconds"
+  else
+    printf '%-28s FAIL  %6.1f s  (%s)\n' "$name" "$seconds" "$log"
+    failed=1
+  fi
+done
+exit $failed
