@@ -3,9 +3,9 @@
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
 
-.PHONY: ci ci-model ci-bench ci-flow ci-equiv ci-early
+.PHONY: ci test ci-model ci-sim ci-bench ci-flow ci-equiv ci-early
 
-ci: ci-model ci-bench ci-flow ci-equiv ci-early
+ci: ci-model ci-sim ci-bench ci-flow ci-equiv ci-early
 	@echo "ci: every check passed"
 
 # Model unit tests, and the committed cases equal to what the generator writes
@@ -13,6 +13,12 @@ ci-model:
 	python3 -m pytest -q model/test_model.py
 	python3 model/gen_cases.py
 	git diff --exit-code -- tests/cases
+
+# Model and testbench on the RTL in the project's simulator, with the memory assertions
+test: ci-model ci-sim
+
+ci-sim:
+	$(BENCH_RUN)
 
 # Testbench on the RTL, at both levels
 ci-bench:

@@ -64,6 +64,8 @@
       "+test=pingpong",
       "+test=config_while_armed",
       "+test=ahb_access",
+      "+test=sequencer",
+      "+test=fire_access",
       "+test=reset_core",
       "+test=reset_fabric"
     ],
