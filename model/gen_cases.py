@@ -104,7 +104,7 @@ class Case:
         else:
             raise ModelError("STATUS read while setup may run")
 
-    # Memory and register helpers
+    # Memory and register access
 
     def write_template(self, beam, word, samples):
         base = 0x0800 * beam + 8 * (word % 256)

@@ -31,7 +31,7 @@ class ModelError(Exception):
     pass
 
 
-# Fixed-point helpers
+# Fixed-point arithmetic
 
 def signed(value, bits):
     value &= (1 << bits) - 1

@@ -1,0 +1,14 @@
+// Clock gate cell model
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE, CLK, SCE;
+  reg enable;
+
+  // The enable latch is open while the clock is low
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable <= GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
