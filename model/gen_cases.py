@@ -172,6 +172,9 @@ class Case:
         templates, entries, levels, dwell, fire_length = self.model.setup_copy
         played = fire_length + 1
         midpoints = [levels[i] + levels[i + 1] for i in range(4)]
+        for i, h in enumerate(midpoints):
+            if h >= 16382:
+                self.coverage.add(f"compare {i} never holds")
         for element_trace in self.model.trace:
             code, error, count = 2, 0, 15
             for t, (x, v, new_code, new_error, new_count) in enumerate(element_trace):
@@ -186,6 +189,12 @@ class Case:
                         self.coverage.add("negative saturation")
                     if (x, error, v, new_code, new_error) == (8000, 1000, 8191, 4, 2191):
                         self.coverage.add("saturation figure")
+                    if x + error > 8191 and new_code == 1:
+                        self.coverage.add("positive saturation at code 1")
+                    if x + error < -8192 and new_code == 2:
+                        self.coverage.add("negative saturation at code 2")
+                    if v == x + error and v - levels[2] < -8192 and new_code == 2:
+                        self.coverage.add("error below range at code 2")
                     request = sum(2 * v >= h if h < 0 else 2 * v > h for h in midpoints)
                     if code == 0 and request == 4 and count >= dwell:
                         self.coverage.add("swing up")
@@ -408,6 +417,30 @@ def quantizer_edges():
         [(60, 63), (5, 63), off, (60, 63)],
     ])
     fire_with((0, 0, 0, 0, 0), 3, 300, [])
+
+    # Repeat each scenario in the four elements of one tile
+    def per_tile(*scenarios):
+        return [scenario for scenario in scenarios for _ in range(ELEMENTS // len(scenarios))]
+
+    # Upper four levels at the top bound, so that x + e above the range picks
+    # code 1 and the next codes depend on its error constant.
+    fire_with((-8192, 8191, 8191, 8191, 8191), 3, 300, per_tile(
+        [off, (10, 63), off, off],
+        [off, (10, 63), off, (100, 2)],
+        [(84, 50), (62, 63), (8, 63), (75, 63)],
+        [(98, 63), (14, 63), (55, 63), (118, 50)],
+    ))
+    case.require("positive saturation at code 1", "compare 2 never holds")
+
+    # Upper three levels at the top bound, code 2 held by the dwell while the
+    # sum falls, so that v - L2 and then x + e leave the range at code 2.
+    fire_with((-7000, -3500, 8191, 8191, 8191), 15, 300, per_tile(
+        [(40, 30), (45, 63), (10, 30), (42, 63)],
+        [off, (0, 8), off, off],
+        [(91, 40), (59, 30), (143, 30), (44, 30)],
+        [(122, 40), (22, 8), (140, 16), (69, 8)],
+    ))
+    case.require("negative saturation at code 2", "error below range at code 2")
     case.save()
 
 

@@ -93,6 +93,14 @@ def test_error_saturates_while_held():
     assert run(LEVELS, 8, [-8192], code=4, count=1) == [(4, -8192, 2)]
 
 
+def test_saturation_at_inner_codes():
+    top = [-8192, 8191, 8191, 8191, 8191]
+    assert run(top, 0, [-7875, 7875, 7875]) == [(0, 317, 1), (1, 0, 1), (1, -316, 2)]
+    upper = [-7000, -3500, 8191, 8191, 8191]
+    assert run(upper, 0, [8191]) == [(2, 0, 15)]
+    assert run(upper, 15, [-7879, -7879], code=2, count=1) == [(2, -8192, 2), (2, -8192, 3)]
+
+
 # Whole fires
 
 def test_fire_ends_inside_dwell():
