@@ -325,8 +325,11 @@ fire, and sets every element's code to 2. The slave sees the core reset
 through a two-flop synchronizer. A transfer that waits for the core domain
 when ``rst_n`` falls ends with ERROR within three fabric cycles, and every
 transfer while the core domain is in reset gets ERROR. Once ``rst_n`` has
-been high for four fabric cycles, transfers are served again, and the core
-control logic runs four core cycles after ``rst_n`` rises. A core reset during
+been high for four fabric cycles, transfers are served again. The core
+control logic is released through two synchronizer stages of two edges each.
+A ``fire`` pulse is first seen when it is sampled at the sixth ``clk`` edge
+after ``rst_n`` rises, and is then counted in ``MISSED`` because the block is
+not armed. A pulse sampled at an earlier edge is ignored and not counted. A core reset during
 a memory write either completes the write or never starts it. It never writes
 another word.
 

@@ -175,10 +175,14 @@ class Case:
         for i, h in enumerate(midpoints):
             if h >= 16382:
                 self.coverage.add(f"compare {i} never holds")
-        for element_trace in self.model.trace:
+        for element, element_trace in enumerate(self.model.trace):
             code, error, count = 2, 0, 15
             for t, (x, v, new_code, new_error, new_count) in enumerate(element_trace):
                 if t < played:
+                    if v == x + error and v - levels[2] > 8191 and new_code == 2:
+                        self.coverage.add(f"error above range at code 2 in element {element}")
+                    if t == 0 and dwell == 15 and new_code != 2:
+                        self.coverage.add(f"code change at the origin with dwell 15 in element {element}")
                     for h in midpoints:
                         if 2 * v == h:
                             self.coverage.add("tie below zero" if h < 0 else
@@ -214,6 +218,11 @@ class Case:
         missing = [item for item in items if item not in self.coverage]
         if missing:
             raise ModelError(f"{self.name}: not covered: {', '.join(missing)}")
+
+    def require_every_element(self, item):
+        missing = [str(e) for e in range(ELEMENTS) if f"{item} in element {e}" not in self.coverage]
+        if missing:
+            raise ModelError(f"{self.name}: not covered: {item} in elements {', '.join(missing)}")
 
     def save(self):
         path = CASE_DIRECTORY / f"{self.name}.case"
@@ -441,6 +450,29 @@ def quantizer_edges():
         [(122, 40), (22, 8), (140, 16), (69, 8)],
     ))
     case.require("negative saturation at code 2", "error below range at code 2")
+
+    # A dwell of 15 still lets the first sample change code, because the count starts
+    # at 15. Each element gets a strong sum from the origin, each tile all four requests.
+    strong = {0: (3, (0, 50)), 1: (0, (0, 20)), 3: (1, (0, 20)), 4: (2, (0, 63))}
+    scenarios = []
+    for e in range(ELEMENTS):
+        beam, setting = strong[(0, 1, 3, 4)[(e + e // 4) % 4]]
+        beam_settings = [(rng.randint(1, 150), rng.choice((0, 8, 16, 31))) for _ in range(BEAMS)]
+        beam_settings[beam] = setting
+        scenarios.append(beam_settings)
+    fire_with(STANDARD_LEVELS, 15, 200, scenarios)
+    case.require_every_element("code change at the origin with dwell 15")
+
+    # Only L2 at the bottom bound, so every v from 0 up asks for code 2 and v - L2 leaves
+    # the range at the top.
+    scenarios = []
+    for e in range(ELEMENTS):
+        beam_settings = [(rng.randint(1, 150), rng.choice((0, 8, 16, 31))) for _ in range(BEAMS)]
+        if e % 4 == 1:
+            beam_settings[2] = (0, 8)
+        scenarios.append(beam_settings)
+    fire_with((8191, 8191, -8192, 8191, 8191), 1, 200, scenarios)
+    case.require_every_element("error above range at code 2")
     case.save()
 
 
@@ -655,10 +687,45 @@ def config_while_armed():
     case.save()
 
 
+# Long fire
+
+def long_fire():
+    case = Case("long_fire", 707, "a fire of more than 8192 samples, templates read in every slot")
+    rng = case.random
+
+    # Beams 0 and 1 start in the first round everywhere, so that the feeder reads them
+    # in every slot of rounds 2 to 45. Beams 2 and 3 play short pulses up to the end.
+    case.note("load templates")
+    beams = [(0x00, 48), (0x40, 48), (0x80, 12), (0xC0, 12)]
+    for b, (base, length) in enumerate(beams):
+        shape = pulse(rng, length, rng.randint(1500, 2047), rng.choice((1, 2, 3)), noise=80)
+        case.load_template(b, base, shape)
+
+    length = 8300
+    entries = []
+    for _ in range(ELEMENTS):
+        entries.append(table_entry(rng.randint(0, 31), rng.randint(16, 40), rng.getrandbits(32)))
+        entries.append(table_entry(rng.randint(0, 31), rng.randint(16, 40), rng.getrandbits(32)))
+        entries.append(table_entry(rng.randint(0, length), rng.randint(20, 63), rng.getrandbits(32)))
+        entries.append(table_entry(rng.randint(length - 400, length), rng.randint(20, 63)))
+    case.note("load table 0, event 0")
+    case.load_event(0, 0, entries)
+
+    # These levels give codes other than 2 even for a zero sum
+    case.configure(fire_length=length, dwell=2, levels=(-3000, -1000, 500, 2000, 4000),
+                   beams=beams, events=1)
+    case.write(CONTROL, 1)
+    case.wait_armed()
+    case.note(f"fire {length} samples")
+    case.fire()
+    case.require("pulse cut at end")
+    case.save()
+
+
 def main():
     CASE_DIRECTORY.mkdir(parents=True, exist_ok=True)
     for generate in (workload, delay_phases, quantizer_edges, back_to_back, pingpong,
-                     config_while_armed):
+                     config_while_armed, long_fire):
         generate()
     return 0
 

@@ -99,6 +99,13 @@ def test_saturation_at_inner_codes():
     upper = [-7000, -3500, 8191, 8191, 8191]
     assert run(upper, 0, [8191]) == [(2, 0, 15)]
     assert run(upper, 15, [-7879, -7879], code=2, count=1) == [(2, -8192, 2), (2, -8192, 3)]
+    bottom = [8191, 8191, -8192, 8191, 8191]
+    assert run(bottom, 1, [0, 0, -1000]) == [(2, 8191, 15), (2, 8191, 15), (2, 8191, 15)]
+
+
+def test_first_sample_changes_code_at_dwell_15():
+    assert run(LEVELS, 15, [7875, 0]) == [(4, 1875, 1), (4, -4125, 2)]
+    assert run(LEVELS, 15, [-2500]) == [(1, 500, 1)]
 
 
 # Whole fires

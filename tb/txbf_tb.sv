@@ -1017,6 +1017,9 @@ module txbf_tb;
       "in_fire", "fabric_reset_in_fire", "core_reset_in_fire":
         if (!hook_done && samples >= 300)
           hook_active = 1'b1;
+      "writes_in_fire":
+        if (!hook_done && samples >= 4096)
+          hook_active = 1'b1;
       "read_before_fire": begin
         int beam;
         beam = fire_number % 4;
@@ -1116,6 +1119,45 @@ module txbf_tb;
         read_shadow(FIRE_LENGTH);
         $display("[cycle %0d] fabric reset during the fire done", cycle);
       end
+      "writes_in_fire": begin
+        int write_count;
+        int rewrite_count;
+        write_count = 0;
+        rewrite_count = 0;
+        spare_words.delete();
+
+        // Write while the feeder reads beams 0 and 1 in every slot, rounds 2 to 45 of the
+        // fire. Every third write stores a word that the fire plays with its own samples.
+        wait (cycle == window_start + 60);
+        for (int k = 0; cycle < window_start + 1350; k++) begin
+          int beam;
+          logic [31:0] beam_register;
+          logic [15:0] address;
+          if (k % 3 == 2) begin
+            int word;
+            int half;
+            beam = k / 3 % 2;
+            beam_register = register_value(BEAM + 16'(4 * beam));
+            word = int'(beam_register[7:0]) + 7 * k % int'(beam_register[24:16]);
+            half = k / 3 % 2;
+            address = template_address(beam, word, half);
+            write_okay(address, sign_pair(template_mirror[beam][4 * (word % 256) + 2 * half],
+                                          template_mirror[beam][4 * (word % 256) + 2 * half + 1]));
+            rewrite_count++;
+          end else begin
+            beam = k % 4;
+            beam_register = register_value(BEAM + 16'(4 * beam));
+            address = template_address(beam, int'(beam_register[7:0] + beam_register[24:16]) + k / 4 % 8,
+                                       k / 32 % 2);
+            write_okay(address, $urandom());
+            write_count++;
+          end
+          spare_words.push_back(address);
+        end
+        check_status(32'h2, 32'h3, "after template writes in a long fire");
+        $display("[cycle %0d] %0d unused and %0d played template words written during the fire",
+                 cycle, write_count, rewrite_count);
+      end
       "core_reset_in_fire": begin
         wait (cycle == window_start + 40);
         #(0.29 * period_ns);
@@ -1133,7 +1175,7 @@ module txbf_tb;
     if (!hook_active)
       return;
     case (hook_mode)
-      "in_fire": begin
+      "in_fire", "writes_in_fire": begin
         foreach (spare_words[i])
           read_shadow(spare_words[i]);
         hook_done = 1'b1;
@@ -1150,8 +1192,10 @@ module txbf_tb;
   task automatic test_fire_access();
     string accesses_case = "workload";
     string timing_case = "pingpong";
+    string long_case = "long_fire";
     void'($value$plusargs("accesses_case=%s", accesses_case));
     void'($value$plusargs("timing_case=%s", timing_case));
+    void'($value$plusargs("long_case=%s", long_case));
 
     $display("[cycle %0d] template and table accesses during a fire", cycle);
     hook_mode = "in_fire";
@@ -1165,6 +1209,14 @@ module txbf_tb;
     play_case(timing_case);
     $display("[cycle %0d] template reads in flight at the pulse: %0d OKAY, %0d ERROR",
              cycle, hook_reads_okay, hook_reads_error);
+
+    $display("[cycle %0d] template writes during a long fire", cycle);
+    core_reset(8);
+    hook_mode = "writes_in_fire";
+    hook_done = 1'b0;
+    play_case(long_case);
+    if (!hook_done)
+      fail($sformatf("%s has no fire of 4096 samples or more", long_case));
     hook_mode = "";
   endtask
 
@@ -1313,6 +1365,41 @@ module txbf_tb;
     end
   endtask
 
+  // Each reset synchronizer releases on its second edge, so the control logic leaves reset
+  // at the fourth edge after rst_n rises and the fire input register first takes fire at the
+  // fifth. A pulse sampled there meets the register's reset value and is not counted in
+  // MISSED; one sampled at the sixth edge is. A short reset has no clock edge while low.
+  task automatic fire_at_release(input bit short_reset, input int pulse_edge);
+    int missed;
+    string length;
+    missed = pulse_edge > 5 ? 1 : 0;
+    if (short_reset)
+      length = "short";
+    else
+      length = "long";
+    @(negedge clk);
+    #(0.05 * period_ns);
+    assert_core_reset();
+    if (short_reset) begin
+      #(0.3 * period_ns);
+    end else begin
+      core_cycles(3);
+      #(0.35 * period_ns);
+    end
+    fork
+      release_core_reset();
+      begin
+        repeat (pulse_edge - 1) @(negedge clk);
+        fire = 1'b1;
+        @(negedge clk);
+        fire = 1'b0;
+      end
+    join
+    check_status(status_word(missed, 0, 0, 0), 32'hFFFF_FFFF,
+                 $sformatf("after a %s core reset and a pulse at edge %0d of the release",
+                           length, pulse_edge));
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     logic error;
@@ -1391,6 +1478,10 @@ module txbf_tb;
       $display("  write as the core reset ends, release %0d: %s", k, error ? "ERROR" : "OKAY");
       check_registers("after a transfer at the release");
     end
+
+    $display("[cycle %0d] fire pulses at the core reset release", cycle);
+    for (int k = 0; k < 4; k++)
+      fire_at_release(k % 2 == 1, 5 + k / 2);
 
     $display("[cycle %0d] core reset during a fire", cycle);
     configure_zero_input(255, 3);
