@@ -20,10 +20,10 @@ test: ci-model ci-sim
 ci-sim:
 	$(BENCH_RUN)
 
-# Testbench and mutants on the RTL, at both levels
+# Testbench, coverage and mutants on the RTL, at both levels
 ci-bench:
-	$(SIGNOFF) run signoff/txbf_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/tile_bench
-	$(SIGNOFF) run signoff/txbf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_bench
+	$(SIGNOFF) run signoff/txbf_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_bench
+	$(SIGNOFF) run signoff/txbf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_bench
 
 # Tile flow through global placement, with the floorplan and scan targets
 ci-flow: global-tile check-tile

@@ -91,7 +91,7 @@ First review
      - minor
      - Such a read gets an ERROR response. Writes use the cycles that the
        feeder leaves free.
-     - ``ahb_access`` (template read and write during a fire)
+     - ``fire_access`` (template reads and writes during a fire)
    * - R9
      - With the tiles' trees at 2.7 ns and 1 ns of top trunk, a code
        register balanced to the tile flops misses the 2.6 ns output budget.
@@ -143,7 +143,7 @@ Second review
        seen while armed. The feeder's first read of a fire is four edges
        after the fire register. Setup starts only after a granted read is
        captured.
-     - ``ahb_access`` (template read just before a fire)
+     - ``fire_access`` (template read in flight at the fire pulse)
    * - S4
      - For one parity of the fire length the stop falls on a stream word.
        Either the word is lost or the fire is one cycle too long.

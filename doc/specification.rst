@@ -1071,14 +1071,26 @@ tiles are tested where they stand, through the top. Each run is named by its
      - S1
    * - ``ahb_access``
      - every register and memory word, every ERROR case, IDLE and BUSY
-       transfers, transfers back to back, template reads during and just
-       before a fire, template writes during a fire
+       transfers, transfers back to back
+     -
+   * - ``sequencer``
+     - ``MISSED`` counting in every state, arming time, setup restarted or
+       not by each kind of write, register writes during a fire, event wrap,
+       disable while armed and while firing, swaps, memory reads during setup
+       and during a fire
+     - S1
+   * - ``fire_access``
+     - during a fire of a case and a fire of 8,300 samples: template reads
+       get ERROR, table reads are served, template writes in the free cycles
+       land and read back while the codes still match the model; a template
+       read in flight at the fire pulse, swept over the pulse's cycle
      - R8, S3
    * - ``reset_core``
      - a core reset at each phase of a write and a read, swept across
        transfers, during table and template writes with read-back of the
-       neighbouring words, while transfers wait, mid-fire, and a transfer in
-       the first cycle after it
+       neighbouring words, while transfers wait, mid-fire, a transfer in
+       the first cycle after it, and fire pulses at the edges around the
+       reset's release
      - R3, R10, S2
    * - ``reset_fabric``
      - a fabric reset at each phase of a transfer, swept across transfers,
