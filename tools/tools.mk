@@ -11,9 +11,10 @@ THREADS ?= 8
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # Layout steps run one script each. The floorplan step reads the constraints first and runs
-# strict, so that a constraint that matches nothing stops it (LPN-0300).
-PNR_RUN = $(PNR) -exit
-PNR_STRICT_RUN = $(PNR) --no-guess -exit
+# strict, so that a constraint that matches nothing stops it (LPN-0300). The steps source the
+# hooks in tools/hooks, which hold the options of laypnr's own.
+PNR_RUN = FLOW_HOOKS=tools/hooks $(PNR) -exit
+PNR_STRICT_RUN = FLOW_HOOKS=tools/hooks $(PNR) --no-guess -exit
 
 # Scripts that only read a database
 PNR_READ = $(PNR) -exit
