@@ -13,6 +13,9 @@ SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TILE := $(BUILD)/txbf_tile
 TOP := $(BUILD)/txbf_top
 
+# The SRAMs' empty placeholder cells have no layout; the merge numbers the second copy
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$$[0-9]+)?
+
 design_files = $(if $(wildcard $(DESIGNS)/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json))
 
 # Rewrite a stage's stamp only when the content of its inputs or its settings change, so
@@ -21,14 +24,18 @@ stamp = mkdir -p $(dir $(1)) && { echo '$(strip $(3))'; sha256sum $(2); } > $(1)
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 
 KIT_VIEWS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-FLOW_COMMON := flow/settings.tcl flow/tracks.tcl flow/scan.tcl tools/tools.mk $(KIT_VIEWS)
+KIT_CORNERS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM)/rcx_patterns.rules
+FLOW_COMMON := flow/settings.tcl flow/tracks.tcl flow/scan.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl) $(KIT_VIEWS) $(KIT_CORNERS)
 
 SRAM_48 := RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_32 := RM_IHPSG13_1P_256x32_c2_bm_bist
-# A macro view from the platform where it has one, else from the kit
+# A macro's layout views from the platform where it has them, else from the kit, and its
+# Liberty from the kit, whose load limits the platform's copy lost
 sram_view = $(firstword $(wildcard $(PLATFORM)/$(1)) $(SRAM_KIT)/$(1))
-SRAM_LIBS := $(foreach sram,$(SRAM_48) $(SRAM_32),$(call sram_view,lib/$(sram)_slow_1p08V_125C.lib))
-SRAM_VIEWS := $(foreach sram,$(SRAM_48) $(SRAM_32),$(call sram_view,lef/$(sram).lef)) $(SRAM_LIBS)
+SRAM_LIBS := $(foreach sram,$(SRAM_48) $(SRAM_32),$(SRAM_KIT)/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_CORNER_LIBS := $(foreach sram,$(SRAM_48) $(SRAM_32),$(foreach corner,typ_1p20V_25C fast_1p32V_m55C,$(SRAM_KIT)/lib/$(sram)_$(corner).lib))
+SRAM_VIEWS := $(foreach sram,$(SRAM_48) $(SRAM_32),$(call sram_view,lef/$(sram).lef)) $(SRAM_LIBS) $(SRAM_CORNER_LIBS)
+SRAM_GDS := $(foreach sram,$(SRAM_48) $(SRAM_32),$(call sram_view,gds/$(sram).gds))
 
 # Level settings
 txbf_tile_FILES := $(call design_files,txbf_tile)
@@ -36,26 +43,41 @@ txbf_tile_RESETS := rst_n
 txbf_tile_BLACKBOXES :=
 txbf_tile_MACRO_LIBS :=
 txbf_tile_VIEWS :=
+txbf_tile_LEFS :=
+txbf_tile_GDS :=
+txbf_tile_PICTURE_WIDTH := 400
 
-TILE_VIEWS := $(TILE)/views/txbf_tile.lef $(TILE)/views/txbf_tile_slow.lib
+TILE_VIEWS := $(TILE)/views/txbf_tile.lef $(TILE)/views/txbf_tile_slow.lib $(TILE)/views/txbf_tile_typ.lib $(TILE)/views/txbf_tile_fast.lib
 txbf_top_FILES := $(call design_files,txbf_top)
 txbf_top_RESETS := rst_n ahb_hresetn
 txbf_top_BLACKBOXES := txbf_tile
 txbf_top_MACRO_LIBS := $(SRAM_LIBS) $(TILE)/views/txbf_tile_slow.lib
 txbf_top_VIEWS := $(SRAM_VIEWS) $(TILE_VIEWS)
+txbf_top_LEFS := $(foreach sram,$(SRAM_48) $(SRAM_32),$(call sram_view,lef/$(sram).lef)) $(TILE)/views/txbf_tile.lef
+txbf_top_GDS := $(SRAM_GDS) $(TILE)/final/txbf_tile.gds
+txbf_top_PICTURE_WIDTH := 1000
 
-.PHONY: all synth-tile global-tile place-tile abstract-tile check-tile synth-top global-top place-top check-top clean-tile clean-top FORCE
+.PHONY: all synth-tile global-tile place-tile cts-tile route-tile final-tile gds-tile abstract-tile check-tile \
+  synth-top global-top place-top cts-top route-top final-top gds-top check-top signoff clean-tile clean-top FORCE
 
-all: $(if $(txbf_tile_FILES),place-tile check-tile) $(if $(txbf_top_FILES),place-top check-top)
+all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top)
 
 synth-tile: $(TILE)/synth/txbf_tile.v
 global-tile: $(TILE)/4_1_global.odb
 place-tile: $(TILE)/4_2_place.odb
+cts-tile: $(TILE)/5_1_cts.odb
+route-tile: $(TILE)/5_3_route.odb
+final-tile: $(TILE)/final/txbf_tile.def
+gds-tile: $(TILE)/final/txbf_tile.gds doc/images/txbf_tile.png
 abstract-tile: $(TILE_VIEWS)
 check-tile: $(TILE)/check_floorplan.rpt
 synth-top: $(TOP)/synth/txbf_top.v
 global-top: $(TOP)/4_1_global.odb
 place-top: $(TOP)/4_2_place.odb
+cts-top: $(TOP)/5_1_cts.odb
+route-top: $(TOP)/5_3_route.odb
+final-top: $(TOP)/final/txbf_top.def
+gds-top: $(TOP)/final/txbf_top.gds doc/images/txbf_top.png
 check-top: $(TOP)/check_floorplan.rpt
 
 # Stages of one level: synthesis, floorplan with scan flops, power grid, global placement with
@@ -63,7 +85,7 @@ check-top: $(TOP)/check_floorplan.rpt
 define level_rules
 $(BUILD)/$(1)/synth/inputs: FORCE $$(filter $(BUILD)/%,$$($(1)_MACRO_LIBS))
 	@mkdir -p $(BUILD)/$(1)/logs
-	@$$(call stamp,$$@,$(DESIGNS)/$(1).json $$($(1)_FILES) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $$(KIT_VIEWS) $$($(1)_MACRO_LIBS),$$($(1)_RESETS) $$($(1)_BLACKBOXES) $$(THREADS))
+	@$$(call stamp,$$@,$(DESIGNS)/$(1).json $$($(1)_FILES) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $$(KIT_VIEWS) $$($(1)_MACRO_LIBS),$$($(1)_RESETS) $$($(1)_BLACKBOXES))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs
 	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_THREADS=$$(THREADS) SYNTH_SDC=constraints/$(1).sdc \
@@ -71,28 +93,70 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs
 	SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/logs/1_synth.log
 
 $(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/synth/$(1).v FORCE $$(filter $(BUILD)/%,$$($(1)_VIEWS))
-	@$$(call stamp,$$@,$$< flow/floorplan.tcl flow/$(1).cfg.tcl flow/$(1).floorplan.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),$$(THREADS))
+	@$$(call stamp,$$@,$$< flow/floorplan.tcl flow/$(1).cfg.tcl flow/$(1).floorplan.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_STRICT_RUN) flow/floorplan.tcl 2>&1 | tee $$(@D)/logs/2_floorplan.log
 
 $(BUILD)/$(1)/3_power.inputs: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	@$$(call stamp,$$@,$$< flow/power.tcl flow/$(1).cfg.tcl flow/$(1).pdn.tcl $$(FLOW_COMMON),$$(THREADS))
+	@$$(call stamp,$$@,$$< flow/power.tcl flow/$(1).cfg.tcl flow/$(1).pdn.tcl $$(FLOW_COMMON),)
 
 $(BUILD)/$(1)/3_power.odb: $(BUILD)/$(1)/3_power.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/power.tcl 2>&1 | tee $$(@D)/logs/3_power.log
 
 $(BUILD)/$(1)/4_1_global.inputs: $(BUILD)/$(1)/3_power.odb FORCE
-	@$$(call stamp,$$@,$$< flow/place_global.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON),$$(THREADS))
+	@$$(call stamp,$$@,$$< flow/place_global.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON),)
 
 $(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/4_1_global.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/place_global.tcl 2>&1 | tee $$(@D)/logs/4_1_global.log
 
 $(BUILD)/$(1)/4_2_place.inputs: $(BUILD)/$(1)/4_1_global.odb FORCE
-	@$$(call stamp,$$@,$$< flow/place_detail.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON),$$(THREADS))
+	@$$(call stamp,$$@,$$< flow/place_detail.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON),)
 
 $(BUILD)/$(1)/4_2_place.odb: $(BUILD)/$(1)/4_2_place.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/place_detail.tcl 2>&1 | tee $$(@D)/logs/4_2_place.log
+
+$(BUILD)/$(1)/5_1_cts.inputs: $(BUILD)/$(1)/4_2_place.odb FORCE
+	@$$(call stamp,$$@,$$< flow/cts.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
+
+$(BUILD)/$(1)/5_1_cts.odb: $(BUILD)/$(1)/5_1_cts.inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/cts.tcl 2>&1 | tee $$(@D)/logs/5_1_cts.log
+
+$(BUILD)/$(1)/5_2_groute.inputs: $(BUILD)/$(1)/5_1_cts.odb FORCE
+	@$$(call stamp,$$@,$$< flow/route_global.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
+
+$(BUILD)/$(1)/5_2_groute.odb: $(BUILD)/$(1)/5_2_groute.inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/route_global.tcl 2>&1 | tee $$(@D)/logs/5_2_groute.log
+
+$(BUILD)/$(1)/5_3_route.inputs: $(BUILD)/$(1)/5_2_groute.odb FORCE
+	@$$(call stamp,$$@,$$< flow/route_detail.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
+
+$(BUILD)/$(1)/5_3_route.odb: $(BUILD)/$(1)/5_3_route.inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/route_detail.tcl 2>&1 | tee $$(@D)/logs/5_3_route.log
+
+# The change stage repairs the routed design only where it misses, else keeps it as it is
+$(BUILD)/$(1)/5_4_eco.inputs: $(BUILD)/$(1)/5_3_route.odb FORCE
+	@$$(call stamp,$$@,$$< flow/eco.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
+
+$(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_4_eco.inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $$(@D)/logs/5_4_eco.log
+
+$(BUILD)/$(1)/final/inputs: $(BUILD)/$(1)/5_4_eco.odb FORCE
+	@$$(call stamp,$$@,$$< flow/final.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
+
+$(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef &: $(BUILD)/$(1)/final/inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_final.log
+
+# Stream out with the layouts of the cells, the SRAMs and the hardened blocks
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $$($(1)_LEFS) $$($(1)_GDS)
+	klayout -zz -r flow/gds.py -rd lyt=$$(PLATFORM)/sg13g2.lyt -rd layer_map=$$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$$(PLATFORM)/lef/sg13g2_tech.lef $$(PLATFORM)/lef/sg13g2_stdcell.lef $$($(1)_LEFS)" \
+	  -rd cell_gds="$$(PLATFORM)/gds/sg13g2_stdcell.gds $$($(1)_GDS)" -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
+	  -rd def_file=$$< -rd out_file=$$@ 2>&1 | tee $(BUILD)/$(1)/logs/7_gds.log
+
+doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).gds flow/picture.py
+	@mkdir -p $$(@D)
+	klayout -zz -r flow/picture.py -rd gds_file=$$< -rd out_file=$$@ -rd width=$$($(1)_PICTURE_WIDTH)
 
 $(BUILD)/$(1)/check_floorplan.rpt: $(BUILD)/$(1)/4_1_global.odb scripts/check_floorplan.tcl flow/$(1).cfg.tcl signoff/$(1).limits.toml
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) CHECK_STAGE=4_1_global $$(PNR_READ) scripts/check_floorplan.tcl 2>&1 | tee $$@.log
@@ -106,15 +170,25 @@ $(eval $(call level_rules,txbf_tile))
 $(eval $(call level_rules,txbf_top))
 
 # Tile views for the top: a LEF abstract, and a timing model at each corner written in a
-# session of its own, from constraints without drivers
-$(TILE)/abstract.inputs: $(TILE)/4_2_place.odb FORCE
-	@$(call stamp,$@,$< flow/abstract.tcl flow/txbf_tile.cfg.tcl constraints/txbf_tile.sdc $(FLOW_COMMON),$(THREADS))
+# session of its own from the routed and extracted tile, from constraints without drivers
+$(TILE)/abstract.inputs: $(TILE)/final/txbf_tile.odb $(TILE)/final/txbf_tile.spef FORCE
+	@$(call stamp,$@,$(TILE)/final/txbf_tile.odb $(TILE)/final/txbf_tile.spef flow/abstract.tcl flow/txbf_tile.cfg.tcl constraints/txbf_tile.sdc $(FLOW_COMMON),)
 
 $(TILE)/views/txbf_tile.lef $(TILE)/views/txbf_tile_slow.lib $(TILE)/views/txbf_tile_typ.lib $(TILE)/views/txbf_tile_fast.lib &: $(TILE)/abstract.inputs
 	for corner in slow typ fast; do \
 	  FLOW_LEVEL=txbf_tile FLOW_BUILD=$(TILE) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner \
 	  $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(TILE)/logs/abstract_$$corner.log; \
 	done
+
+# Sign-off of the tile, then the top, then the project's own checks
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds
+	$(SIGNOFF) run signoff/txbf_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/txbf_tile
+	$(SIGNOFF) run signoff/txbf_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/txbf_top
+	$(MAKE) checks
+
+-include scripts/checks.mk
 
 FORCE:
 include ci.mk

@@ -185,13 +185,27 @@ proc scan_stitch {specs buffer_cell} {
         }
       }
 
-      # Connect scan input, flop to flop, scan output
-      set in_term [$block findBTerm [lindex $inputs $chain]]
-      set net [$in_term getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [lindex $inputs $chain]]
-        $in_term connect $net
+      # Connect scan input, flop to flop, scan output. The scan input reaches the chain
+      # through a buffer of its own at the pin, as every switching port needs one. Repairs
+      # remove buffers that they did not place unless these are marked dont_touch.
+      set in_name [lindex $inputs $chain]
+      set in_term [$block findBTerm $in_name]
+      set port_net [$in_term getNet]
+      if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block $in_name]
+        $in_term connect $port_net
       }
+      set in_suffix [string trim [regsub -all {[^A-Za-z0-9]+} $in_name _] _]
+      set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "${in_suffix}_buffer"]
+      set pin_box [$in_term getBBox]
+      set core [$block getCoreArea]
+      $in_buffer setLocation [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax])}] \
+        [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]
+      $in_buffer setPlacementStatus PLACED
+      [$in_buffer findITerm A] connect $port_net
+      set net [odb::dbNet_create $block "${in_suffix}_chain"]
+      [$in_buffer findITerm X] connect $net
+      $in_buffer setDoNotTouch 1
       foreach inst $cells {
         set scd [$inst findITerm SCD]
         $scd disconnect
@@ -219,6 +233,7 @@ proc scan_stitch {specs buffer_cell} {
       set port_net [odb::dbNet_create $block "${suffix}_port"]
       [$buffer findITerm X] connect $port_net
       $out_term connect $port_net
+      $buffer setDoNotTouch 1
       puts "scan: chain [lindex $inputs $chain] to [lindex $outputs $chain] on $clock, [llength $cells] flops"
     }
   }

@@ -11,9 +11,22 @@ set sram_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set slow_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set rcx_rules $platform/rcx_patterns.rules
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
+
+# Corners: the cells' Liberty and the SRAMs' at each
+set cell_corners {
+  slow sg13g2_stdcell_slow_1p08V_125C.lib
+  typ sg13g2_stdcell_typ_1p20V_25C.lib
+  fast sg13g2_stdcell_fast_1p32V_m40C.lib
+}
+set sram_corners {
+  slow slow_1p08V_125C
+  typ typ_1p20V_25C
+  fast fast_1p32V_m55C
+}
 
 # Scan twins of the flops that synthesis may use
 set scan_twins {
@@ -23,26 +36,66 @@ set scan_twins {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
+# Fill cells only, since the decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Liberty of an SRAM comes from the kit, since the platform's copy of the 256x48 macro's
+# gives its outputs a load limit of 6.4e-14 pF. Layout views come from the platform where it
+# has them.
 proc sram_view {kind name} {
-  set file [expr {$kind eq "lef" ? "lef/$name.lef" : "lib/${name}_$kind.lib"}]
-  if {[file exists $::platform/$file]} {
-    return $::platform/$file
+  if {$kind ne "lef"} {
+    return $::sram_folder/lib/${name}_$kind.lib
   }
-  return $::sram_folder/$file
+  if {[file exists $::platform/lef/$name.lef]} {
+    return $::platform/lef/$name.lef
+  }
+  return $::sram_folder/lef/$name.lef
 }
 
-# Level settings: macros, outline, pins, grid, chains
+# Level settings: macros, outline, pins, grid, chains. A level lists its SRAM cells and the
+# stems of its hardened blocks' views (STEM.lef, STEM_CORNER.lib).
 set macro_lefs {}
-set macro_libs {}
+set sram_cells {}
+set block_views {}
 source flow/$level.cfg.tcl
 
-proc load_libraries {} {
+proc macro_libs {corner} {
+  set libs {}
+  foreach sram $::sram_cells {
+    lappend libs [sram_view [dict get $::sram_corners $corner] $sram]
+  }
+  foreach stem $::block_views {
+    lappend libs ${stem}_$corner.lib
+  }
+  return $libs
+}
+
+# Read the views of the given corners; the layout steps time the slow and the fast corner
+proc load_libraries {{corners {slow fast}}} {
   foreach lef [list $::tech_lef $::cell_lef {*}$::macro_lefs] {
     read_lef $lef
   }
-  foreach lib [list $::slow_lib {*}$::macro_libs] {
-    read_liberty $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::platform/lib/[dict get $::cell_corners $corner]
+    foreach lib [macro_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
+}
+
+# Source a hook of the tool at hand, where the flow's environment names a folder of them
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    uplevel 1 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
+}
+
+# Extract the routed wires and hand them to the timer through a SPEF file
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  read_spef $spef
 }
 
 # Read the constraints of the implementation mode with the kit's wire values
@@ -52,10 +105,16 @@ proc load_constraints {} {
   source $::platform/setRC.tcl
 }
 
-proc load_stage {name} {
+# Read a stage's database. Behind the clock tree the constraints are read with
+# ::clock_tree_built set, so that port budgets count from the tree's mean arrival.
+proc load_stage {name {tree 0}} {
   load_libraries
   read_db $::build/$name.odb
+  set ::clock_tree_built $tree
   load_constraints
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+  }
   set_routing_layers -signal $::signal_layers
 }
 
@@ -66,14 +125,14 @@ proc save_stage {name} {
   puts "flow: wrote $::build/$name.odb"
 }
 
-# Area of the standard cells, macros left out
+# Area of the standard cells, macros and fill left out
 proc cell_area {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && [$master getName] ni $::fill_cells} {
       set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
     }
   }
@@ -85,13 +144,22 @@ proc report_stage {name} {
   set report $::build/$name.rpt
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report.paths
   report_checks -path_delay min -group_path_count 5 >> $report.paths
-  set lines [list \
-    "stage $name" \
-    [format "setup_wns_ns %.3f" [sta::worst_slack -max]] \
-    [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]] \
-    [format "hold_wns_ns %.3f" [sta::worst_slack -min]] \
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits
+  set lines [list "stage $name"]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    lappend lines \
+      [format "setup_wns_%s_ns %.3f" $corner [expr {[sta::worst_slack_scene $scene max] * 1e9}]] \
+      [format "setup_tns_%s_ns %.3f" $corner [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]] \
+      [format "hold_wns_%s_ns %.3f" $corner [expr {[sta::worst_slack_scene $scene min] * 1e9}]] \
+      [format "hold_tns_%s_ns %.3f" $corner [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+  lappend lines \
+    "slew_violations [sta::max_slew_violation_count]" \
+    "capacitance_violations [sta::max_capacitance_violation_count]" \
+    "fanout_violations [sta::max_fanout_violation_count]" \
     [format "cell_area_um2 %.1f" [cell_area]] \
-    "instances [llength [[ord::get_db_block] getInsts]]"]
+    "instances [llength [[ord::get_db_block] getInsts]]"
   set file [open $report w]
   puts $file [join $lines \n]
   close $file

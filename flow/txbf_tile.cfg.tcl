@@ -47,3 +47,16 @@ set pin_pairs {
   bus_in_* bus_out_*
   code_in* code_out*
 }
+
+# Clock tree and repair
+set cts_cluster_size 8
+set cts_max_skew 0.2
+set early_clock_pins {}
+set hold_margin 0.05
+
+# Routing: share of each layer held back in global routing, antenna diodes
+set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 20
+set protected_ports 1
+set protected_blocks {}

@@ -10,8 +10,9 @@ if {[info exists ::env(FLOW_TILE_VIEWS)]} {
 }
 set template_sram RM_IHPSG13_1P_256x48_c2_bm_bist
 set table_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_cells [list $template_sram $table_sram]
+set block_views [list $tile_views/txbf_tile]
 set macro_lefs [list [sram_view lef $template_sram] [sram_view lef $table_sram] $tile_views/txbf_tile.lef]
-set macro_libs [list [sram_view slow_1p08V_125C $template_sram] [sram_view slow_1p08V_125C $table_sram] $tile_views/txbf_tile_slow.lib]
 
 # Floorplan
 set core_margin_x 10.08
@@ -75,3 +76,20 @@ set pin_sides {
   tile_scan_* south Metal2
 }
 set pin_pairs {}
+
+# Clock tree and repair. Hold into the SRAMs needs a margin of 0.1 ns.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set hold_margin 0.1
+
+# The code register near the south pins is clocked 0.3 ns ahead of the other registers, so
+# that its clock to output leaves room in the 2.6 ns output budget. Sign-off allows 0.5 ns
+# from the mean arrival at a port register.
+set early_clock_pins {code_q*/CLK -0.3}
+
+# Routing: share of each layer held back in global routing, antenna diodes
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 20
+set protected_ports 0
+set protected_blocks txbf_tile

@@ -6,3 +6,18 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 003,txbf_tile,4_2_place,0.184,0.000,0.196,,,456643,first tile placement from the RTL
 003,txbf_top,4_1_global,0.489,0.000,-0.726,0.0994,,226579,tiles placed as abstracts of the placed tile
 003,txbf_top,4_2_place,0.460,0.000,-0.724,,,231409,tiles placed as abstracts of the placed tile
+004,txbf_tile,5_1_cts,0.505,0.000,0.050,,,470799,tree of 948 buffers at 1.14 to 1.30 ns (slow); hold at the fast corner
+004,txbf_tile,5_2_groute,0.488,0.000,0.061,0,,474222,global route without overflow
+004,txbf_tile,final,0.573,0.000,0.058,0,0,474222,routed and extracted; no change needed
+004,txbf_tile,sign-off,0.503,,0.057,,0,474220,first whole run FAIL: SRAM models and unread inputs missing from the configuration
+004,txbf_tile,sign-off,0.376,,0.054,,0,474698,second whole run PASS with the port diodes of run 005
+005,txbf_top,5_1_cts,0.353,0.000,0.098,,,255544,skew limit 0.15 ns; code register 0.3 ns early
+005,txbf_top,5_2_groute,0.608,0.000,0.100,0,,258525,373 diodes at the tile pins; no overflow
+005,txbf_top,final,0.600,0.000,0.077,0,0,258530,antenna 15 before the tile's port diodes and 0 after
+005,txbf_top,sign-off slack electrical clocks,0.717,,0.058,,,,FAIL port_buffers on scan_in[1:5]
+005,txbf_top,sign-off slack electrical clocks,0.408,,0.055,,,,PASS after the scan input buffers
+006,txbf_tile,final,0.617,0.000,0.057,0,0,474257,rebuilt with dont_touch scan port buffers
+006,txbf_top,final,0.823,0.000,0.075,0,0,257209,831 abutted nets joined by wires inside their pins
+006,txbf_top,sign-off,1.050,,0.058,,0,258230,first whole run FAIL: crossings parasitics electrical
+006,txbf_tile,sign-off,0.626,,0.054,,0,474260,whole run PASS
+006,txbf_top,sign-off,1.455,,0.055,,0,257210,whole run FAIL: crossings (5 from ahb_hresetn through the merged reset bypass)

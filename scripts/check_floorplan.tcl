@@ -211,7 +211,7 @@ foreach inst $macros {
     "macro [$inst getName] [$inst getOrient] $text, inside the core, apart and fixed"
 }
 
-# Scan chains: walk each from its input port through scan flops to its output port
+# Scan chains: walk each from its input port and buffer through scan flops to its output port
 if {$stage ne "2_floorplan"} {
   set chains 0
   set on_chain 0
@@ -219,6 +219,10 @@ if {$stage ne "2_floorplan"} {
     lassign $spec clock inputs outputs
     foreach input $inputs output $outputs {
       set net [[$block findBTerm $input] getNet]
+      set in_buffer [$block findInst "[string trim [regsub -all {[^A-Za-z0-9]+} $input _] _]_buffer"]
+      if {$in_buffer ne "NULL" && [[$in_buffer findITerm A] getNet] eq $net} {
+        set net [[$in_buffer findITerm X] getNet]
+      }
       set length 0
       set ends ""
       while {$net ne "NULL" && $length < 1000000} {

@@ -40,3 +40,19 @@ input_ns = [0.0, 5.05]
 name = "code_out*"
 modes = ["func"]
 output_ns = [0.0, 5.05]
+
+# The tile is tested where it stands, through the top's bench, which instantiates the SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Bits 47 to 36 of the code chain are never forwarded, and the tile has no reset
+# synchronizer for test_mode to bypass
+[[allow]]
+what = "unread_input"
+names = ["code_in[36]", "code_in[37]", "code_in[38]", "code_in[39]", "code_in[40]", "code_in[41]",
+         "code_in[42]", "code_in[43]", "code_in[44]", "code_in[45]", "code_in[46]", "code_in[47]",
+         "test_mode"]
+reason = "the code chain forwards bits 35 to 0 only, and test_mode has no load inside the tile"

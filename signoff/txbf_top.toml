@@ -41,3 +41,41 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# AHB-Lite inputs that the slave accepts and ignores, as the interface document states, and
+# the low bit of HTRANS, since a transfer is active whenever bit 1 is set (NONSEQ or SEQ)
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hmastlock",
+         "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "burst, protection and lock carry nothing that a single-transfer register slave uses, and HTRANS[1] alone marks a transfer"
+
+# Clock domain crossings, as the specification's table of crossings gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_access.acknowledge"]
+reason = "request and acknowledge of the transfer handshake, each through a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_q", "u_core_reset_sync.second_q", "u_ahb.u_core_reset_sync.first_q", "u_ahb.u_core_reset_sync.second_q"]
+reason = "the core reset asserts asynchronously and is released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_access.u_fabric_reset_sync.first_q", "u_access.u_fabric_reset_sync.second_q"]
+reason = "the fabric reset enters the core domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_address", "u_ahb.held_write", "u_ahb.held_wdata"]
+to = ["u_access.address_q", "u_access.write_q", "u_access.wdata_q"]
+reason = "held stable from before the request until the acknowledge returns, and sampled on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_access.response_data", "u_access.response_error"]
+to = ["u_ahb.ahb_hrdata", "u_ahb.error_q", "u_ahb.ready_q", "u_ahb.state_q"]
+reason = "held from before the acknowledge until the next transfer, and sampled on the synchronized acknowledge"
