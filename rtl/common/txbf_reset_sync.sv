@@ -33,6 +33,11 @@ module txbf_reset_sync #(
   end
 
   // Bypass in test mode
-  assign reset_out_n = test_mode ? reset_in_n : second_q;
+  // The bypass is kept as a net of its own, so that synthesis cannot merge the raw reset
+  // into the logic behind it, where holding test_mode low would no longer cut its path.
+  (* keep *) logic bypass_n;
+
+  assign bypass_n = test_mode ? reset_in_n : second_q;
+  assign reset_out_n = bypass_n;
 
 endmodule
