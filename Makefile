@@ -24,7 +24,7 @@ stamp = mkdir -p $(dir $(1)) && { echo '$(strip $(3))'; sha256sum $(2); } > $(1)
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 
 KIT_VIEWS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-KIT_CORNERS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM)/rcx_patterns.rules
+KIT_CORNERS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FLOW_COMMON := flow/settings.tcl flow/tracks.tcl flow/scan.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl) $(KIT_VIEWS) $(KIT_CORNERS)
 
 SRAM_48 := RM_IHPSG13_1P_256x48_c2_bm_bist

@@ -123,6 +123,42 @@ proc scan_first_stage {inst domain domains} {
   return 0
 }
 
+# A flop has a reset when its reset pin is driven by logic or a port, not by a tie cell
+# directly or through the buffers and inverters that repair puts on a tie net.
+proc scan_has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL"} {
+    return 0
+  }
+  set net [$reset getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "sg13g2_tie*" $master]} {
+      return 0
+    }
+    if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_inv_*" $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # Stitch the scan flops of each clock domain into chains by location. Each spec entry is
 # {clock port, scan input ports, scan output ports}. A domain is cut into vertical strips,
 # one a chain, and each strip is walked in rows that alternate direction.
@@ -157,10 +193,56 @@ proc scan_stitch {specs buffer_cell} {
     # Cut into strips of equal count, left to right
     set flops [lsort -integer -index 0 $flops]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set strips {}
     for {set chain 0} {$chain < $chains} {incr chain} {
       set first [expr {$chain * $total / $chains}]
       set last [expr {($chain + 1) * $total / $chains - 1}]
-      set strip [lrange $flops $first $last]
+      lappend strips [lrange $flops $first $last]
+    }
+
+    # Give every strip a flop that can end its chain, taken from the nearest strip that
+    # has more than one
+    set ends {}
+    foreach strip $strips {
+      set found {}
+      foreach item $strip {
+        set inst [lindex $item 2]
+        if {![scan_first_stage $inst $clock $domains] && [scan_has_reset $inst]} {
+          lappend found $item
+        }
+      }
+      lappend ends $found
+    }
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      if {[llength [lindex $ends $chain]] > 0} {
+        continue
+      }
+      for {set distance 1} {$distance < $chains} {incr distance} {
+        set donor ""
+        foreach other [list [expr {$chain + $distance}] [expr {$chain - $distance}]] {
+          if {$other >= 0 && $other < $chains && [llength [lindex $ends $other]] > 1} {
+            set donor $other
+            break
+          }
+        }
+        if {$donor ne ""} {
+          break
+        }
+      }
+      if {$donor eq ""} {
+        error "scan: no flop with a reset can end chain $chain on $clock"
+      }
+      set donor_ends [lindex $ends $donor]
+      set item [lindex $donor_ends [expr {$donor > $chain ? 0 : [llength $donor_ends] - 1}]]
+      lset ends $donor [lsearch -all -inline -not -exact $donor_ends $item]
+      lset ends $chain [list $item]
+      lset strips $donor [lsearch -all -inline -not -exact [lindex $strips $donor] $item]
+      lset strips $chain [concat [lindex $strips $chain] [list $item]]
+      puts "scan: chain $chain on $clock ends on [[lindex $item 2] getName], taken from chain $donor"
+    }
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set strip [lindex $strips $chain]
 
       # Walk rows bottom to top, turning at each row
       set order {}
@@ -173,11 +255,14 @@ proc scan_stitch {specs buffer_cell} {
       set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
       set cells [lmap item $order { lindex $item 2 }]
 
-      # Never end a chain on a first synchronizer stage
+      # End each chain on a flop with a reset that is no first synchronizer stage, so that
+      # the scan output is known after reset and no chain ends on a synchronizer
       set end [expr {[llength $cells] - 1}]
-      if {[scan_first_stage [lindex $cells $end] $clock $domains]} {
+      set last_cell [lindex $cells $end]
+      if {[scan_first_stage $last_cell $clock $domains] || ![scan_has_reset $last_cell]} {
         for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
-          if {![scan_first_stage [lindex $cells $index] $clock $domains]} {
+          set candidate [lindex $cells $index]
+          if {![scan_first_stage $candidate $clock $domains] && [scan_has_reset $candidate]} {
             set moved [lindex $cells $index]
             set cells [linsert [lreplace $cells $index $index] end $moved]
             break

@@ -11,7 +11,10 @@ set sram_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set slow_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set rcx_rules $platform/rcx_patterns.rules
+# Extraction rules of the kit, nominal. The slow corner takes their capacitance times 1.12
+# (maximum RC) and the fast corner times 0.88 (minimum RC), as sign-off does.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -92,10 +95,24 @@ proc run_hook {name} {
 }
 
 # Extract the routed wires and hand them to the timer through a SPEF file
-proc extract_wires {spef} {
+proc extract_wires {spef {corner typ}} {
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef
+  scale_spef_capacitance $spef [dict get $::rc_scale $corner]
   read_spef $spef
+}
+
+# Scale every capacitance of a SPEF file through its capacitance unit
+proc scale_spef_capacitance {spef scale} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
+    error "extract: no capacitance unit of 1 PF in $spef"
+  }
+  set file [open $spef w]
+  puts -nonewline $file $text
+  close $file
 }
 
 # Read the constraints of the implementation mode with the kit's wire values
