@@ -903,6 +903,16 @@ the area of its scan twin (63.5 um2 for ``sg13g2_sdfrbpq_1``):
 The floorplan step computes these from the netlist, so the outline follows the
 synthesis until the RTL is frozen.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ac22a96. There the tile synthesizes to 23,277
+cells and 378,671 um2 (435,605 um2 with scan flops), which gives the tile
+outline of 620.64 x 1,239.84 um above, and the top die of 3,389.76 x
+1,353.24 um follows from it (Top die). A later change to the RTL needs a
+reason from a report, a review finding or a failing test, and is recorded in
+the run records.
+
 Tile pins
 ~~~~~~~~~
 
