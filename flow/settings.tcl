@@ -15,6 +15,9 @@ set slow_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # (maximum RC) and the fast corner times 0.88 (minimum RC), as sign-off does.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+# Via resistance in ohms a cut, as the technology LEF states it. The rules hold none, and the
+# LEF leaves Via3's commented out, so it takes the value of the other inner vias.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -96,6 +99,9 @@ proc run_hook {name} {
 
 # Extract the routed wires and hand them to the timer through a SPEF file
 proc extract_wires {spef {corner typ}} {
+  dict for {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef
   scale_spef_capacitance $spef [dict get $::rc_scale $corner]
