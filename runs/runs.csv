@@ -21,3 +21,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 006,txbf_top,sign-off,1.050,,0.058,,0,258230,first whole run FAIL: crossings parasitics electrical
 006,txbf_tile,sign-off,0.626,,0.054,,0,474260,whole run PASS
 006,txbf_top,sign-off,1.455,,0.055,,0,257210,whole run FAIL: crossings (5 from ahb_hresetn through the merged reset bypass)
+007,txbf_top,sign-off,0.836,,0.068,,0,258280,whole run PASS after the kept reset bypass and scan chain ends
+007,txbf_tile,sign-off,0.642,,0.063,,0,476634,whole run PASS
+007,txbf_tile,final,0.663,0.000,0.044,0,0,,rebuilt with via resistance in extraction
+007,txbf_top,final,0.522,0.000,0.069,0,0,,rebuilt with via resistance in extraction
