@@ -68,3 +68,12 @@ txbf_top   +0.522 ns  +0.251 ns  +0.069 ns
 =========  =========  =========  ==========
 
 The whole sign-off of this rebuild follows below.
+
+The tile's whole sign-off of the rebuild passed with the same figures::
+
+   SIGNOFF PASS txbf_tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   figures: synth_cells=23277 cell_area_um2=4.7663e+05 power_mw=15.975 setup_slack_ns=0.64201 hold_slack_ns=0.06253
+
+The top's whole sign-off of the rebuild was not run: the session ended first.
+Until it is, the top's figures are those of the run above, on the earlier
+layout.

@@ -53,9 +53,12 @@ layout is in the run record.
 
 ### Open
 
-- The whole sign-off of the layout rebuilt after the via-resistance change is
-  recorded in `runs/007-scan-ends-and-views.rst`; where it did not finish,
-  the figures above are those of the previous layout.
+- After the via-resistance change the tile passed its whole sign-off again;
+  the top's whole sign-off of that rebuild has not been run, so the top's
+  figures above are those of the previous layout. Flat timing on the final
+  sign-off extraction has not been re-run since.
+- `make signoff` has not been run end to end from a clean checkout; every
+  stage was rebuilt by make from committed files.
 - The top's own cell count (6,504) is about half the 13,000 estimate. No
   logic was added to reach it.
 - The locked cell ceiling of the tile configuration is 40,000, twice the
