@@ -182,10 +182,12 @@ $(TILE)/views/txbf_tile.lef $(TILE)/views/txbf_tile_slow.lib $(TILE)/views/txbf_
 
 # Sign-off of the tile, then the top, then the project's own checks
 SIGNOFF_OUT := $(BUILD)/signoff
+# Extra flags of the sign-off command, such as --record to write runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds
-	$(SIGNOFF) run signoff/txbf_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/txbf_tile
-	$(SIGNOFF) run signoff/txbf_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/txbf_top
+	$(SIGNOFF) run signoff/txbf_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile
+	$(SIGNOFF) run signoff/txbf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top
 	$(MAKE) checks
 
 -include scripts/checks.mk
