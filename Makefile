@@ -58,9 +58,9 @@ txbf_top_GDS := $(SRAM_GDS) $(TILE)/final/txbf_tile.gds
 txbf_top_PICTURE_WIDTH := 1000
 
 .PHONY: all synth-tile global-tile place-tile cts-tile route-tile final-tile gds-tile abstract-tile check-tile \
-  synth-top global-top place-top cts-top route-top final-top gds-top check-top signoff clean-tile clean-top FORCE
+  synth-top global-top place-top cts-top route-top final-top gds-top check-top signoff handoff clean-tile clean-top FORCE
 
-all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top)
+all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top) $(if $(txbf_top_FILES),handoff)
 
 synth-tile: $(TILE)/synth/txbf_tile.v
 global-tile: $(TILE)/4_1_global.odb
@@ -179,6 +179,65 @@ $(TILE)/views/txbf_tile.lef $(TILE)/views/txbf_tile_slow.lib $(TILE)/views/txbf_
 	  FLOW_LEVEL=txbf_tile FLOW_BUILD=$(TILE) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner \
 	  $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(TILE)/logs/abstract_$$corner.log; \
 	done
+
+# Views of the top for integration, written as the tile's are
+TOP_VIEWS := $(TOP)/views/txbf_top.lef $(TOP)/views/txbf_top_slow.lib $(TOP)/views/txbf_top_typ.lib $(TOP)/views/txbf_top_fast.lib
+$(TOP)/abstract.inputs: $(TOP)/final/txbf_top.odb $(TILE_VIEWS) FORCE
+	@$(call stamp,$@,$(TOP)/final/txbf_top.odb $(TILE_VIEWS) flow/abstract.tcl flow/txbf_top.cfg.tcl constraints/txbf_top.sdc $(FLOW_COMMON) $(SRAM_VIEWS),)
+
+$(TOP_VIEWS) &: $(TOP)/abstract.inputs
+	for corner in slow typ fast; do \
+	  FLOW_LEVEL=txbf_top FLOW_BUILD=$(TOP) FLOW_TILE_VIEWS=$(TILE)/views FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner \
+	  $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(TOP)/logs/abstract_$$corner.log; \
+	done
+
+# Hand-off views of both levels: GDS, LEF, Liberty and SPEF at each corner, netlist, and the
+# constraints of each mode written out on the routed layout
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_FILES := $(foreach level,txbf_tile txbf_top,$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).lef $(HANDOFF)/$(level).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/%.gds: $(BUILD)/%/final/%.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.v: $(BUILD)/%/final/%.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.lef: $(BUILD)/%/views/%.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/txbf_tile_%.lib: $(TILE)/views/txbf_tile_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/txbf_top_%.lib: $(TOP)/views/txbf_top_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each corner's parasitics are written beside its timing model
+$(HANDOFF)/txbf_tile_%.spef: $(TILE)/views/txbf_tile_%.lib
+	@mkdir -p $(@D)
+	cp $(TILE)/views/txbf_tile_$*.spef $@
+
+$(HANDOFF)/txbf_top_%.spef: $(TOP)/views/txbf_top_%.lib
+	@mkdir -p $(@D)
+	cp $(TOP)/views/txbf_top_$*.spef $@
+
+define handoff_sdc
+$(HANDOFF)/$(1)_$(2).sdc: $(BUILD)/$(1)/views/$(1)_slow.lib constraints/$(1).sdc flow/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) FLOW_SDC_MODE=$(2) \
+	  FLOW_SDC_OUT=$$@ $$(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(BUILD)/$(1)/logs/handoff_$(2).log
+endef
+$(foreach level,txbf_tile txbf_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
 # Sign-off of the tile, then the top, then the project's own checks
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -12,8 +12,9 @@ page in the specification.
 Hand-off
 --------
 
-The views are named after the level and, where it applies, the corner (for
-example ``txbf_top_slow.lib``). The tile's views are handed over too, so that
+``make handoff`` writes the views into ``build/handoff``. They are named
+after the level and, where it applies, the corner or the mode (for example
+``txbf_top_slow.lib`` or ``txbf_top_shift.sdc``). The tile's views are handed over too, so that
 the tiles can be abutted again without their layout.
 
 .. list-table::
@@ -36,7 +37,9 @@ the tiles can be abutted again without their layout.
    * - SPEF
      - parasitics of the top and of the tile at each corner
    * - SDC
-     - one set of constraints for each mode, ``func`` and ``shift``
+     - one set of constraints for each mode, ``func`` and ``shift``, written
+       out on the routed layout at the slow corner, with the port budgets as
+       numbers against a register clock pin at the mean clock arrival
    * - pin order
      - the section Pin order below, and the tile's in the specification,
        section Tile pins

@@ -1,4 +1,4 @@
-# Tile abstract and timing model
+# Abstract, parasitics and timing model of a routed level at one corner
 
 source flow/settings.tcl
 set corner $::env(FLOW_CORNER)
@@ -13,7 +13,7 @@ set ::env(TXBF_SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
-# Extract the routed tile with the corner's RC, as sign-off reads it
+# Extract the routed level with the corner's RC, as sign-off reads it
 extract_wires $build/views/${top}_$corner.spef $corner
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib

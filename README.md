@@ -81,8 +81,9 @@ RTL is frozen at ac22a96 (see the specification, section RTL freeze).
 | --- | --- |
 | `make test` | model unit tests, generated cases up to date, the eleven bench runs on the RTL with the memory assertions bound in |
 | `make ci` | the CI checks: the above, the sign-off command's lock, design, bench and mutant checks at both levels, the tile flow to global placement with its floorplan and scan check, equivalence of the placed tile netlist, and early sign-off of both levels |
-| `make` | synthesis to routed GDS at both levels, with the tile's views |
-| `make signoff` | rebuilds every level and runs the sign-off command and the project's own checks |
+| `make` | synthesis to routed GDS at both levels, with the tile's views, and the hand-off views |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF at three corners, and SDC of each mode, of both levels, into `build/handoff` |
+| `make signoff` | rebuilds every level and runs the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls
 it). Build results go to `build/`, which you can point at a cache folder.
