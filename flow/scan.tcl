@@ -102,9 +102,35 @@ proc scan_remove_tie {net} {
   }
 }
 
-# A first synchronizer stage takes its data from another clock domain, a tie cell or a port.
+# Follow a net back through the buffers and inverters that repair inserts, to the net that a
+# port, a tie cell or a logic cell drives
+proc scan_source_net {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return $net
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_inv_*" $master]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "scan: more than 32 buffers ahead of [$net getName]"
+}
+
+# A first synchronizer stage takes its data from another clock domain, a tie cell or a port,
+# directly or through buffers and inverters.
 proc scan_first_stage {inst domain domains} {
-  set net [[$inst findITerm D] getNet]
+  set net [scan_source_net [[$inst findITerm D] getNet]]
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     return 1
   }
@@ -130,31 +156,17 @@ proc scan_has_reset {inst} {
   if {$reset eq "NULL"} {
     return 0
   }
-  set net [$reset getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      return 0
+  set net [scan_source_net [$reset getNet]]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {![string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]}]
     }
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match "sg13g2_tie*" $master]} {
-      return 0
-    }
-    if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_inv_*" $master]} {
-      return 1
-    }
-    set net [[$driver findITerm A] getNet]
   }
   return 0
 }

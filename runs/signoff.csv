@@ -17,17 +17,17 @@ txbf_tile,wire_length_um,1.41009e+06
 txbf_top,bench_codes_per_cycle,16
 txbf_top,bench_cycles,24406
 txbf_top,bench_latency_cycles,17
-txbf_top,cell_area_um2,258280
+txbf_top,cell_area_um2,258713
 txbf_top,core_area_um2,4.48345e+06
 txbf_top,die_area_um2,4.58716e+06
 txbf_top,excepted_endpoints,2211
 txbf_top,exceptions,13
-txbf_top,hold_slack_ns,0.067897
+txbf_top,hold_slack_ns,0.064838
 txbf_top,max_delays_ns,112.54
 txbf_top,multicycles,3
 txbf_top,period_ns,7.27
-txbf_top,power_mw,73.0514
-txbf_top,setup_slack_ns,0.835847
+txbf_top,power_mw,72.8455
+txbf_top,setup_slack_ns,1.20789
 txbf_top,synth_cells,6504
 txbf_top,timed_endpoints,14666
-txbf_top,wire_length_um,1.08586e+06
+txbf_top,wire_length_um,1.09181e+06
