@@ -202,34 +202,29 @@ HANDOFF_FILES := $(foreach level,txbf_tile txbf_top,$(HANDOFF)/$(level).gds $(HA
 
 handoff: $(HANDOFF_FILES)
 
-$(HANDOFF)/%.gds: $(BUILD)/%/final/%.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# Copies of a level's views; each corner's parasitics are written beside its timing model
+define handoff_copies
+$(HANDOFF)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF)/%.v: $(BUILD)/%/final/%.v
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF)/$(1).v: $(BUILD)/$(1)/final/$(1).v
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF)/%.lef: $(BUILD)/%/views/%.lef
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF)/txbf_tile_%.lib: $(TILE)/views/txbf_tile_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF)/txbf_top_%.lib: $(TOP)/views/txbf_top_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-
-# Each corner's parasitics are written beside its timing model
-$(HANDOFF)/txbf_tile_%.spef: $(TILE)/views/txbf_tile_%.lib
-	@mkdir -p $(@D)
-	cp $(TILE)/views/txbf_tile_$*.spef $@
-
-$(HANDOFF)/txbf_top_%.spef: $(TOP)/views/txbf_top_%.lib
-	@mkdir -p $(@D)
-	cp $(TOP)/views/txbf_top_$*.spef $@
+$(HANDOFF)/$(1)_%.spef: $(BUILD)/$(1)/views/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/views/$(1)_$$*.spef $$@
+endef
+$(foreach level,txbf_tile txbf_top,$(eval $(call handoff_copies,$(level))))
 
 define handoff_sdc
 $(HANDOFF)/$(1)_$(2).sdc: $(BUILD)/$(1)/views/$(1)_slow.lib constraints/$(1).sdc flow/handoff_sdc.tcl

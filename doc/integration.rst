@@ -68,7 +68,9 @@ the tiles can be abutted again without their layout.
      - minimum RC
 
 The timing models count every port budget from the mean clock arrival at the
-block's registers. The budgets, drivers and loads are in the specification,
+block's registers. The top's models leave out the exceptions that name a
+``-to`` or ``-through`` point, which are the bounds of the clock-domain
+crossings, so those paths are tighter in the models than in the block. The budgets, drivers and loads are in the specification,
 section Port budgets and the tile boundary.
 
 Placing the block

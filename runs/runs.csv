@@ -25,3 +25,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 007,txbf_tile,sign-off,0.642,,0.063,,0,476634,whole run PASS
 007,txbf_tile,final,0.663,0.000,0.044,0,0,,rebuilt with via resistance in extraction
 007,txbf_top,final,0.522,0.000,0.069,0,0,,rebuilt with via resistance in extraction
+008,txbf_tile,sign-off,0.642,,0.063,,0,476634,whole run from an empty build PASS
+008,txbf_top,sign-off,1.208,,0.065,,0,258713,whole run from an empty build FAIL: crossings (chain 4 ended on the core reset synchronizer's first stage)
+008,txbf_tile,sign-off,0.526,,0.046,,0,476142,whole run from an empty build PASS after chain ends judged through buffers
+008,txbf_top,sign-off,1.152,,0.059,,0,259828,whole run from an empty build PASS after chain ends judged through buffers

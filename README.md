@@ -17,61 +17,54 @@ hardened tiles (`txbf_tile`, four elements each) abutted in a row.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of both levels on the layout built
-from commit f7429b2 (`signoff run`, records in `runs/signoff.csv` and
-`runs/007-scan-ends-and-views.rst`), and from the project's own checks.
-Both levels gave **SIGNOFF PASS**. The layout was then rebuilt with via
-resistance in the flow's extraction so that the tile's timing models agree
-with the routed tile; the sign-off of that rebuild is recorded in
-`runs/007-scan-ends-and-views.rst`.
+**Signed off**: `make signoff`, run with an empty build folder on commit
+6589763, gave **SIGNOFF PASS** at both levels, and every one of the project's
+own checks passed after it. Figures are from that run (`signoff run`,
+records in `runs/signoff.csv` and `runs/008-clean-build-signoff.rst`).
 
 | target | specification | tile (`txbf_tile`) | top (`txbf_top`) |
 | --- | --- | --- | --- |
 | sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 30 checks |
-| core clock, setup at slow, 1.08 V, 125 C | 7.27 ns, slack >= 0 | +0.642 ns | +0.836 ns (tiles by their views) |
-| hold at fast | slack >= 0 | +0.063 ns | +0.068 ns |
+| core clock, setup at slow, 1.08 V, 125 C | 7.27 ns, slack >= 0 | +0.526 ns | +1.152 ns on the tile views; +0.525 ns flat |
+| hold at fast | slack >= 0 | +0.046 ns | +0.059 ns; +0.054 ns flat |
 | fabric clock, scan shift | 20 ns, 40 ns | met in both modes | met in both modes |
-| clock insertion delay | tile <= 2.7 ns, top <= 4.6 ns | 1.06 ns | 1.83 ns |
-| core-domain skew, flat | <= 0.6 ns | 0.18 ns | 0.39 ns (own registers); flat in own check |
+| clock insertion delay, slow | tile <= 2.7 ns, top <= 4.6 ns | 1.01 to 1.21 ns | 1.77 to 2.19 ns (flat, every core register) |
+| core-domain skew, flat | <= 0.6 ns | 0.20 ns | 0.415 ns over the whole block |
 | fixed latency, fire to code | <= 18 cycles | 17 | 17 |
 | throughput | 16 codes per cycle | 16 | 16 |
-| cells (estimate) | tile 20,000, top 13,000 | 23,277 (3,915 flops) | 6,504 of its own |
+| cells (estimate) | tile 20,000, top 13,000 | 23,277 (3,915 flops) | 6,481 of its own |
 | `TEMPLATE_DEPTH` | 5 to 8 | 8, as the feeder schedule needs | |
-| outline | tile 1:2 at 58% | 620.64 x 1239.84 um, 58.03% at floorplan | 3389.76 x 1353.24 um |
-| static IR drop | 1.5% per level (3% total) | 0.07% | 0.09% |
+| outline | tile 1:2 at 58% | 620.64 x 1239.84 um, 58.03% at floorplan | 3389.76 x 1353.24 um, tiles abutted |
+| static IR drop | 1.5% per level (3% total) | 0.060% | 0.087% (0.147% both levels) |
 | DRC, LVS, antennas | none | 0, pass, 0 | 0, pass, 0 |
 | scan chains | 4 per tile, 6 at the top | 4 | 6 (5 core, 1 fabric) |
-| coverage, mutants | 90% lines and branches; 85% / 70% | 100% / 100%; 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| coverage, lines / branches | 90% / 90% | 100% / 100% | 99.3% / 98.2% |
+| mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 | 30 of 30 / 20 of 20 |
 
-The project's own checks (`make checks`): scan shift through all 4 tile and
-22 top chains passes; no control or scan output is unknown after reset in the
-four-state simulation of the RTL and the routed netlists; the tile's views
-agree with the routed, extracted tile within 28 ps (limit 60 ps) after the
-via-resistance change. Flat timing across the hierarchy and the whole-block
-skew are measured by `scripts/flat_timing.py`; its result on the final
-layout is in the run record.
+The project's own checks (`make checks`) on the same data: scan shift
+through all 4 tile and 22 top chains; no control or scan output unknown after
+reset in the four-state simulation of the RTL and of the routed netlists;
+flat timing across the hierarchy against the top's timing on the tile views,
+every tile boundary within 0.032 ns (tolerance 0.060 ns); the tile's views
+against the routed, extracted tile, 0 of 187,220 table points over 60 ps;
+insertion, skew, the abutted tile row and the drop of both levels against
+their targets.
 
 ### Open
 
-- After the via-resistance change the tile passed its whole sign-off again;
-  the top's whole sign-off of that rebuild has not been run, so the top's
-  figures above are those of the previous layout. Flat timing on the final
-  sign-off extraction has not been re-run since.
-- `make signoff` has not been run end to end from a clean checkout; every
-  stage was rebuilt by make from committed files.
-- The top's own cell count (6,504) is about half the 13,000 estimate. No
+- The top's own cell count (6,481) is about half the 13,000 estimate. No
   logic was added to reach it.
-- The locked cell ceiling of the tile configuration is 40,000, twice the
-  specification's estimate, so sign-off's size check is looser than the
-  estimate; the count above is against the estimate.
-- One tile mutant and one top mutant survive: each forces a bit that the
-  design already holds (the table-index compare of element-beam 15, which
-  always receives its own entry last, and tile 0's position bit 1). No port
-  can show them.
-- Hold into the SRAMs at the fast corner is positive but under the 0.1 ns
-  margin that the flow aims for.
-- The hand-off SDC sources the sign-off helper and picks its mode from the
-  environment; a standalone SDC per mode for integration is not yet written.
+- The locked cell ceilings are twice the estimates (tile 40,000, top 26,000),
+  so sign-off's size check is looser than the specification's estimates; the
+  counts above are against the estimates.
+- One tile mutant survives: it forces the table-index compare of
+  element-beam 15 true, and that element-beam always receives its own entry
+  last, so no port can show it.
+- Hold into the SRAMs at the fast corner is positive (+0.059 ns, table SRAM
+  address) but under the 0.1 ns margin that the flow aims for.
+- The top's timing models leave out the exceptions that name `-through` or
+  `-to` (the clock-domain crossing bounds), so they are tighter than the
+  block on those paths.
 
 RTL is frozen at ac22a96 (see the specification, section RTL freeze).
 
