@@ -90,3 +90,16 @@ Every tile boundary group agreed between flat timing and the top's timing
 on the tile views within 0.032 ns (tolerance 0.060 ns, 0.120 ns for paths
 through two tiles). The flat setup WNS lies inside a tile, where the top on
 the views does not look.
+
+Release bars
+------------
+
+On the same build, ``signoff run --release`` of each level, with its own
+output folder, also passed. It adds the comparison of the figures with
+``runs/signoff.csv``::
+
+   SIGNOFF PASS txbf_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS txbf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both reports note that the kit's extra DRC rules were not run, since each
+level has over 10,000 cells.

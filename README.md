@@ -20,7 +20,9 @@ hardened tiles (`txbf_tile`, four elements each) abutted in a row.
 **Signed off**: `make signoff`, run with an empty build folder on commit
 6589763, gave **SIGNOFF PASS** at both levels, and every one of the project's
 own checks passed after it. Figures are from that run (`signoff run`,
-records in `runs/signoff.csv` and `runs/008-clean-build-signoff.rst`).
+records in `runs/signoff.csv` and `runs/008-clean-build-signoff.rst`). A
+run with the release bars (`signoff run --release`) on the same build passed
+too.
 
 | target | specification | tile (`txbf_tile`) | top (`txbf_top`) |
 | --- | --- | --- | --- |
