@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# outline at RTL freeze: 620.64 x 1239.84 um, width to height 1:2 at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 769500.0

@@ -64,3 +64,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_codes_per_cycle"
 min = 16.0
+
+# die at RTL freeze: 3389.76 x 1353.24 um, four abutted tiles east of the feeder and SRAM columns
+[[goal]]
+figure = "die_area_um2"
+max = 4587200.0
