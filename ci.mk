@@ -3,7 +3,7 @@
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
 
-.PHONY: ci test ci-model ci-sim ci-bench ci-flow ci-equiv ci-early
+.PHONY: ci test ci-model ci-sim ci-bench ci-flow ci-floorplan-bad ci-equiv ci-early
 
 ci: ci-model ci-sim ci-bench ci-flow ci-equiv ci-early
 	@echo "ci: every check passed"
@@ -26,7 +26,14 @@ ci-bench:
 	$(SIGNOFF) run signoff/txbf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_bench
 
 # Tile flow through global placement, with the floorplan and scan targets
-ci-flow: global-tile check-tile
+ci-flow: global-tile check-tile ci-floorplan-bad
+
+# Floorplan check on the tile's floorplan with a tenth taken off each side of the core
+ci-floorplan-bad: $(TILE)/2_floorplan.odb
+	FLOW_LEVEL=txbf_tile FLOW_BUILD=$(TILE) FLOW_THREADS=$(THREADS) CHECK_BAD_OUT=$(CI_OUT)/bad_floorplan/2_floorplan.odb \
+	  $(PNR_READ) scripts/shrink_outline.tcl
+	$(call expect_failure,FLOW_LEVEL=txbf_tile FLOW_BUILD=$(CI_OUT)/bad_floorplan FLOW_THREADS=$(THREADS) CHECK_STAGE=2_floorplan \
+	  $(PNR_READ) scripts/check_floorplan.tcl,$(CI_OUT)/bad_floorplan/check,FAIL  utilization of the netlist)
 
 # Placed tile netlist against the RTL
 ci-equiv: global-tile

@@ -877,8 +877,9 @@ Floorplan
 Tile outline
 ~~~~~~~~~~~~
 
-The tile outline is derived from the synthesized cell area with every flop at
-the area of its scan twin (63.5 um2 for ``sg13g2_sdfrbpq_1``):
+The tile outline was derived at the RTL freeze from the synthesized cell area
+with every flop at the area of its scan twin (63.5 um2 for
+``sg13g2_sdfrbpq_1``):
 
 .. list-table::
    :header-rows: 1
@@ -900,8 +901,15 @@ the area of its scan twin (63.5 um2 for ``sg13g2_sdfrbpq_1``):
    * - utilization, aspect
      - 58.03%, 1:1.998
 
-The floorplan step computes these from the netlist, so the outline follows the
-synthesis until the RTL is frozen.
+Since the freeze the outline is a fixed figure in the tile's flow settings,
+620.64 x 1,239.84 um, and no longer follows the synthesis. A later netlist
+change therefore moves no pin of the abutted row. The floorplan step prints the
+utilization that the netlist gives at this outline, and the floorplan check
+holds it to 58% within 2 points (56% to 60%). The upper bound keeps room for
+the clock tree, repair and hold buffers, which add about 5.4 points to the
+tile (63.4% after routing at 58.0%), under the placement density of 66%. The
+lower bound marks a netlist that has lost over 15,000 um2, for which the
+frozen outline wastes area and should be derived again.
 
 RTL freeze
 ~~~~~~~~~~
@@ -909,7 +917,10 @@ RTL freeze
 The RTL is frozen at commit ac22a96. There the tile synthesizes to 23,277
 cells and 378,671 um2 (435,605 um2 with scan flops), which gives the tile
 outline of 620.64 x 1,239.84 um above, and the top die of 3,389.76 x
-1,353.24 um follows from it (Top die). A later change to the RTL needs a
+1,353.24 um follows from it (Top die). Both outlines are fixed from the freeze
+on, with the pins and macros where the floorplan places them now. The
+sign-off limits hold them as goals on the die area (at most 769,500 um2 for
+the tile and 4,587,200 um2 for the top). A later change to the RTL needs a
 reason from a report, a review finding or a failing test, and is recorded in
 the run records.
 
@@ -933,8 +944,11 @@ at the middle. West to east they are ``scan_in[0]`` to ``scan_in[3]``,
 Top die
 ~~~~~~~
 
-The top is derived from the tile outline and the SRAM sizes (the 256x48 macro
-is 596.48 x 118.78 um, the 256x32 macro 416.64 x 118.78 um). West to east it
+The top die was derived at the RTL freeze from the tile outline and the SRAM
+sizes (the 256x48 macro is 596.48 x 118.78 um, the 256x32 macro 416.64 x
+118.78 um), and is now a fixed figure in the top's flow settings. The
+floorplan step places the columns and the tile row inside it as below, and
+stops if they no longer fit. West to east it
 holds the SRAM column, the feeder column and the four tiles abutted in a row,
 over a south strip that carries the code bus west past the SRAMs to its pins
 and the clock, reset and scan nets to each tile's south edge.

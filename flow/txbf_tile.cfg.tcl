@@ -3,11 +3,15 @@
 set top txbf_tile
 set sdc_file constraints/txbf_tile.sdc
 
-# Floorplan
-set utilization 0.58
-set aspect 2.0
+# Floorplan. The outline is frozen at the RTL freeze (1:2 at 58%), so that a later netlist
+# moves no pin of the abutted row. The netlist must stay within 2 points of the utilization.
+set die_width 620.64
+set die_height 1239.84
 set margin_x 3.84
 set margin_y 7.56
+set utilization 0.58
+set utilization_tolerance 0.02
+set aspect 2.0
 
 # Routing
 set signal_layers Metal2-Metal4

@@ -13,17 +13,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 
-# Size the core for the utilization at width to height 1:2, and snap it to sites and rows
-set core_width [expr {sqrt($cell_area / $utilization / $aspect)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set die_width [expr {$sites * $site_width + 2 * $margin_x}]
-set rows [expr {int(round(($aspect * $die_width - 2 * $margin_y) / $row_height))}]
-set die_height [expr {$rows * $row_height + 2 * $margin_y}]
-set core_area [expr {$sites * $site_width * $rows * $row_height}]
+# Frozen outline: the core must hold whole sites and rows
+set sites [expr {($die_width - 2 * $margin_x) / $site_width}]
+set rows [expr {($die_height - 2 * $margin_y) / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  error "floorplan: core of the outline $die_width x $die_height um is not whole sites and rows"
+}
+set core_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
 puts [format "floorplan: %d instances, %d flops at scan area, cell area %.0f um2" [llength [$block getInsts]] $flops $cell_area]
-puts [format "floorplan: core %.0f um2 at %.0f%% = %d sites x %d rows, die %.2f x %.2f um, aspect 1:%.3f, utilization %.2f%%" \
-  [expr {$cell_area / $utilization}] [expr {100 * $utilization}] $sites $rows $die_width $die_height \
-  [expr {$die_height / $die_width}] [expr {100 * $cell_area / $core_area}]]
+puts [format "floorplan: die %.2f x %.2f um, core %d sites x %d rows, aspect 1:%.3f, utilization %.2f%% (target %.0f%%)" \
+  $die_width $die_height [expr {round($sites)}] [expr {round($rows)}] [expr {$die_height / $die_width}] \
+  [expr {100 * $cell_area / $core_area}] [expr {100 * $utilization}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

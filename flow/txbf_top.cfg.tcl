@@ -14,7 +14,10 @@ set sram_cells [list $template_sram $table_sram]
 set block_views [list $tile_views/txbf_tile]
 set macro_lefs [list [sram_view lef $template_sram] [sram_view lef $table_sram] $tile_views/txbf_tile.lef]
 
-# Floorplan
+# Floorplan. The die is frozen at the RTL freeze; the columns and the tile row are derived
+# inside it.
+set die_width 3389.76
+set die_height 1353.24
 set core_margin_x 10.08
 set core_margin_y 11.34
 set south_strip 60.48

@@ -39,11 +39,17 @@ set sram_x [expr {$core_margin_x + $sram_halo}]
 set feeder_x [expr {ceil(($sram_x + $sram_width + $sram_halo) / $site_width) * $site_width}]
 set tile_x [expr {$feeder_x + $feeder_width}]
 set tile_y [expr {$core_margin_y + $south_strip}]
-set die_width [expr {$tile_x + 4 * $tile_width + $core_margin_x}]
-set die_height [expr {ceil(($tile_y + $column_height + $north_strip + $core_margin_y) / $row_height) * $row_height}]
+set least_width [expr {$tile_x + 4 * $tile_width + $core_margin_x}]
+set least_height [expr {ceil(($tile_y + $column_height + $north_strip + $core_margin_y) / $row_height) * $row_height}]
 puts [format "floorplan: tile %.2f x %.2f um, SRAM column %.2f um wide with bands of %.2f um, feeder %.2f um" \
   $tile_width $tile_height $sram_width $band $feeder_width]
-puts [format "floorplan: die %.2f x %.2f um" $die_width $die_height]
+puts [format "floorplan: die %.2f x %.2f um, the columns and tile row need %.2f x %.2f um" \
+  $die_width $die_height $least_width $least_height]
+
+# Stop if the frozen die no longer holds the tile row and the columns
+if {$least_width > $die_width + 1e-6 || $least_height > $die_height + 1e-6} {
+  error "floorplan: the frozen die $die_width x $die_height um is smaller than the $least_width x $least_height um needed"
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -74,6 +80,23 @@ foreach name [concat $tiles $templates $tables] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Report the netlist's own cells against the rows left beside the macros
+set units [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $units / $units}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+}
+puts [format "floorplan: cell area %.0f um2 in %.0f um2 of rows, utilization %.2f%%" \
+  $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
 
 # South edge: code bus under the SRAM column, the AHB-Lite group under the feeder, clk at
 # the middle of the tile row, the narrow pins east of it

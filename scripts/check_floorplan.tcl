@@ -55,9 +55,9 @@ if {[info exists utilization]} {
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set used [expr {100.0 * $netlist_area / $core_area}]
-  result [expr {abs($used - 100.0 * $utilization) <= 2.0}] \
-    [format "utilization of the netlist %.1f%% (target %.0f%% +-2), with placement buffers %.1f%%" \
-      $used [expr {100.0 * $utilization}] [expr {100.0 * $total_area / $core_area}]]
+  result [expr {abs($used - 100.0 * $utilization) <= 100.0 * $utilization_tolerance}] \
+    [format "utilization of the netlist %.1f%% (target %.0f%% +-%.0f), with placement buffers %.1f%%" \
+      $used [expr {100.0 * $utilization}] [expr {100.0 * $utilization_tolerance}] [expr {100.0 * $total_area / $core_area}]]
 }
 
 # Aspect of the outline
