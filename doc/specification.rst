@@ -419,6 +419,8 @@ Tile units
 Size of the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The figures below come from the synthesis of commit 7cf0397.
+
 .. list-table::
    :header-rows: 1
 
@@ -435,10 +437,10 @@ Size of the first synthesis
      - 378,671
      - 20,000
    * - ``txbf_top``, its own
-     - 6,524 (6,514 standard cells, 6 SRAMs, 4 tiles)
+     - 6,491 (6,481 standard cells, 6 SRAMs, 4 tiles)
      - 2,735
      - 111
-     - 171,265 standard cells, 382,377 SRAMs
+     - 171,143 standard cells, 382,377 SRAMs
      - 13,000
 
 The tile is 16% above its estimate. The template buffers hold 1,536 of its
@@ -447,8 +449,105 @@ would remove 576 of them with their read multiplexers and bring the count
 nearer 20,000, but the feeder schedule needs a depth of 8 (see Element-beam
 buffer window), so the depth stays 8.
 
-The top's own count is about half its estimate of 13,000. No logic was added
-or removed to reach either estimate.
+The top's own count is half its estimate. No logic was added or removed to
+reach either estimate.
+
+Top by unit
+^^^^^^^^^^^
+
+The flow's netlist is flat, so the top is counted again in a synthesis that
+keeps every module. Its settings are those of the flow, and logic is still
+optimized across the module borders before the cells are grouped back into
+their modules. ``make top-size`` runs it after ``synth-top`` and writes the
+table below. Clock gates and synchronizers have rows of their
+own, and the enable logic in front of a gate stays with its unit. The top level
+row holds the code register, the selects between the feeder's and the access
+unit's memory requests, and logic that synthesis shared between units.
+
+.. include:: top_units.inc
+
+The two netlists hold the same flops and the same cells of every kind except
+the smallest buffer (``sg13g2_buf_1``), of which the kept modules have 285
+more. They sit where a signal or a constant crosses a module border. The 249
+at a module's own ports are counted on their own row. The other 36
+cannot be told from the flat netlist's buffers, so the units overstate the flat
+count by 36 cells (0.6%).
+
+Every flop serves content that this specification or the Interface document
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - unit
+     - content
+     - flops
+   * - AHB-Lite slave
+     - held address, write data and direction of the crossing, read data and
+       error toward the bus, transfer state, ready and request
+     - 14 + 32 + 1 + 32 + 1 + 3 + 2 = 85
+   * - core-side access
+     - core copy of the transfer, response data and error held for the
+       crossing, access state, acknowledge, wait count, orphan and restart
+     - 47 + 33 + 3 + 1 + 2 + 1 + 1 = 88
+   * - registers
+     - ``CONTROL`` to ``LEVEL[4]`` (Interface, section Registers)
+     - 2 + 18 + 2 + 4 + 4 x 17 + 5 x 14 = 164
+   * - sequencer
+     - state, setup cycle (138 cycles), drain count (21 cycles), fire sample
+       and remaining counts, ``MISSED`` with its next value and pulse,
+       ``fire`` register and edge, event, table, start and rewind flags
+     - 3 + 8 + 5 + 2 x 19 + 2 x 16 + 1 + 2 + 2 + 1 + 2 = 94
+   * - feeder
+     - bus register, setup copies of ``BASE`` and ``LENGTH``, start round
+       computation, setup items, stages A, B and C for four beams, four-stage
+       delay, phase
+     - 227 + 68 + 44 + 36 + 70 + 64 + 48 + 68 + 1 = 626
+   * - schedule array
+     - 64 start rounds R(e,b) of 13 bits
+     - 64 x 13 = 832
+   * - template memory wrappers
+     - address, write data, mask and capture registers, enables and read
+       tracking
+     - 4 x (8 + 48 + 48 + 48 + 5) = 628
+   * - table memory wrappers
+     - as above without a mask
+     - 2 x (8 + 32 + 32 + 5) = 154
+   * - top level
+     - code register
+     - 48
+   * - synchronizers
+     - core and control resets at the top level, the fabric reset and its
+       control copy, the core reset copy, request, acknowledge and core alive,
+       two stages each
+     - 8 x 2 = 16
+
+The top holds little logic around its flops. The flat netlist holds 3,635 cells that
+are neither flops nor clock gates, 1.3 for each flop. Most of it is in the
+feeder (1,843 in the kept netlist), which picks four start rounds out of 64
+and forms the memory addresses and bus words, in the access unit (771), which
+decodes the address map, spreads halfword writes into masks and returns read
+data, and in the sequencer (330), whose counters are 19 bits wide. The schedule
+array, the register file and the memory wrappers hold 1,778 flops with 389
+cells of logic, 0.2 for each flop.
+
+Planned size of the top
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The estimate of 13,000 has no split by unit. With the 2,735 flops and 111
+clock gates that the content above needs, it leaves 10,154 cells of logic, 3.7
+for each flop. That is near the tile's 4.9 (19,233 cells of logic around 3,915
+flops), whose element-beams interpolate, multiply and sum in every cycle. The
+top has no such datapath. Its arithmetic is a few counters, the start round
+computation and four 8-bit address adders. The estimate therefore
+overcounts the logic by about 6,500 cells, while the flops need no correction.
+
+The planned size of the top is 6,500 cells of its own. It is the sum of the
+flops (2,735), the clock gates (111) and the logic (3,635), rounded up, with
+about 171,000 um2 of standard cells before the scan flops replace the plain ones.
+The block then holds 4 x 23,277 + 6,481 = 99,589 cells against about 93,000 in
+the first estimate.
 
 Clocking
 --------
