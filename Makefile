@@ -245,6 +245,7 @@ signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds
 	$(MAKE) checks
 
 -include scripts/checks.mk
+include tools/size.mk
 
 FORCE:
 include ci.mk
