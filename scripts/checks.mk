@@ -48,7 +48,8 @@ expect_failure = if $(1) > $(2).log 2>&1; then cat $(2).log; echo "$@: the check
   echo "$@: the check failed on the bad input with: $(3)"
 
 .PHONY: checks check-scan check-reset-x check-flat-timing check-view-arcs check-targets \
-  check-scan-bad check-reset-x-bad check-flat-timing-bad check-view-arcs-bad check-targets-bad
+  check-scan-bad check-reset-x-bad check-flat-timing-bad check-view-arcs-bad check-targets-bad \
+  worst-paths worst-paths-bad
 
 checks: check-scan check-reset-x check-flat-timing check-view-arcs check-targets
 
@@ -148,3 +149,20 @@ check-targets-bad:
 	mkdir -p $(CHECKS)/bad
 	awk '$$2 == "u_tile3" && $$3 == "txbf_tile" { $$7 += 30000 } { print }' $(TOP_DEF) > $(CHECKS)/bad/txbf_top.def
 	$(call expect_failure,$(targets) --top-def $(CHECKS)/bad/txbf_top.def,$(CHECKS)/bad/targets,channel u_tile2 to u_tile3 is 30.00 um)
+
+# Worst paths of each level's sign-off, as tables for the run records
+worst_paths = python3 -B scripts/worst_paths.py
+WORST_PATHS_BAD := $(CHECKS)/bad/worst_paths/txbf_tile
+
+worst-paths:
+	$(worst_paths) $(BUILD)/signoff/txbf_tile --out $(CHECKS)/worst_paths_txbf_tile.rst
+	$(worst_paths) $(BUILD)/signoff/txbf_top --out $(CHECKS)/worst_paths_txbf_top.rst
+
+# Cut the tile's functional setup report in the middle of a path
+worst-paths-bad:
+	rm -rf $(WORST_PATHS_BAD)
+	mkdir -p $(WORST_PATHS_BAD)
+	cp -r $(BUILD)/signoff/txbf_tile/timing $(BUILD)/signoff/txbf_tile/crossings $(WORST_PATHS_BAD)
+	head -n 400 $(BUILD)/signoff/txbf_tile/timing/func/slow_1p08V_125C/setup.rpt \
+	  > $(WORST_PATHS_BAD)/timing/func/slow_1p08V_125C/setup.rpt
+	$(call expect_failure,$(worst_paths) $(WORST_PATHS_BAD),$(CHECKS)/bad/worst_paths,report ends inside the path)
