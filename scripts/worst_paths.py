@@ -237,7 +237,6 @@ def split_launch(path):
         "launch_clock": launch_clock,
         "input_delay": input_delay,
         "first_stage": first_stage,
-        "first_cell": data[0]["cell"] if data[0]["kind"] == "driver" else "",
         "stages": len(drivers) - (1 if data[0]["kind"] == "driver" else 0),
         "logic": logic,
         "wires": wires,
