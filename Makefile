@@ -198,7 +198,8 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_FILES := $(foreach level,txbf_tile txbf_top,$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).lef $(HANDOFF)/$(level).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc) \
+  $(HANDOFF)/$(level)_pins.csv)
 
 handoff: $(HANDOFF_FILES)
 
@@ -233,6 +234,17 @@ $(HANDOFF)/$(1)_$(2).sdc: $(BUILD)/$(1)/views/$(1)_slow.lib constraints/$(1).sdc
 	  FLOW_SDC_OUT=$$@ $$(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(BUILD)/$(1)/logs/handoff_$(2).log
 endef
 $(foreach level,txbf_tile txbf_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Pin lists from the final layouts. A tile pin on a long edge names the pin of the next tile
+# that it meets.
+$(HANDOFF)/txbf_tile_pins.csv: $(TILE)/final/txbf_tile.def flow/handoff_pins.py
+	@mkdir -p $(@D)
+	python3 -B flow/handoff_pins.py --def $< --partner bus_in_=bus_out_ --partner code_out=code_in --out $@ \
+	  2>&1 | tee $(TILE)/logs/handoff_pins.log
+
+$(HANDOFF)/txbf_top_pins.csv: $(TOP)/final/txbf_top.def flow/handoff_pins.py
+	@mkdir -p $(@D)
+	python3 -B flow/handoff_pins.py --def $< --out $@ 2>&1 | tee $(TOP)/logs/handoff_pins.log
 
 # Sign-off of the tile, then the top, then the project's own checks
 SIGNOFF_OUT := $(BUILD)/signoff

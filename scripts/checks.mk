@@ -49,7 +49,8 @@ expect_failure = if $(1) > $(2).log 2>&1; then cat $(2).log; echo "$@: the check
 
 .PHONY: checks check-scan check-reset-x check-flat-timing check-view-arcs check-targets \
   check-scan-bad check-reset-x-bad check-flat-timing-bad check-view-arcs-bad check-targets-bad \
-  worst-paths worst-paths-bad
+  worst-paths worst-paths-bad \
+  handoff-pins-bad
 
 checks: check-scan check-reset-x check-flat-timing check-view-arcs check-targets
 
@@ -166,3 +167,13 @@ worst-paths-bad:
 	head -n 400 $(BUILD)/signoff/txbf_tile/timing/func/slow_1p08V_125C/setup.rpt \
 	  > $(WORST_PATHS_BAD)/timing/func/slow_1p08V_125C/setup.rpt
 	$(call expect_failure,$(worst_paths) $(WORST_PATHS_BAD),$(CHECKS)/bad/worst_paths,report ends inside the path)
+
+# Hand-off generators on bad inputs
+
+# Move the tile's bus_out_word[0] one slot north, off the height of bus_in_word[0]
+handoff-pins-bad:
+	mkdir -p $(CHECKS)/bad
+	awk '/^    - bus_out_word\[0\] / { moved = 1 } moved && /FIXED/ { $$5 += 4620; moved = 0 } { print }' \
+	  $(TILE)/final/txbf_tile.def > $(CHECKS)/bad/txbf_tile_moved_pin.def
+	$(call expect_failure,python3 -B flow/handoff_pins.py --def $(CHECKS)/bad/txbf_tile_moved_pin.def \
+	  --partner bus_in_=bus_out_ --partner code_out=code_in --out $(CHECKS)/bad/txbf_tile_pins.csv,$(CHECKS)/bad/pins,does not face)
