@@ -199,7 +199,7 @@ HANDOFF_MODES := func shift
 HANDOFF_FILES := $(foreach level,txbf_tile txbf_top,$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).lef $(HANDOFF)/$(level).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc) \
-  $(HANDOFF)/$(level)_pins.csv)
+  $(HANDOFF)/$(level)_pins.csv $(HANDOFF)/$(level)_scan.rpt)
 
 handoff: $(HANDOFF_FILES)
 
@@ -245,6 +245,22 @@ $(HANDOFF)/txbf_tile_pins.csv: $(TILE)/final/txbf_tile.def flow/handoff_pins.py
 $(HANDOFF)/txbf_top_pins.csv: $(TOP)/final/txbf_top.def flow/handoff_pins.py
 	@mkdir -p $(@D)
 	python3 -B flow/handoff_pins.py --def $< --out $@ 2>&1 | tee $(TOP)/logs/handoff_pins.log
+
+# Scan chains traced through the final netlists and held to the stitching report, with the
+# clocks and fixed inputs of each mode from the written constraints
+handoff_scan = python3 -B flow/handoff_scan.py $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF)/$(1)_$(mode).sdc)
+
+$(HANDOFF)/txbf_tile_scan.rpt: $(TILE)/final/txbf_tile.v $(TILE)/logs/4_1_global.log flow/handoff_scan.py \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/txbf_tile_$(mode).sdc)
+	$(call handoff_scan,txbf_tile) --top txbf_tile --netlist $< --scan-report $(TILE)/logs/4_1_global.log \
+	  --out $@ 2>&1 | tee $(TILE)/logs/handoff_scan.log
+
+$(HANDOFF)/txbf_top_scan.rpt: $(TOP)/final/txbf_top.v $(TOP)/logs/4_1_global.log $(TILE)/final/txbf_tile.v \
+  $(TILE)/logs/4_1_global.log flow/handoff_scan.py $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/txbf_top_$(mode).sdc)
+	$(call handoff_scan,txbf_top) --top txbf_top --netlist $< --scan-report $(TOP)/logs/4_1_global.log \
+	  --scan-in scan_in,tile_scan_in --scan-out scan_out,tile_scan_out --block txbf_tile \
+	  --block-netlist $(TILE)/final/txbf_tile.v --block-scan-report $(TILE)/logs/4_1_global.log \
+	  --out $@ 2>&1 | tee $(TOP)/logs/handoff_scan.log
 
 # Sign-off of the tile, then the top, then the project's own checks
 SIGNOFF_OUT := $(BUILD)/signoff

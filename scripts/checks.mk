@@ -49,8 +49,7 @@ expect_failure = if $(1) > $(2).log 2>&1; then cat $(2).log; echo "$@: the check
 
 .PHONY: checks check-scan check-reset-x check-flat-timing check-view-arcs check-targets \
   check-scan-bad check-reset-x-bad check-flat-timing-bad check-view-arcs-bad check-targets-bad \
-  worst-paths worst-paths-bad \
-  handoff-pins-bad
+  worst-paths worst-paths-bad handoff-pins-bad handoff-scan-bad
 
 checks: check-scan check-reset-x check-flat-timing check-view-arcs check-targets
 
@@ -177,3 +176,10 @@ handoff-pins-bad:
 	  $(TILE)/final/txbf_tile.def > $(CHECKS)/bad/txbf_tile_moved_pin.def
 	$(call expect_failure,python3 -B flow/handoff_pins.py --def $(CHECKS)/bad/txbf_tile_moved_pin.def \
 	  --partner bus_in_=bus_out_ --partner code_out=code_in --out $(CHECKS)/bad/txbf_tile_pins.csv,$(CHECKS)/bad/pins,does not face)
+
+# Cut a tile chain by tying the scan input of the netlist's first scan flop low
+handoff-scan-bad:
+	mkdir -p $(CHECKS)/bad
+	sed '0,/\.SCD([^)]*)/s//.SCD(1'"'"'b0)/' $(TILE_NETLIST) > $(CHECKS)/bad/txbf_tile_cut_chain.v
+	$(call expect_failure,python3 -B flow/handoff_scan.py --top txbf_tile --netlist $(CHECKS)/bad/txbf_tile_cut_chain.v \
+	  --out $(CHECKS)/bad/txbf_tile_scan.rpt,$(CHECKS)/bad/handoff_scan,0 scan successors)
