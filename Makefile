@@ -199,7 +199,8 @@ HANDOFF_MODES := func shift
 HANDOFF_FILES := $(foreach level,txbf_tile txbf_top,$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).lef $(HANDOFF)/$(level).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc) \
-  $(HANDOFF)/$(level)_pins.csv $(HANDOFF)/$(level)_scan.rpt)
+  $(HANDOFF)/$(level)_pins.csv $(HANDOFF)/$(level)_scan.rpt) \
+  $(HANDOFF)/txbf_top_clocking.rpt
 
 handoff: $(HANDOFF_FILES)
 
@@ -261,6 +262,19 @@ $(HANDOFF)/txbf_top_scan.rpt: $(TOP)/final/txbf_top.v $(TOP)/logs/4_1_global.log
 	  --scan-in scan_in,tile_scan_in --scan-out scan_out,tile_scan_out --block txbf_tile \
 	  --block-netlist $(TILE)/final/txbf_tile.v --block-scan-report $(TILE)/logs/4_1_global.log \
 	  --out $@ 2>&1 | tee $(TOP)/logs/handoff_scan.log
+
+# Clock insertion and code bus timing of the block, flat across the tiles, on the sign-off's
+# extracted parasitics, which must exist
+HANDOFF_SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+$(HANDOFF)/txbf_top_clocking.rpt: $(TOP)/final/txbf_top.v $(TILE)/final/txbf_tile.v constraints/txbf_top.sdc \
+  flow/handoff_clocking.py flow/handoff_clocking.tcl scripts/timing_session.tcl scripts/corners.py \
+  $(foreach level,txbf_tile txbf_top,$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(BUILD)/signoff/$(level)/parasitics/$(corner).spef))
+	@mkdir -p $(@D)
+	python3 -B flow/handoff_clocking.py --timer "$(PNR_READ)" --threads $(THREADS) --top txbf_top --block txbf_tile \
+	  --sdc constraints/txbf_top.sdc --top-netlist $(TOP)/final/txbf_top.v --block-netlist $(TILE)/final/txbf_tile.v \
+	  --top-spef '$(BUILD)/signoff/txbf_top/parasitics/{corner}.spef' \
+	  --block-spef '$(BUILD)/signoff/txbf_tile/parasitics/{corner}.spef' \
+	  --work $(TOP)/handoff_clocking --out $@ 2>&1 | tee $(TOP)/logs/handoff_clocking.log
 
 # Sign-off of the tile, then the top, then the project's own checks
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -49,7 +49,7 @@ expect_failure = if $(1) > $(2).log 2>&1; then cat $(2).log; echo "$@: the check
 
 .PHONY: checks check-scan check-reset-x check-flat-timing check-view-arcs check-targets \
   check-scan-bad check-reset-x-bad check-flat-timing-bad check-view-arcs-bad check-targets-bad \
-  worst-paths worst-paths-bad handoff-pins-bad handoff-scan-bad
+  worst-paths worst-paths-bad handoff-pins-bad handoff-scan-bad handoff-clocking-bad
 
 checks: check-scan check-reset-x check-flat-timing check-view-arcs check-targets
 
@@ -183,3 +183,11 @@ handoff-scan-bad:
 	sed '0,/\.SCD([^)]*)/s//.SCD(1'"'"'b0)/' $(TILE_NETLIST) > $(CHECKS)/bad/txbf_tile_cut_chain.v
 	$(call expect_failure,python3 -B flow/handoff_scan.py --top txbf_tile --netlist $(CHECKS)/bad/txbf_tile_cut_chain.v \
 	  --out $(CHECKS)/bad/txbf_tile_scan.rpt,$(CHECKS)/bad/handoff_scan,0 scan successors)
+
+# Take the top's parasitics from a folder that holds none
+handoff-clocking-bad:
+	mkdir -p $(CHECKS)/bad/no_parasitics
+	$(call expect_failure,python3 -B flow/handoff_clocking.py --timer "$(TIMER)" --threads 2 --top txbf_top \
+	  --block txbf_tile --sdc constraints/txbf_top.sdc --top-netlist $(TOP_NETLIST) --block-netlist $(TILE_NETLIST) \
+	  --top-spef '$(CHECKS)/bad/no_parasitics/{corner}.spef' --block-spef '$(TILE_SPEF)' \
+	  --work $(CHECKS)/bad/clocking --out $(CHECKS)/bad/txbf_top_clocking.rpt,$(CHECKS)/bad/clocking,missing input)

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# Clock insertion delay and code bus timing for integration
+
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+import corners  # noqa: E402
+
+
+def say(text):
+    print(f"handoff_clocking: {text}", flush=True)
+
+
+def fail(text):
+    say(text)
+    say("FAIL")
+    sys.exit(1)
+
+
+def number(text, row):
+    try:
+        return float(text)
+    except ValueError:
+        fail(f"unparsed number '{text}' in the row {' '.join(row)}")
+
+
+def run_corner(options, corner):
+    top_spef = corners.expand(options.top_spef, corner)
+    block_spef = corners.expand(options.block_spef, corner)
+    for path in (options.top_netlist, options.block_netlist, top_spef, block_spef, options.sdc):
+        if not Path(path).is_file():
+            fail(f"missing input {path}")
+    out = options.work / f"{corner}.tsv"
+    log = options.work / f"{corner}.log"
+    environment = dict(os.environ)
+    environment.update({
+        "CHECK_THREADS": str(options.threads),
+        "CHECK_CORNER": corner,
+        "CHECK_FULL_ANNOTATION": "1",
+        "CHECK_TOP": options.top,
+        "CHECK_BLOCK": options.block,
+        "CHECK_SDC": options.sdc,
+        "CHECK_TOP_NETLIST": options.top_netlist,
+        "CHECK_TOP_SPEF": top_spef,
+        "CHECK_BLOCK_NETLIST": options.block_netlist,
+        "CHECK_BLOCK_SPEF": block_spef,
+        "CHECK_CLOCK_PORTS": options.clocks,
+        "CHECK_OUTPUTS": options.outputs,
+        "CHECK_OUT": str(out),
+        # Count from the block's pins, as the timing models do
+        "TXBF_SDC_NO_DRIVERS": "1",
+    })
+    if out.exists():
+        out.unlink()
+    say(f"{corner}: timing {options.top} with {top_spef} and {block_spef}, log {log}")
+    with open(log, "w") as output:
+        try:
+            result = subprocess.run([*shlex.split(options.timer), "flow/handoff_clocking.tcl"], env=environment,
+                                    stdout=output, stderr=subprocess.STDOUT)
+        except OSError as error:
+            fail(f"the timer does not start: {error}")
+    if result.returncode != 0 or not out.is_file():
+        tail = log.read_text().splitlines()[-5:]
+        fail(f"the {corner} session ended with {result.returncode}: " + " | ".join(tail))
+
+    ports = {}
+    sinks = []
+    outputs = []
+    for line in out.read_text().splitlines():
+        row = line.split("\t")
+        if row[0] == "port" and len(row) == 3:
+            ports[row[1]] = number(row[2], row)
+        elif row[0] in ("register", "memory") and len(row) == 6:
+            sinks.append({"kind": row[0], "clock": row[1], "scope": row[2], "pin": row[3],
+                          "arrival": number(row[4], row)})
+        elif row[0] == "output" and len(row) == 6:
+            outputs.append({"port": row[1], "latest": number(row[2], row), "latest_from": row[3],
+                            "earliest": number(row[4], row), "earliest_from": row[5]})
+        else:
+            fail(f"unparsed row in {out}: {line}")
+    return ports, sinks, outputs
+
+
+def spread(values):
+    return min(values), sum(values) / len(values), max(values)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--timer", required=True)
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--block", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-spef", required=True, help="{role} and {corner} stand for the corner")
+    parser.add_argument("--block-netlist", required=True)
+    parser.add_argument("--block-spef", required=True, help="{role} and {corner} stand for the corner")
+    parser.add_argument("--clocks", default="clk,ahb_hclk")
+    parser.add_argument("--outputs", default="code*")
+    parser.add_argument("--corners", default="slow typ fast")
+    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    options = parser.parse_args()
+    options.work.mkdir(parents=True, exist_ok=True)
+
+    insertion = ["corner\tclock\tsinks\tcount\tleast\tmean\tmost"]
+    output_rows = ["corner\toutputs\tcount\tearliest\tlatest\tearliest from\tlatest from"]
+    for corner in options.corners.split():
+        ports, sinks, outputs = run_corner(options, corner)
+
+        # Insertion from the clock pin over each group of sinks
+        for clock in options.clocks.split(","):
+            if clock not in ports:
+                fail(f"the {corner} report lacks the arrival at the {clock} pin")
+            mine = [sink for sink in sinks if sink["clock"] == clock]
+            registers = [sink for sink in mine if sink["kind"] == "register"]
+            if not registers:
+                fail(f"no register on {clock} at {corner}")
+            groups = [("registers, all", registers),
+                      (f"registers of {options.top} alone", [s for s in registers if s["scope"] == options.top]),
+                      (f"registers in the {options.block} instances",
+                       [s for s in registers if s["scope"] != options.top]),
+                      ("memory clock pins", [sink for sink in mine if sink["kind"] == "memory"])]
+            for label, members in groups:
+                if not members or (label != "registers, all" and len(members) == len(registers)):
+                    continue
+                least, mean, most = spread([sink["arrival"] - ports[clock] for sink in members])
+                insertion.append(f"{corner}\t{clock}\t{label}\t{len(members)}\t{least:.3f}\t{mean:.3f}\t{most:.3f}")
+                say(f"{corner} {clock}: {label}, {len(members)} pins, {least:.3f} / {mean:.3f} / {most:.3f} ns")
+
+        # Clock to output, from the edge at the pin of the launching clock
+        if not outputs:
+            fail(f"no output matches {options.outputs} at {corner}")
+        clock = options.clocks.split(",")[0]
+        earliest = min(outputs, key=lambda row: row["earliest"])
+        latest = max(outputs, key=lambda row: row["latest"])
+        first = earliest["earliest"] - ports[clock]
+        last = latest["latest"] - ports[clock]
+        output_rows.append(f"{corner}\t{options.outputs}\t{len(outputs)}\t{first:.3f}\t{last:.3f}\t"
+                           f"{earliest['port']} from {earliest['earliest_from']}\t"
+                           f"{latest['port']} from {latest['latest_from']}")
+        say(f"{corner} {options.outputs}: {len(outputs)} outputs, clock to output {first:.3f} to {last:.3f} ns")
+
+    options.out.parent.mkdir(parents=True, exist_ok=True)
+    lines = [f"# {options.top} clock insertion delay and clock to output, from {options.top_netlist} and "
+             f"{options.block_netlist}",
+             f"# with the parasitics {options.top_spef} and {options.block_spef}",
+             "# Written by flow/handoff_clocking.py. Times in ns from the edge at the block's clock pin, with",
+             f"# nominal delays (no derate), the constraints of mode func from {options.sdc} without the",
+             "# port drivers, and the tiles' registers counted flat.",
+             "",
+             "insertion delay", *insertion, "", "clock to output", *output_rows]
+    options.out.write_text("\n".join(lines) + "\n")
+    say(f"wrote {options.out}")
+    say("PASS")
+
+
+if __name__ == "__main__":
+    main()
