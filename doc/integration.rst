@@ -15,7 +15,9 @@ Hand-off
 ``make handoff`` writes the views into ``build/handoff``. They are named
 after the level and, where it applies, the corner or the mode (for example
 ``txbf_top_slow.lib`` or ``txbf_top_shift.sdc``). The tile's views are handed over too, so that
-the tiles can be abutted again without their layout.
+the tiles can be abutted again without their layout. The clocking report is
+timed on the sign-off's extracted parasitics, so run ``make signoff`` before
+``make handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +42,20 @@ the tiles can be abutted again without their layout.
      - one set of constraints for each mode, ``func`` and ``shift``, written
        out on the routed layout at the slow corner, with the port budgets as
        numbers against a register clock pin at the mean clock arrival
-   * - pin order
-     - the section Pin order below, and the tile's in the specification,
-       section Tile pins
+   * - pin lists
+     - ``txbf_top_pins.csv`` and ``txbf_tile_pins.csv``, written from the
+       final layout: every pin with its direction, edge, order along the
+       edge, layer, centre and size, the supply straps, and for each tile
+       edge pin its partner on the opposite edge
+   * - scan chains
+     - ``txbf_top_scan.rpt`` and ``txbf_tile_scan.rpt``, traced through the
+       final netlists: each mode's clocks and test inputs, every chain with
+       its pins, clock and length, and its flops in order from the scan
+       input
+   * - clocking
+     - ``txbf_top_clocking.rpt``, the clock insertion delay and the code
+       bus clock-to-output at each corner (section Clock arrival and code
+       timing)
    * - RTL, model, testbench
      - the sources, the Python reference model and the self-checking
        testbench with its cases
@@ -95,114 +108,95 @@ are undefined after power-up.
 Pin order
 ---------
 
-The pins are listed west to east. The positions are those of the first
-floorplan, measured from the block's south-west corner, and follow the tile
-outline, so they will be refreshed with it. The LEF gives the exact
-positions.
+The pins are listed west to east, with the x of each shape's centre measured
+from the block's south-west corner. The positions are those of
+``txbf_top_pins.csv`` for the layout built at commit 7cf0397. Every signal pin
+is a 0.2 x 0.72 um shape on Metal2 with its centre 0.36 um above the south
+edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 16 24
+   :widths: 14 52 34
 
    * - position
      - pins
-     - first x (um)
-     - pitch (um)
+     - x (um)
    * - 1 to 48
      - ``code[0]`` to ``code[47]``, element e at ``code[3e+2:3e]``
-     - 36.48
-     - about 12.85
+     - 36.48 to 640.32, pitch about 12.85
    * - 49
      - ``ahb_hclk``
      - 647.04
-     - about 14.71, to position 148
    * - 50
      - ``ahb_hresetn``
-     -
-     -
+     - 661.92
    * - 51
      - ``ahb_hsel``
-     -
-     -
+     - 676.32
    * - 52 to 67
      - ``ahb_haddr[0]`` to ``ahb_haddr[15]``
-     -
-     -
+     - 691.20 to 912.00
    * - 68, 69
      - ``ahb_htrans[0]``, ``ahb_htrans[1]``
-     -
-     -
+     - 926.40, 941.28
    * - 70
      - ``ahb_hwrite``
-     -
-     -
+     - 956.16
    * - 71 to 73
      - ``ahb_hsize[0]`` to ``ahb_hsize[2]``
-     -
-     -
+     - 970.56 to 1,000.32
    * - 74 to 76
      - ``ahb_hburst[0]`` to ``ahb_hburst[2]``
-     -
-     -
+     - 1,014.72 to 1,044.48
    * - 77 to 80
      - ``ahb_hprot[0]`` to ``ahb_hprot[3]``
-     -
-     -
+     - 1,058.88 to 1,103.04
    * - 81
      - ``ahb_hmastlock``
-     -
-     -
+     - 1,117.92
    * - 82
      - ``ahb_hready``
-     -
-     -
+     - 1,132.80
    * - 83 to 114
      - ``ahb_hwdata[0]`` to ``ahb_hwdata[31]``
-     -
-     -
+     - 1,147.20 to 1,603.20
    * - 115
      - ``ahb_hreadyout``
-     -
-     -
+     - 1,618.08
    * - 116
      - ``ahb_hresp``
-     -
-     -
+     - 1,632.96
    * - 117 to 148
      - ``ahb_hrdata[0]`` to ``ahb_hrdata[31]``
-     -
-     -
+     - 1,647.36 to 2,103.84
    * - 149
      - ``clk``
      - 2,138.40
-     - about 24.52, to position 197
    * - 150
      - ``rst_n``
-     -
-     -
+     - 2,162.88
    * - 151
      - ``fire``
-     -
-     -
+     - 2,187.36
    * - 152
      - ``scan_en``
-     -
-     -
+     - 2,211.84
    * - 153
      - ``test_mode``
-     -
-     -
+     - 2,236.32
    * - 154 to 165
      - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]`` and
        so on to ``scan_in[5]``, ``scan_out[5]``
-     -
-     -
+     - 2,260.80 to 2,530.56
    * - 166 to 197
      - ``tile_scan_in[0]``, ``tile_scan_out[0]``, ``tile_scan_in[1]``,
        ``tile_scan_out[1]`` and so on to ``tile_scan_in[15]``,
        ``tile_scan_out[15]``
-     -
-     - ends at 3,315.36
+     - 2,555.04 to 3,315.36
+
+The AHB-Lite pins are about 14.7 um apart, and the pins from ``clk`` east
+about 24.5 um apart. Within a bus the pitch is not exactly even, because each
+pin sits on a routing track, so take every position from the pin list.
 
 The code pins lie under the SRAM column at the west end. The AHB-Lite group
 starts under the feeder column. ``clk`` sits at the middle of the tile row, so
@@ -258,16 +252,100 @@ interface aligned when these hold:
   counted from the edge at the block's own ``clk`` pin. Any skew between the
   four pins adds to the pulser interface's capture window.
 
+Clock arrival and code timing
+-----------------------------
+
+Use these figures to balance the chip's tree to the four blocks' ``clk`` pins
+and to time the code bus at the pulser interface. The insertion delay runs
+from the block's clock pin to the clock pins of its registers, with the
+registers inside the four tiles counted flat. The SRAMs' clock pins are
+listed apart. The clock-to-output runs from the edge at ``clk`` to each
+``code`` pin. All figures are in ns and come from ``txbf_top_clocking.rpt``
+for the layout built at commit 7cf0397, timed on the sign-off's extracted
+parasitics of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure, least / mean / most
+     - slow
+     - typical
+     - fast
+   * - ``clk`` to every register (18,304)
+     - 1.554 / 1.795 / 1.950
+     - 0.987 / 1.152 / 1.244
+     - 0.670 / 0.792 / 0.853
+   * - ``clk`` to the top's own registers (2,644)
+     - 1.554 / 1.890 / 1.950
+     - 0.987 / 1.203 / 1.244
+     - 0.670 / 0.819 / 0.848
+   * - ``clk`` to the tiles' registers (15,660)
+     - 1.655 / 1.779 / 1.936
+     - 1.070 / 1.144 / 1.241
+     - 0.744 / 0.787 / 0.853
+   * - ``clk`` to the SRAM clock pins (6)
+     - 1.733 / 1.756 / 1.772
+     - 1.099 / 1.118 / 1.133
+     - 0.746 / 0.761 / 0.776
+   * - ``ahb_hclk`` to every register (91)
+     - 0.640 / 0.653 / 0.671
+     - 0.410 / 0.418 / 0.430
+     - 0.275 / 0.282 / 0.290
+   * - ``clk`` to ``code[*]``, earliest / latest
+     - 2.366 / 2.804
+     - 1.483 / 1.725
+     - 0.978 / 1.126
+
+The delays are nominal, without the 5% derate of the constraints, and the
+clock pins are driven with an ideal edge, as in the timing models. Add your
+own variation, and the slew of your tree at the pin, which slows the block's
+first clock buffer. The sign-off and the flat timing check count the derate
+and an ``sg13g2_buf_4`` at the pin, which gives 1.77 to 2.19 ns for ``clk``
+at the slow corner. The earliest registers are the code register's, which
+are clocked early on purpose (see the specification, section Code register).
+The spread of the clock-to-output within one block, 0.44 ns at the slow
+corner, is part of the pulser interface's capture window, together with the
+skew between the four ``clk`` pins.
+
 Scan
 ----
 
 The block has 22 scan chains. Chains 0 to 4 of the top and the 16 tile chains
 shift on ``clk``, and chain 5 of the top shifts on ``ahb_hclk``, so keep chain
-5 apart if you join chains. Shift with ``scan_en`` and ``test_mode`` at 1 and
-both clocks at 25 MHz. With ``test_mode`` at 1 the reset synchronizers are
-bypassed, so ``rst_n`` and ``ahb_hresetn`` reset their flops directly and the
-tester controls them. The scan pins have a budget of 2.0 ns against the clock
-of their chain.
+5 apart if you join chains. With ``test_mode`` at 1 the reset synchronizers
+are bypassed, so ``rst_n`` and ``ahb_hresetn`` reset their flops directly and
+the tester controls them. The scan pins have a budget of 2.0 ns against the
+clock of their chain. The constraints define two modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ahb_hclk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 7.27 ns
+     - 20 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+     - 1
+     - 1
+
+The constraints have no capture mode, so a capture cycle (``scan_en`` at 0
+and ``test_mode`` at 1) is not timed by the sign-off.
+
+``txbf_top_scan.rpt`` lists every chain with its flops in order from the scan
+input, the tiles' flops under their instance (for example
+``u_tile0/code_chain[6]$_DFF_PN0_``). The last flop of a chain drives its
+scan output, and no chain inverts the data. ``txbf_tile_scan.rpt`` lists the
+tile's four chains alone. The lengths below are from the layout built at
+commit 7cf0397.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +357,7 @@ of their chain.
    * - top 0 to 4
      - ``scan_in[4:0]``, ``scan_out[4:0]``
      - ``clk``
-     - 528 or 529
+     - 529, 530, 527, 529, 529
    * - top 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``ahb_hclk``
@@ -287,23 +365,50 @@ of their chain.
    * - chain c of tile k
      - ``tile_scan_in[4k+c]``, ``tile_scan_out[4k+c]``
      - ``clk``
-     - 978 or 979
-
-The chain lengths are those of the first placement.
+     - 978 for c = 0, 979 for c = 1 to 3
 
 Power
 -----
 
-The supply pins are straps on TopMetal1, 10 um wide, running north to south
-from about 11 um above the south edge to about 11 um below the north edge.
-``VDD`` straps lie at x = 130.08 + 120 n um and ``VSS`` straps at
-x = 70.08 + 120 n um (n = 0 to 27), as placed in the first floorplan. Connect
-every strap to the chip's TopMetal2 grid at each crossing.
+The block draws 74.35 mW in the workload run of the testbench (``clk`` at
+7.27 ns), as the sign-off computes it at the typical corner (1.20 V, 25 C).
+Of this, 65.30 mW is in the four tiles and the six SRAMs, each tile counting
+with the 16.30 mW of its own workload run. The activity comes from a run
+without cell delays, so glitch power is left out.
 
-The block keeps its own static IR drop within 3% of the supply on each rail,
-counted from its TopMetal1 straps, with 1.5% inside the tiles and 1.5% at the
-top. The drop in the chip's grid down to those straps comes on top of that,
-so the chip must hold it within its own budget and feed every strap.
+The static IR drop, computed by the sign-off at 1.20 V from the workload's
+power with ideal supplies at the level's own supply pins, is listed below.
+Each level has a limit of 1.5%, so the block stays within 3% of the supply on
+each rail, counted from its TopMetal1 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supply pins
+     - ``VDD`` drop
+     - ``VSS`` drop
+   * - ``txbf_tile``
+     - 24 Metal5 straps a net
+     - 0.060% (0.72 mV)
+     - 0.040% (0.48 mV)
+   * - ``txbf_top``
+     - 28 TopMetal1 straps a net
+     - 0.087% (1.04 mV)
+     - 0.087% (1.04 mV)
+
+The drops add to 0.15% at most. The drop in the chip's grid down to the
+block's straps comes on top of that, so the chip must hold it within its own
+budget and feed every strap.
+
+The block's supply pins are TopMetal1 straps, 10 um wide, running north to
+south from y = 11.12 um (``VSS`` from 10.71 um) to y = 1,342.12 um. Their
+centres lie at x = 130.08 + 120 n um for ``VDD`` and x = 70.08 + 120 n um for
+``VSS``, with n = 0 to 27, as ``txbf_top_pins.csv`` gives them for the layout
+built at commit 7cf0397. TopMetal2 over the block is the chip's. Run your
+TopMetal2 grid east to west across the block and join it to every strap with
+TopVia2 at each crossing, so that every one of the 56 straps is fed. The
+block has no other supply connection.
 
 Tile abutment
 -------------
@@ -314,7 +419,33 @@ on a tile's east edge meet ``bus_in_*`` and ``code_out*`` of the next tile on
 its west edge, on Metal3 at the same heights, so the row needs no routing
 between tiles. The tiles learn their position from the bus and need no
 straps. The last tile's bus outputs stay open and its ``code_in`` is tied to
-0. The service pins (``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the
-four chains) are on the south edge, on Metal2. The tile's supply pins are
-Metal5 straps, 1.8 um wide at a pitch of 50 um, running east to west, which
-the top reaches from TopMetal1.
+0.
+
+Each long edge holds 277 pins on Metal3, from y = 9.66 um to y = 1,230.18 um.
+``txbf_tile_pins.csv`` names for each of them the partner on the opposite
+edge, and the hand-off fails if a partner is missing or at another height.
+The service pins are on the south edge, on Metal2, at these x positions for
+the layout built at commit 7cf0397:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - x (um)
+   * - ``scan_in[0]`` to ``scan_in[3]``
+     - 195.36 to 252.96, pitch 19.20
+   * - ``rst_n``
+     - 272.16
+   * - ``test_mode``
+     - 291.36
+   * - ``clk``
+     - 310.56
+   * - ``scan_en``
+     - 329.76
+   * - ``scan_out[0]`` to ``scan_out[3]``
+     - 348.96 to 406.56, pitch 19.20
+
+The tile's supply pins are 24 Metal5 straps a net, 1.8 um wide and 612.96 um
+long, running east to west at a pitch of 50 um. The lowest ``VSS`` strap is
+centred at y = 32.56 um and the lowest ``VDD`` strap at y = 57.56 um. The top
+reaches them from TopMetal1 where its straps cross.
