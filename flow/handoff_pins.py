@@ -116,11 +116,6 @@ def group_of(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def index_of(name):
-    match = re.search(r"\[(\d+)\]$", name)
-    return int(match.group(1)) if match else None
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
@@ -204,7 +199,7 @@ def main():
     ordered = sorted(rows, key=lambda row: (row["use"] != "signal", ["south", "west", "north", "east", "none"].index(
         row["edge"]), row["pin"] if row["edge"] == "none" else "", row["order"]))
     with open(options.out, "w", newline="") as output:
-        output.write(f"# {design} pins from {options.def_file}; x and y are the shape's centre in um "
+        output.write(f"# {design} pins from {options.def_file}, with x and y at the shape's centre in um "
                      f"from the south-west corner\n")
         writer = csv.writer(output, lineterminator="\n")
         writer.writerow(["pin", "direction", "use", "edge", "order", "layer", "x_um", "y_um", "width_um", "height_um",
