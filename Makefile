@@ -264,11 +264,11 @@ $(HANDOFF)/txbf_top_scan.rpt: $(TOP)/final/txbf_top.v $(TOP)/logs/4_1_global.log
 	  --out $@ 2>&1 | tee $(TOP)/logs/handoff_scan.log
 
 # Clock insertion and code bus timing of the block, flat across the tiles, on the sign-off's
-# extracted parasitics, which must exist
-HANDOFF_SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# extracted parasitics. The report fails where these are missing, after a clean build that has
+# not been signed off.
 $(HANDOFF)/txbf_top_clocking.rpt: $(TOP)/final/txbf_top.v $(TILE)/final/txbf_tile.v constraints/txbf_top.sdc \
   flow/handoff_clocking.py flow/handoff_clocking.tcl scripts/timing_session.tcl scripts/corners.py \
-  $(foreach level,txbf_tile txbf_top,$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(BUILD)/signoff/$(level)/parasitics/$(corner).spef))
+  $(wildcard $(BUILD)/signoff/txbf_tile/parasitics/*.spef $(BUILD)/signoff/txbf_top/parasitics/*.spef)
 	@mkdir -p $(@D)
 	python3 -B flow/handoff_clocking.py --timer "$(PNR_READ)" --threads $(THREADS) --top txbf_top --block txbf_tile \
 	  --sdc constraints/txbf_top.sdc --top-netlist $(TOP)/final/txbf_top.v --block-netlist $(TILE)/final/txbf_tile.v \
