@@ -58,9 +58,9 @@ txbf_top_GDS := $(SRAM_GDS) $(TILE)/final/txbf_tile.gds
 txbf_top_PICTURE_WIDTH := 1000
 
 .PHONY: all synth-tile global-tile place-tile cts-tile route-tile final-tile gds-tile abstract-tile check-tile \
-  synth-top global-top place-top cts-top route-top final-top gds-top check-top signoff handoff clean-tile clean-top FORCE
+  synth-top global-top place-top cts-top route-top final-top gds-top check-top signoff handoff handoff-layout clean-tile clean-top FORCE
 
-all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top) $(if $(txbf_top_FILES),handoff)
+all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top) $(if $(txbf_top_FILES),handoff-layout)
 
 synth-tile: $(TILE)/synth/txbf_tile.v
 global-tile: $(TILE)/4_1_global.odb
@@ -196,13 +196,16 @@ $(TOP_VIEWS) &: $(TOP)/abstract.inputs
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-HANDOFF_FILES := $(foreach level,txbf_tile txbf_top,$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).lef $(HANDOFF)/$(level).v \
+HANDOFF_LAYOUT_FILES := $(foreach level,txbf_tile txbf_top,$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).lef $(HANDOFF)/$(level).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc) \
-  $(HANDOFF)/$(level)_pins.csv $(HANDOFF)/$(level)_scan.rpt) \
-  $(HANDOFF)/txbf_top_clocking.rpt
+  $(HANDOFF)/$(level)_pins.csv $(HANDOFF)/$(level)_scan.rpt)
+# The clocking report times the block on the sign-off's parasitics, so it is written after
+# sign-off, by make signoff or make handoff
+HANDOFF_FILES := $(HANDOFF_LAYOUT_FILES) $(HANDOFF)/txbf_top_clocking.rpt
 
 handoff: $(HANDOFF_FILES)
+handoff-layout: $(HANDOFF_LAYOUT_FILES)
 
 # Copies of a level's views; each corner's parasitics are written beside its timing model
 define handoff_copies
@@ -284,7 +287,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds
 	$(SIGNOFF) run signoff/txbf_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile
 	$(SIGNOFF) run signoff/txbf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top
-	$(MAKE) checks
+	$(MAKE) checks handoff
 
 -include scripts/checks.mk
 include tools/size.mk

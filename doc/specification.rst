@@ -843,7 +843,7 @@ the slew, load and fanout limits.
    * - level
      - chains
      - clock
-     - flops per chain (first placement)
+     - flops per chain
    * - ``txbf_tile``
      - ``scan_in[3:0]`` to ``scan_out[3:0]``
      - ``clk``
@@ -851,14 +851,15 @@ the slew, load and fanout limits.
    * - ``txbf_top``
      - ``scan_in[4:0]`` to ``scan_out[4:0]``
      - ``clk``
-     - 528 or 529
+     - 527 to 530
    * - ``txbf_top``
      - ``scan_in[5]`` to ``scan_out[5]``
      - ``ahb_hclk``
      - 91
 
 At the top, chain c of tile k is reached through ``tile_scan_in[4k+c]`` and
-``tile_scan_out[4k+c]``.
+``tile_scan_out[4k+c]``. The stitching by location sets the exact lengths,
+which the Integration notes list for the released layout.
 
 Port budgets and the tile boundary
 ----------------------------------
