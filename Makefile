@@ -285,8 +285,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
 signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds
-	$(SIGNOFF) run signoff/txbf_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile
-	$(SIGNOFF) run signoff/txbf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top
+	time $(SIGNOFF) run signoff/txbf_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile
+	time $(SIGNOFF) run signoff/txbf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top
 	$(MAKE) checks handoff
 
 -include scripts/checks.mk

@@ -29,3 +29,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,txbf_top,sign-off,1.208,,0.065,,0,258713,whole run from an empty build FAIL: crossings (chain 4 ended on the core reset synchronizer's first stage)
 008,txbf_tile,sign-off,0.526,,0.046,,0,476142,whole run from an empty build PASS after chain ends judged through buffers
 008,txbf_top,sign-off,1.152,,0.059,,0,259828,whole run from an empty build PASS after chain ends judged through buffers
+009,txbf_tile,sign-off,0.526,,0.046,,0,476142,frozen outline with the die area goal: whole run PASS
+009,txbf_top,sign-off,1.152,,0.059,,0,259828,frozen die with the die area goal: whole run PASS
