@@ -26,7 +26,7 @@ byte for byte, in 65 s.
 Sign-off
 --------
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on commit 93bc0e5 ran the
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on commit a5ecafe ran the
 tile and then the top on that build, every check and the goals included.
 Both passed::
 
