@@ -5,22 +5,8 @@ set block $::env(CHECK_BLOCK)
 set top $::env(CHECK_TOP)
 
 # Link the top with its tiles as netlists, so that every register is seen
-read_corner_libraries 1
-read_verilog [need_file $::env(CHECK_BLOCK_NETLIST)]
-read_verilog [need_file $::env(CHECK_TOP_NETLIST)]
-link_design $top
-set instances [lsort [lmap cell [get_cells -filter "ref_name == $block" *] { get_full_name $cell }]]
-if {[llength $instances] == 0} {
-  error "no instance of $block in $top"
-}
+link_hierarchy flat $top $block
 puts "clocking: $top at the $corner corner, [llength $instances] instances of $block"
-
-proc read_all_parasitics {} {
-  read_parasitics $::env(CHECK_TOP_SPEF)
-  foreach instance $::instances {
-    read_parasitics $::env(CHECK_BLOCK_SPEF) $instance
-  }
-}
 
 # Read the parasitics ahead of the constraints and again after them, since the constraints
 # set loads

@@ -6,30 +6,8 @@ set block $::env(CHECK_BLOCK)
 set top $::env(CHECK_TOP)
 set propagated [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
 
-# Link the top with the block as its netlist (flat) or as its timing view (hier)
-read_corner_libraries 1
-if {$view eq "flat"} {
-  read_verilog [need_file $::env(CHECK_BLOCK_NETLIST)]
-} else {
-  read_liberty [need_file $::env(CHECK_BLOCK_LIB)]
-}
-read_verilog [need_file $::env(CHECK_TOP_NETLIST)]
-link_design $top
-
-set instances [lsort [lmap cell [get_cells -filter "ref_name == $block" *] { get_full_name $cell }]]
-if {[llength $instances] == 0} {
-  error "no instance of $block in $top"
-}
+link_hierarchy $view $top $block
 puts "timing: $view view of $top at the $corner corner, [llength $instances] instances of $block"
-
-proc read_all_parasitics {} {
-  read_parasitics $::env(CHECK_TOP_SPEF)
-  if {$::view eq "flat"} {
-    foreach instance $::instances {
-      read_parasitics $::env(CHECK_BLOCK_SPEF) $instance
-    }
-  }
-}
 
 # Read the parasitics ahead of the constraints, so that port budgets count from the mean
 # arrival of the built tree, and again after them, since the constraints set loads.

@@ -33,6 +33,33 @@ proc read_corner_libraries {with_srams} {
   }
 }
 
+# Link the top with a hardened block as its netlist (flat) or as its timing view (hier)
+proc link_hierarchy {view top block} {
+  set ::view $view
+  read_corner_libraries 1
+  if {$view eq "flat"} {
+    read_verilog [need_file $::env(CHECK_BLOCK_NETLIST)]
+  } else {
+    read_liberty [need_file $::env(CHECK_BLOCK_LIB)]
+  }
+  read_verilog [need_file $::env(CHECK_TOP_NETLIST)]
+  link_design $top
+  set ::instances [lsort [lmap cell [get_cells -filter "ref_name == $block" *] { get_full_name $cell }]]
+  if {[llength $::instances] == 0} {
+    error "no instance of $block in $top"
+  }
+}
+
+# Read the top's parasitics, and the block's for each instance when it is flat
+proc read_all_parasitics {} {
+  read_parasitics $::env(CHECK_TOP_SPEF)
+  if {$::view eq "flat"} {
+    foreach instance $::instances {
+      read_parasitics $::env(CHECK_BLOCK_SPEF) $instance
+    }
+  }
+}
+
 # Read a SPEF, for a hardened block's instance when a path is given
 proc read_parasitics {file {path ""}} {
   need_file $file
