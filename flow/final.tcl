@@ -26,4 +26,9 @@ write_sdc $final/$top.sdc
 report_clock_latency -digits 3 > $final/clock.rpt
 report_clock_skew -digits 3 >> $final/clock.rpt
 report_stage final/$top
+
+# Time the functional mode as sign-off does, for comparison with its reports
+load_constraints func
+set_propagated_clock [all_clocks]
+report_stage final/$top.func
 puts "final: antenna violations $antenna_violations"

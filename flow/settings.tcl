@@ -97,15 +97,56 @@ proc run_hook {name} {
   }
 }
 
-# Extract the routed wires and hand them to the timer through a SPEF file
-proc extract_wires {spef {corner typ}} {
-  dict for {layer ohms} $::cut_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# Extract the routed wires with OpenRCX in OpenROAD, from a DEF of the layout, as sign-off
+# does. The router's own extraction gave the clock nets 6 to 10% and the other nets 2% more
+# capacitance, which put the flow's setup slack up to 0.12 ns below sign-off's.
+proc extract_wires {spef {corner ""}} {
+  set folder $::build/extract
+  file mkdir $folder
+  set stem $folder/[file rootname [file tail $spef]]
+  write_def $stem.def
+
+  # Write the extraction script
+  set script [open $stem.tcl w]
+  foreach lef [list $::tech_lef $::cell_lef {*}$::macro_lefs] {
+    puts $script [list read_lef $lef]
   }
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $spef
-  scale_spef_capacitance $spef [dict get $::rc_scale $corner]
-  read_spef $spef
+  puts $script [list read_def $stem.def]
+  dict for {layer ohms} $::cut_resistance {
+    puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
+  puts $script "define_process_corner -ext_model_index 0 nominal"
+  puts $script [list extract_parasitics -ext_model_file $::rcx_rules]
+  puts $script [list write_spef $spef]
+  close $script
+
+  # Extract, and fail where no SPEF comes back
+  file delete $spef
+  puts "extract: OpenRCX on $stem.def"
+  exec openroad -no_splash -threads $::env(FLOW_THREADS) -exit $stem.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "extract: OpenRCX wrote no $spef"
+  }
+
+  # Read the file at one corner's RC where a corner is named, else a scaled copy at each
+  # corner of the session
+  if {$corner ne ""} {
+    scale_spef_capacitance $spef [dict get $::rc_scale $corner]
+    read_spef $spef
+  } else {
+    foreach scene [sta::scenes] {
+      set name [$scene name]
+      set copy [file rootname $spef]_$name.spef
+      file copy -force $spef $copy
+      scale_spef_capacitance $copy [dict get $::rc_scale $name]
+      read_spef -corner $name $copy
+    }
+  }
+
+  # Read the constraints again, so that the port budgets count from the clock arrival on
+  # extracted wires, as in sign-off
+  load_constraints
+  set_propagated_clock [all_clocks]
 }
 
 # Scale every capacitance of a SPEF file through its capacitance unit
@@ -121,9 +162,10 @@ proc scale_spef_capacitance {spef scale} {
   close $file
 }
 
-# Read the constraints of the implementation mode with the kit's wire values
-proc load_constraints {} {
-  set ::env(TXBF_SDC_MODE) implement
+# Read the constraints of a mode, the implementation mode unless named, with the kit's wire
+# values
+proc load_constraints {{mode implement}} {
+  set ::env(TXBF_SDC_MODE) $mode
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
 }
