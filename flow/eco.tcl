@@ -5,12 +5,16 @@ load_stage 5_3_route 1
 extract_wires $build/5_4_eco.before.spef
 report_stage 5_4_eco.before
 
-# Count what the routed design misses: setup or hold at any corner, slew, load, fanout and
-# antenna ratios
+# Count what the routed design misses: setup at any corner, hold short of the level's margin
+# at any corner, slew, load, fanout and antenna ratios
 proc routed_misses {} {
   set misses 0
   foreach scene [sta::scenes] {
-    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    if {$setup < 0 || $hold < $::hold_margin} {
+      puts [format "eco: %s corner, setup %.3f ns, hold %.3f ns against a margin of %.3f ns" \
+        [$scene name] $setup $hold $::hold_margin]
       incr misses
     }
   }
@@ -20,7 +24,7 @@ proc routed_misses {} {
 
 set misses [routed_misses]
 if {$misses == 0} {
-  puts "eco: the routed design meets timing, limits and antenna rules, database unchanged"
+  puts "eco: the routed design meets timing, the hold margin, limits and antenna rules, database unchanged"
 } else {
   puts "eco: $misses misses on the routed design, repairing"
 
