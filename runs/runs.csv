@@ -31,3 +31,11 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,txbf_top,sign-off,1.152,,0.059,,0,259828,whole run from an empty build PASS after chain ends judged through buffers
 009,txbf_tile,sign-off,0.526,,0.046,,0,476142,frozen outline with the die area goal: whole run PASS
 009,txbf_top,sign-off,1.152,,0.059,,0,259828,frozen die with the die area goal: whole run PASS
+011,txbf_tile,final,0.585,0.000,0.057,,0,476142,before: one nominal extraction of the router read at both corners (functional mode)
+011,txbf_tile,sign-off timing,0.526,,0.046,,,,before: the same layout (run 008)
+011,txbf_tile,final,0.525,0.000,0.089,,0,477572,after: OpenRCX at each corner's RC and hold repaired to the 0.05 ns margin (functional mode)
+011,txbf_tile,sign-off timing,0.526,,0.089,,,,after: the same layout
+011,txbf_top,final,1.212,0.000,0.040,,0,259828,before: one nominal extraction of the router read at both corners (functional mode)
+011,txbf_top,sign-off timing,1.152,,0.059,,,,before: the same layout (run 008)
+011,txbf_top,final,1.272,0.000,0.123,,0,262473,after: OpenRCX at each corner's RC and hold repaired to the 0.1 ns margin (functional mode)
+011,txbf_top,sign-off timing,1.272,,0.123,,,,after: the same layout
