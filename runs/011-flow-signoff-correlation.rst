@@ -147,9 +147,19 @@ now on ``u_table1.u_sram/A_MEN``, and the table address of the path above has
 Not checked
 -----------
 
-Only sign-off's timing groups were run. DRC, LVS, antennas, static drop, the
-tile views against the extracted tile (``levels``) and the project's own
-checks were not run on the new layouts, and the router's own check is the only
-evidence on their wires. The router's hold repair pads ends that already meet
-the margin, so the tile received 197 buffers for 4 endpoints that were 4 ps
-short and ended 39 ps over its margin.
+Only sign-off's timing groups were run. The project's view-arc and flat-timing
+checks were run on the parasitics of those runs
+(``make check-view-arcs check-flat-timing`` with ``TILE_SPEF`` and ``TOP_SPEF``
+set to them) and pass::
+
+   view_arcs: 187084 table points compared, 0 over 60 ps
+   flat_timing: slow clk: 18310 registers, insertion 1.563 to 1.993 ns (limit 4.6), skew 0.430 ns (limit 0.6)
+   flat_timing: PASS
+
+Every view arc is within -0.004 to +0.011 ns of the extracted tile, and every
+tile boundary of the flat timing within -0.004 to +0.009 ns of the timing on
+the views. DRC, LVS, antennas, static drop, the scan and reset simulations and
+the rest of sign-off were not run on the new layouts, and the router's own
+check is the only evidence on their wires. The router's hold repair pads ends
+that already meet the margin, so the tile received 197 buffers for 4 endpoints
+that were 4 ps short and ended 39 ps over its margin.
