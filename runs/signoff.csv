@@ -2,32 +2,32 @@ name,figure,value
 txbf_tile,bench_codes_per_cycle,16
 txbf_tile,bench_cycles,24406
 txbf_tile,bench_latency_cycles,17
-txbf_tile,cell_area_um2,476142
+txbf_tile,cell_area_um2,477572
 txbf_tile,core_area_um2,750704
 txbf_tile,die_area_um2,769494
 txbf_tile,excepted_endpoints,0
 txbf_tile,exceptions,4
-txbf_tile,hold_slack_ns,0.045904
+txbf_tile,hold_slack_ns,0.088567
 txbf_tile,period_ns,7.27
-txbf_tile,power_mw,16.2961
+txbf_tile,power_mw,16.313
 txbf_tile,setup_slack_ns,0.525854
 txbf_tile,synth_cells,23277
 txbf_tile,timed_endpoints,16720
-txbf_tile,wire_length_um,1.4085e+06
+txbf_tile,wire_length_um,1.41085e+06
 txbf_top,bench_codes_per_cycle,16
 txbf_top,bench_cycles,24406
 txbf_top,bench_latency_cycles,17
-txbf_top,cell_area_um2,259828
+txbf_top,cell_area_um2,262473
 txbf_top,core_area_um2,4.48345e+06
 txbf_top,die_area_um2,4.58716e+06
 txbf_top,excepted_endpoints,2211
 txbf_top,exceptions,13
-txbf_top,hold_slack_ns,0.059422
+txbf_top,hold_slack_ns,0.123025
 txbf_top,max_delays_ns,112.54
 txbf_top,multicycles,3
 txbf_top,period_ns,7.27
-txbf_top,power_mw,74.3457
-txbf_top,setup_slack_ns,1.15176
-txbf_top,synth_cells,6481
+txbf_top,power_mw,74.5092
+txbf_top,setup_slack_ns,1.27204
+txbf_top,synth_cells,6500
 txbf_top,timed_endpoints,14666
-txbf_top,wire_length_um,1.09663e+06
+txbf_top,wire_length_um,1.08131e+06
