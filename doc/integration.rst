@@ -110,7 +110,7 @@ Pin order
 
 The pins are listed west to east, with the x of each shape's centre measured
 from the block's south-west corner. The positions are those of
-``txbf_top_pins.csv`` for the layout built at commit 7cf0397. Every signal pin
+``txbf_top_pins.csv`` for the layout built at commit b420572. Every signal pin
 is a 0.2 x 0.72 um shape on Metal2 with its centre 0.36 um above the south
 edge.
 
@@ -261,7 +261,7 @@ from the block's clock pin to the clock pins of its registers, with the
 registers inside the four tiles counted flat. The SRAMs' clock pins are
 listed apart. The clock-to-output runs from the edge at ``clk`` to each
 ``code`` pin. All figures are in ns and come from ``txbf_top_clocking.rpt``
-for the layout built at commit 7cf0397, timed on the sign-off's extracted
+for the layout built at commit b420572, timed on the sign-off's extracted
 parasitics of both levels.
 
 .. list-table::
@@ -273,38 +273,38 @@ parasitics of both levels.
      - typical
      - fast
    * - ``clk`` to every register (18,304)
-     - 1.554 / 1.795 / 1.950
-     - 0.987 / 1.152 / 1.244
-     - 0.670 / 0.792 / 0.853
+     - 1.343 / 1.600 / 1.752
+     - 0.861 / 1.029 / 1.122
+     - 0.591 / 0.711 / 0.776
    * - ``clk`` to the top's own registers (2,644)
-     - 1.554 / 1.890 / 1.950
-     - 0.987 / 1.203 / 1.244
-     - 0.670 / 0.819 / 0.848
+     - 1.343 / 1.662 / 1.712
+     - 0.861 / 1.071 / 1.105
+     - 0.591 / 0.739 / 0.772
    * - ``clk`` to the tiles' registers (15,660)
-     - 1.655 / 1.779 / 1.936
-     - 1.070 / 1.144 / 1.241
-     - 0.744 / 0.787 / 0.853
+     - 1.465 / 1.590 / 1.752
+     - 0.938 / 1.022 / 1.122
+     - 0.647 / 0.706 / 0.776
    * - ``clk`` to the SRAM clock pins (6)
-     - 1.733 / 1.756 / 1.772
-     - 1.099 / 1.118 / 1.133
-     - 0.746 / 0.761 / 0.776
+     - 1.533 / 1.543 / 1.552
+     - 0.984 / 0.988 / 0.992
+     - 0.673 / 0.679 / 0.684
    * - ``ahb_hclk`` to every register (91)
-     - 0.640 / 0.653 / 0.671
-     - 0.410 / 0.418 / 0.430
-     - 0.275 / 0.282 / 0.290
+     - 0.589 / 0.599 / 0.610
+     - 0.378 / 0.385 / 0.389
+     - 0.262 / 0.268 / 0.271
    * - ``clk`` to ``code[*]``, earliest / latest
-     - 2.366 / 2.804
-     - 1.483 / 1.725
-     - 0.978 / 1.126
+     - 2.457 / 2.806
+     - 1.535 / 1.744
+     - 1.018 / 1.159
 
 The delays are nominal, without the 5% derate of the constraints, and the
 clock pins are driven with an ideal edge, as in the timing models. Add your
 own variation, and the slew of your tree at the pin, which slows the block's
 first clock buffer. The sign-off and the flat timing check count the derate
-and an ``sg13g2_buf_4`` at the pin, which gives 1.77 to 2.19 ns for ``clk``
+and an ``sg13g2_buf_4`` at the pin, which gives 1.56 to 1.99 ns for ``clk``
 at the slow corner. The earliest registers are the code register's, which
 are clocked early on purpose (see the specification, section Code register).
-The spread of the clock-to-output within one block, 0.44 ns at the slow
+The spread of the clock-to-output within one block, 0.35 ns at the slow
 corner, is part of the pulser interface's capture window, together with the
 skew between the four ``clk`` pins.
 
@@ -345,7 +345,7 @@ input, the tiles' flops under their instance (for example
 ``u_tile0/code_chain[6]$_DFF_PN0_``). The last flop of a chain drives its
 scan output, and no chain inverts the data. ``txbf_tile_scan.rpt`` lists the
 tile's four chains alone. The lengths below are from the layout built at
-commit 7cf0397.
+commit b420572.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,7 @@ commit 7cf0397.
    * - top 0 to 4
      - ``scan_in[4:0]``, ``scan_out[4:0]``
      - ``clk``
-     - 529, 530, 527, 529, 529
+     - 529, 530, 528, 528, 529
    * - top 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``ahb_hclk``
@@ -370,10 +370,10 @@ commit 7cf0397.
 Power
 -----
 
-The block draws 74.35 mW in the workload run of the testbench (``clk`` at
+The block draws 74.51 mW in the workload run of the testbench (``clk`` at
 7.27 ns), as the sign-off computes it at the typical corner (1.20 V, 25 C).
-Of this, 65.30 mW is in the four tiles and the six SRAMs, each tile counting
-with the 16.30 mW of its own workload run. The activity comes from a run
+Of this, 65.36 mW is in the four tiles and the six SRAMs, each tile counting
+with the 16.31 mW of its own workload run. The activity comes from a run
 without cell delays, so glitch power is left out.
 
 The static IR drop, computed by the sign-off at 1.20 V from the workload's
@@ -405,7 +405,7 @@ The block's supply pins are TopMetal1 straps, 10 um wide, running north to
 south from y = 11.12 um (``VSS`` from 10.71 um) to y = 1,342.12 um. Their
 centres lie at x = 130.08 + 120 n um for ``VDD`` and x = 70.08 + 120 n um for
 ``VSS``, with n = 0 to 27, as ``txbf_top_pins.csv`` gives them for the layout
-built at commit 7cf0397. TopMetal2 over the block is the chip's. Run your
+built at commit b420572. TopMetal2 over the block is the chip's. Run your
 TopMetal2 grid east to west across the block and join it to every strap with
 TopVia2 at each crossing, so that every one of the 56 straps is fed. The
 block has no other supply connection.
@@ -425,7 +425,7 @@ Each long edge holds 277 pins on Metal3, from y = 9.66 um to y = 1,230.18 um.
 ``txbf_tile_pins.csv`` names for each of them the partner on the opposite
 edge, and the hand-off fails if a partner is missing or at another height.
 The service pins are on the south edge, on Metal2, at these x positions for
-the layout built at commit 7cf0397:
+the layout built at commit b420572:
 
 .. list-table::
    :header-rows: 1

@@ -851,7 +851,7 @@ the slew, load and fanout limits.
    * - ``txbf_top``
      - ``scan_in[4:0]`` to ``scan_out[4:0]``
      - ``clk``
-     - 527 to 530
+     - 528 to 530
    * - ``txbf_top``
      - ``scan_in[5]`` to ``scan_out[5]``
      - ``ahb_hclk``

@@ -39,3 +39,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,txbf_top,sign-off timing,1.152,,0.059,,,,before: the same layout (run 008)
 011,txbf_top,final,1.272,0.000,0.123,,0,262473,after: OpenRCX at each corner's RC and hold repaired to the 0.1 ns margin (functional mode)
 011,txbf_top,sign-off timing,1.272,,0.123,,,,after: the same layout
+012,txbf_tile,final,0.525,0.000,0.089,,0,477572,flow's functional-mode figures of the closing build
+012,txbf_tile,sign-off,0.526,,0.089,,0,477572,whole run with the die area goal PASS
+012,txbf_top,final,1.272,0.000,0.123,,0,262473,flow's functional-mode figures of the closing build
+012,txbf_top,sign-off,1.272,,0.123,,0,262473,whole run with the die area goal PASS

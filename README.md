@@ -15,60 +15,81 @@ hardened tiles (`txbf_tile`, four elements each) abutted in a row.
 
 ![Top level: SRAM column, feeder column and four abutted tiles](doc/images/txbf_top.png)
 
-## Targets and results
+## Release
 
-**Signed off**: `make signoff`, run with an empty build folder on commit
-6589763, gave **SIGNOFF PASS** at both levels, and every one of the project's
-own checks passed after it. Figures are from that run (`signoff run`,
-records in `runs/signoff.csv` and `runs/008-clean-build-signoff.rst`). A
-run with the release bars (`signoff run --release`) on the same build passed
-too.
+Release 1.0 is tagged `v1.0`. Both levels give **SIGNOFF PASS** at the
+frozen outlines, with the die area goals, and every one of the project's own
+checks passes on the same build. Nothing is listed in `signoff/pending`.
+
+| level | signed off |
+| --- | --- |
+| `txbf_tile` | RTL, bench, coverage and mutants, equivalence, timing in `func` and `shift` at three corners, layout, power grid and drop, DRC and LVS (28 checks) |
+| `txbf_top` | the same with its four tiles as hardened blocks and its six SRAMs (30 checks) |
+
+Open points, none of which fails a check, are listed under Open below.
+The figures in this README come from `make signoff` on the build of commit
+b420572 (records in `runs/signoff.csv` and
+`runs/012-closure-signoff.rst`). The commits after it up to the release
+change only documents and records.
+
+## Targets and results
 
 | target | specification | tile (`txbf_tile`) | top (`txbf_top`) |
 | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 30 checks |
-| core clock, setup at slow, 1.08 V, 125 C | 7.27 ns, slack >= 0 | +0.526 ns | +1.152 ns on the tile views; +0.525 ns flat |
-| hold at fast | slack >= 0 | +0.046 ns | +0.059 ns; +0.054 ns flat |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks |
+| core clock, setup at slow, 1.08 V, 125 C | 7.27 ns, slack >= 0 | +0.526 ns | +1.272 ns on the tile views; +0.525 ns flat |
+| hold at fast | slack >= 0 | +0.089 ns | +0.123 ns; +0.101 ns flat |
 | fabric clock, scan shift | 20 ns, 40 ns | met in both modes | met in both modes |
-| clock insertion delay, slow | tile <= 2.7 ns, top <= 4.6 ns | 1.01 to 1.21 ns | 1.77 to 2.19 ns (flat, every core register) |
-| core-domain skew, flat | <= 0.6 ns | 0.20 ns | 0.415 ns over the whole block |
+| clock insertion delay, slow | tile <= 2.7 ns, top <= 4.6 ns | 1.00 to 1.21 ns | 1.56 to 1.99 ns (flat, every core register) |
+| core-domain skew, flat | <= 0.6 ns | 0.19 ns | 0.430 ns over the whole block |
 | fixed latency, fire to code | <= 18 cycles | 17 | 17 |
 | throughput | 16 codes per cycle | 16 | 16 |
-| cells (estimate) | tile 20,000, top 13,000 | 23,277 (3,915 flops) | 6,481 of its own |
+| cells | tile 20,000 estimated; top 6,500 planned (13,000 estimated) | 23,277 (3,915 flops) | 6,500 of its own |
 | `TEMPLATE_DEPTH` | 5 to 8 | 8, as the feeder schedule needs | |
-| outline | tile 1:2 at 58% | 620.64 x 1239.84 um, 58.03% at floorplan | 3389.76 x 1353.24 um, tiles abutted |
+| outline | tile 1:2 at 58%, frozen | 620.64 x 1239.84 um (769,494 um2, goal 769,500), 58.03% at floorplan | 3389.76 x 1353.24 um (4,587,159 um2, goal 4,587,200), tiles abutted |
 | static IR drop | 1.5% per level (3% total) | 0.060% | 0.087% (0.147% both levels) |
 | DRC, LVS, antennas | none | 0, pass, 0 | 0, pass, 0 |
 | scan chains | 4 per tile, 6 at the top | 4 | 6 (5 core, 1 fabric) |
 | coverage, lines / branches | 90% / 90% | 100% / 100% | 99.3% / 98.2% |
 | mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 | 30 of 30 / 20 of 20 |
+| power, workload run, typical | | 16.31 mW | 74.51 mW with the tiles and SRAMs |
 
 The project's own checks (`make checks`) on the same data: scan shift
 through all 4 tile and 22 top chains; no control or scan output unknown after
 reset in the four-state simulation of the RTL and of the routed netlists;
 flat timing across the hierarchy against the top's timing on the tile views,
-every tile boundary within 0.032 ns (tolerance 0.060 ns); the tile's views
-against the routed, extracted tile, 0 of 187,220 table points over 60 ps;
+every tile boundary within 0.009 ns (tolerance 0.060 ns); the tile's views
+against the routed, extracted tile, 0 of 187,084 table points over 60 ps;
 insertion, skew, the abutted tile row and the drop of both levels against
-their targets.
+their targets. The flow's own final timing agrees with the sign-off's to
+1 ps at both levels (`runs/011-flow-signoff-correlation.rst`), and the flow
+repairs hold to its margins (0.05 ns in the tile, 0.1 ns at the top). The
+worst paths of each level and what limits a 10% faster clock are in
+`runs/010-worst-paths.rst` and `runs/012-closure-signoff.rst`.
 
 ### Open
 
-- The top's own cell count (6,481) is about half the 13,000 estimate. No
-  logic was added to reach it.
+- The top's own count (6,500 cells) is half the 13,000 estimate. The
+  specification, section Size of the first synthesis, counts the top by unit
+  and plans it at 6,500 cells, since the estimate assumed logic that the top
+  does not have. No logic was added to reach either figure.
 - The locked cell ceilings are twice the estimates (tile 40,000, top 26,000),
   so sign-off's size check is looser than the specification's estimates; the
   counts above are against the estimates.
 - One tile mutant survives: it forces the table-index compare of
   element-beam 15 true, and that element-beam always receives its own entry
   last, so no port can show it.
-- Hold into the SRAMs at the fast corner is positive (+0.059 ns, table SRAM
-  address) but under the 0.1 ns margin that the flow aims for.
 - The top's timing models leave out the exceptions that name `-through` or
   `-to` (the clock-domain crossing bounds), so they are tighter than the
   block on those paths.
+- Capture cycles (`scan_en` at 0, `test_mode` at 1) are not timed, since the
+  constraints have no capture mode.
+- The tile misses a 10% faster clock (6.61 ns) on 39 endpoints of the beam
+  sum, the quantizer loop and the configuration path; the specification's
+  clock is met.
 
-RTL is frozen at ac22a96 (see the specification, section RTL freeze).
+RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
+both outlines are frozen with it.
 
 ## Using it
 
@@ -76,9 +97,11 @@ RTL is frozen at ac22a96 (see the specification, section RTL freeze).
 | --- | --- |
 | `make test` | model unit tests, generated cases up to date, the eleven bench runs on the RTL with the memory assertions bound in |
 | `make ci` | the CI checks: the above, the sign-off command's lock, design, bench and mutant checks at both levels, the tile flow to global placement with its floorplan and scan check, equivalence of the placed tile netlist, and early sign-off of both levels |
-| `make` | synthesis to routed GDS at both levels, with the tile's views, and the hand-off views |
-| `make handoff` | GDS, LEF, netlist, Liberty and SPEF at three corners, and SDC of each mode, of both levels, into `build/handoff` |
-| `make signoff` | rebuilds every level and runs the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives |
+| `make handoff` | into `build/handoff`, for both levels: GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, pin lists and scan chain listings, and the block's clocking report, which needs the sign-off's parasitics (see [doc/integration.rst](doc/integration.rst)) |
+| `make signoff` | rebuilds every level, runs the sign-off command on the tile and then the top, the project's own checks and the whole hand-off (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make worst-paths` | tables of each level's worst paths from its sign-off reports, into `build/checks` |
+| `make top-size` | the top's cells and flops by unit, into the specification's table |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls
 it). Build results go to `build/`, which you can point at a cache folder.
