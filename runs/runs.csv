@@ -43,3 +43,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012,txbf_tile,sign-off,0.526,,0.089,,0,477572,whole run with the die area goal PASS
 012,txbf_top,final,1.272,0.000,0.123,,0,262473,flow's functional-mode figures of the closing build
 012,txbf_top,sign-off,1.272,,0.123,,0,262473,whole run with the die area goal PASS
+013,txbf_tile,sign-off,0.526,,0.089,,0,477572,release 1.0 from a fresh clone of fe99827: whole run PASS and release bars PASS
+013,txbf_top,sign-off,1.272,,0.123,,0,262473,release 1.0 from a fresh clone of fe99827: whole run PASS and release bars PASS

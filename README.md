@@ -23,14 +23,17 @@ checks passes on the same build. Nothing is listed in `signoff/pending`.
 
 | level | signed off |
 | --- | --- |
-| `txbf_tile` | RTL, bench, coverage and mutants, equivalence, timing in `func` and `shift` at three corners, layout, power grid and drop, DRC and LVS (28 checks) |
-| `txbf_top` | the same with its four tiles as hardened blocks and its six SRAMs (30 checks) |
+| `txbf_tile` | RTL, bench, coverage and mutants, equivalence, timing in `func` and `shift` at three corners, layout, power grid and drop, DRC and LVS (28 checks, 29 with the release bars) |
+| `txbf_top` | the same with its four tiles as hardened blocks and its six SRAMs (30 checks, 31 with the release bars) |
 
-Open points, none of which fails a check, are listed under Open below.
-The figures in this README come from `make signoff` on the build of commit
-b420572 (records in `runs/signoff.csv` and
-`runs/012-closure-signoff.rst`). The commits after it up to the release
-change only documents and records.
+The release was built and signed off from a fresh clone of commit fe99827
+with an empty build folder (`make all signoff`), and then passed the release
+bars (`signoff run --release`) at both levels on that build
+(`runs/013-release-1.0.rst`). Every figure in this README comes from that
+run. The same figures and the same GDS came from the build of commit b420572
+in `runs/012-closure-signoff.rst`. The tagged commit differs from fe99827
+only in this README and the run records. Open points, none of which fails a
+check, are listed under Open below.
 
 ## Targets and results
 
@@ -87,6 +90,12 @@ worst paths of each level and what limits a 10% faster clock are in
 - The tile misses a 10% faster clock (6.61 ns) on 39 endpoints of the beam
   sum, the quantizer loop and the configuration path; the specification's
   clock is met.
+- The change stage's hold repair overshoots: the tile's 4 endpoints that were
+  4 ps short of the 0.05 ns margin took 197 buffers (0.3% of its area).
+- The sign-off's path reports do not separate a stage's cell delay from its
+  wire, so the worst-path tables give stages and end wires only. The wire
+  shares in `runs/010-worst-paths.rst` come from one separate timing session
+  on four paths.
 
 RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
 both outlines are frozen with it.
