@@ -294,3 +294,4 @@ include tools/size.mk
 
 FORCE:
 include ci.mk
+include eco.mk

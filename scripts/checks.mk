@@ -91,8 +91,10 @@ check-scan-bad: $(CELL_MODELS)
 # Outputs after reset, in the RTL and in the routed netlists
 reset_x = SIM_DEFINES=FUNCTIONAL python3 -B scripts/reset_x.py --bench scripts/reset_x_tb.sv --simulator $(SIMULATOR)
 
+RESET_X_DESIGN ?= designs/txbf_top.json
+
 check-reset-x: $(CELL_MODELS)
-	$(reset_x) --name rtl --design designs/txbf_top.json --models scripts/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	$(reset_x) --name rtl --design $(RESET_X_DESIGN) --models scripts/sg13g2_slgcp_1.v $(SRAM_MODELS) \
 	  --work $(CHECKS)/reset_x_rtl
 	$(reset_x) --name netlist --netlist $(TOP_NETLIST) $(TILE_NETLIST) --models $(CELL_MODELS) $(SRAM_MODELS) \
 	  --work $(CHECKS)/reset_x_netlist
