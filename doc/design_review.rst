@@ -151,3 +151,61 @@ Second review
      - Bus kind 7 carries a stream word and the stop in one cycle.
      - ``back_to_back`` (both parities of fire length with a template still
        playing)
+
+Element mask review (release 1.1)
+---------------------------------
+
+The ECO plan of release 1.1 got the same review before the change was made.
+The review was given the requirements, the ECO plan and the released design's
+interface, specification, top RTL, constraints and flow scripts, and worked
+cases through the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``DWELL`` 15, ``FIRE_LENGTH`` 99, element 0 masked and stepping to
+       code 3 on the last sample. A mask of 0 written during the fire and
+       copied in setup cycle 0 (edge S + L + 22) takes effect while the dwell
+       tail is still in the code register (until S + L + 27), so element 0
+       shows code 3 for five cycles of a masked fire. The opposite write cuts
+       an unmasked element's code 3 to 2 after 10 samples and breaks the
+       dwell at the pulser.
+     - serious
+     - Setup copies the mask when it sends the configuration item, long
+       after the tail has left the code register.
+     - ``element_mask`` (this fire, with the mask written in both
+       directions, against the model)
+   * - E2
+     - The 16 copy flops behind a clock gate of their own on a leaf net at
+       the 1.66 ns mean arrive at about 1.95 to 2.0 ns, against 1.34 ns at
+       the code register, which gives 0.61 to 0.68 ns of skew against the
+       0.6 ns limit. The test enable of a gate that synthesis adds stays on
+       a tie cell, because only the floorplan step moves it onto
+       ``scan_en``, so the gated flops miss shift clocks and the chain
+       breaks.
+     - serious
+     - The 32 new flops hold their value through a feedback multiplexer,
+       with no new clock gate, on existing leaf nets near the code
+       register's arrival.
+     - the flat insertion and skew check and the scan shift simulation on
+       the ECO top
+   * - E3
+     - The released top is filled, so the new cells need fillers removed.
+       The read-back multiplexer and the slave's address decode are replaced
+       by the patched cones, with the repeaters on the replaced nets. The
+       frozen placement check counts every removed start cell, so a frozen
+       table that excepts only the added cells fails.
+     - minor
+     - The except list names the removed and resized start cells with their
+       reason, and every other start cell is locked around detailed
+       placement.
+     - the frozen check of the ECO's sign-off configuration, with
+       ``cells_added``, ``cells_removed`` and ``cells_moved`` in the ECO's
+       run record

@@ -99,11 +99,13 @@ Every transfer is 32 bits wide and word aligned. Byte addresses:
    * - ``0x2400``
      - ``TABLE[1]``
      - delay and apodization table 1, 256 entries
-   * - ``0x3000`` to ``0x3040``
+   * - ``0x3000`` to ``0x3044``
      - registers
      - see Registers
 
-Any other address gets an ERROR response.
+Any other address gets an ERROR response. This includes the gap from
+``0x3034`` to ``0x303C`` and every address from ``0x3048`` up. In release 1.0
+the register block ends at ``0x3040``, so ``0x3044`` gets ERROR there too.
 
 Templates
 ~~~~~~~~~
@@ -210,6 +212,12 @@ Registers
        bit 3 ``TABLE``, the active table; bits 9:8 ``EVENT``, the event that
        the next fire plays; bits 31:16 ``MISSED``, fire pulses ignored,
        saturating at 65535
+   * - ``0x3044``
+     - ``ELEMENT_MASK``
+     - RW
+     - 0
+     - bits 15:0, bit e masks element e (``code[3e+2:3e]``); bits 31:16 read
+       0. Present from release 1.1 on.
 
 Unused register bits read as 0 and are ignored on writes. ``LEVEL`` reads
 back its 14 bits without sign extension. Template word addresses wrap: word j
@@ -253,17 +261,17 @@ Writes while armed or in setup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While setup runs or the block is armed, a write to ``CONTROL``,
-``FIRE_LENGTH``, ``EVENTS``, ``DWELL``, ``BEAM``, ``LEVEL``, a template or the
-active table clears ``ARMED`` and restarts setup once the write is done. The
-next fire therefore always uses one consistent set of templates, tables and
-registers. A fire pulse during the restarted setup is counted in ``MISSED``. Register
-writes take effect at once. A template or active-table write that arrives
-during setup waits until setup is done and then restarts it. A fire pulse in
-the cycle in which a write completes while armed, or in the cycle after, still
-fires with the copies taken before the write, and setup runs again after that
-fire.
-Writes to the idle table and to ``STATUS``, reads, and transfers that get an
-ERROR response do not restart setup.
+``FIRE_LENGTH``, ``EVENTS``, ``DWELL``, ``BEAM``, ``LEVEL``, ``ELEMENT_MASK``,
+a template or the active table clears ``ARMED`` and restarts setup once the
+write is done. The next fire therefore always uses one consistent set of
+templates, tables and registers. A fire pulse during the restarted setup is
+counted in ``MISSED``. Register writes take effect at once. A template or
+active-table write that arrives during setup waits until setup is done and
+then restarts it. A fire pulse in the cycle in which a write completes while
+armed, or in the cycle after, still fires with the copies taken before the
+write, and setup runs again after that fire. Writes to the idle table and to
+``STATUS``, reads, and transfers that get an ERROR response do not restart
+setup.
 
 Table swap
 ~~~~~~~~~~
@@ -273,6 +281,31 @@ the active one, starts at event 0 and clears ``SWAP``. Because a write to
 ``CONTROL`` while armed restarts setup, a swap requested while armed takes
 effect before the next fire. A swap requested during a fire takes effect at
 the setup after it. You can write the idle table at any time.
+
+Element mask
+~~~~~~~~~~~~
+
+``ELEMENT_MASK`` holds an element at the idle code without changing its
+tables, levels or templates, for example an element that is shorted or open,
+or one outside a reduced aperture. While bit e is set in the copy that setup
+took for a fire, element e shows code 2 in every cycle of the fire, its drain
+and its dwell tail. The other elements' codes are those of release 1.0, bit
+for bit and in the same cycles. Between fires every element shows code 2 as
+before. The mask adds no latency: the code of sample t is still on ``code`` in
+cycle c + 17 + t, with every element aligned.
+
+Setup copies ``ELEMENT_MASK`` late, in the cycle in which it sends the
+configuration item (see the specification, section Setup), by which time the
+previous fire's dwell tail has left the code register. A fire and its tail
+therefore use one mask. A write during a fire or its drain changes only later
+fires, and never the codes of the fire in progress or of its tail. A write
+while armed or in setup restarts setup (see Writes while armed or in setup),
+and a fire pulse in the cycle in which that write completes, or in the cycle
+after, fires with the earlier copy.
+
+Weights of 0 are no substitute for the mask. They take a write to every event
+of both tables, and with levels that are not symmetric about zero the error
+feedback can quantize a zero sum away from code 2.
 
 Templates during a fire
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,8 +354,9 @@ The two resets are independent. Neither clears the template or table
 memories.
 
 A core reset (``rst_n`` low) clears every register to its reset value, stops a
-fire, and sets every element's code to 2. The slave sees the core reset
-through a two-flop synchronizer. A transfer that waits for the core domain
+fire, and sets every element's code to 2. It also clears the setup's copy of
+``ELEMENT_MASK``, so no element is masked after it. The slave sees the core
+reset through a two-flop synchronizer. A transfer that waits for the core domain
 when ``rst_n`` falls ends with ERROR within three fabric cycles, and every
 transfer while the core domain is in reset gets ERROR. Once ``rst_n`` has
 been high for four fabric cycles, transfers are served again. The core
@@ -336,8 +370,9 @@ another word.
 A fabric reset (``ahb_hresetn`` low) resets the AHB-Lite slave and ends the
 transfer in progress. A transfer that the core domain had already taken is
 completed there once but never acknowledged, and the next transfer waits until
-it is done. The core domain keeps its registers and keeps firing. The first
-transfer after ``ahb_hresetn`` rises, in the very first cycle, is served.
+it is done. The core domain keeps its registers, ``ELEMENT_MASK`` and its copy
+included, and keeps firing. The first transfer after ``ahb_hresetn`` rises,
+in the very first cycle, is served.
 
 Scan
 ----

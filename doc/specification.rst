@@ -1220,6 +1220,14 @@ tiles are tested where they stand, through the top. Each run is named by its
      - a fabric reset at each phase of a transfer, swept across transfers,
        mid-fire, and a write and a read in the first cycle after it
      - R3, R4
+   * - ``element_mask``
+     - release 1.1: ``ELEMENT_MASK`` read-back and ERROR at ``0x3048``, one,
+       alternate and all elements masked, mask writes while armed (the same
+       value too) with fire pulses swept across them, a fire with ``DWELL``
+       15 and ``FIRE_LENGTH`` 99 and a mask write during it in each
+       direction for elements that step on the last sample, a core reset
+       with the mask set
+     - E1
 
 Every run reports ``BENCH PASS`` or ``BENCH FAIL``. The first fire with an
 active code gives ``FIGURE latency_cycles``, which must be 17 (see Fire
@@ -1233,3 +1241,93 @@ simulation through every chain, a four-state simulation in which no control
 output is unknown after reset, flat timing across the tiles and the top, the
 agreement of the tile's timing models with the routed, extracted tile within
 60 ps, and the insertion delay and skew limits above.
+
+Element mask ECO (release 1.1)
+------------------------------
+
+Release 1.1 adds an element mask to ``txbf_top``, made as a functional ECO on
+the routed and signed-off top database of release 1.0. The tiles and their
+views stay those of release 1.0, and the tile instances, the SRAMs, the
+outline, every pin, the power grid and the code register's 48 flops keep
+their places. The register ``ELEMENT_MASK`` and its rules are given in the
+document Interface, section Element mask.
+
+Logic
+~~~~~
+
+The mask is 16 flops in the register block at index 17, written through the
+existing access path in the core domain, so the change adds no crossing. The
+slave's address decode and the read-back admit index 17. Setup copies the
+mask into 16 more flops when the feeder sends the configuration item (cycle
+133, see Setup), long after the previous fire's dwell tail has left the code
+register (Design review, case E1). For each element a multiplexer ahead of
+the code register selects code 2 in place of the element's field of
+``code_chain[0]`` while the copy's bit is set. The code register stays the
+last stage before the pins, so the code bus's clock-to-output is unchanged
+(see Code register).
+
+The change is estimated at 32 flops and about 100 to 250 gates, against the
+6,500 cells of the top's own. The run record of the ECO gives the cells that
+were added, removed and moved, and the timing of the result.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+The 32 new flops hold their value through a feedback multiplexer and have no
+clock gate, so the gate counts in Clock gates stay those of release 1.0. They
+are connected to existing leaf nets of the core tree near the code register's
+arrival. A new gate would delay its flops by 0.3 to 0.4 ns, against 0.19 ns of
+headroom under the 0.6 ns skew limit in release 1.0's flat check. Its test
+enable would also stay on a tie cell, because only the floorplan step moves a
+synthesized gate's test enable onto ``scan_en``, and the ECO does not run that
+step (Design review, case E2).
+
+The new flops join the top's core-clock chains, so the top keeps its six
+chains. No chain ends on the first stage of a synchronizer, and the fabric
+chain is untouched. The lengths in Modes and scan are those of release 1.0,
+and the run record of the ECO gives the new ones. The project's flat
+insertion and skew check and its scan shift simulation run on the ECO top.
+
+ECO stages
+~~~~~~~~~~
+
+The released RTL, flow and scripts stay as they are, so make still rebuilds
+release 1.0 exactly. The changes to the RTL, the model, the testbench and the
+cases are one patch, which make applies to a copy under the build folder. A
+scripted sequence of stages then works on release 1.0's final top database:
+
+1. Resynthesize the patched RTL with the flow's synthesis settings.
+2. Copy the fan-in cones of the changed registers into the database.
+3. Remove the fillers where the new cells go.
+4. Place the new cells near their loads, with every other start cell locked.
+5. Stitch the new flops into the scan chains and connect their clocks.
+6. Route the changed nets incrementally, repair and fill.
+7. Write the GDS, the views and the hand-off.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO top has its own sign-off configuration, a variant of ``txbf_top``
+with the same limits. Its frozen table compares the result with release 1.0's
+final top database and keeps the ports, pins, pin order, outline, placement
+and clock tree. Its except list names every cell that the change adds and
+every start cell that it removes or resizes, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - reason
+   * - new flops and gates
+     - added by the patched cones
+   * - fillers
+     - removed to make room for the new cells
+   * - read-back and address decode gates
+     - replaced by the patched cones
+   * - repeaters on replaced nets
+     - removed or resized with the nets they drive
+
+Every other start cell keeps its place (Design review, case E3). The
+configuration's own targets bound the cells added, moved and removed.
+``make signoff`` builds release 1.0 at both levels, then the ECO, and signs
+off the tile, the top and the ECO top.
