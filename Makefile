@@ -279,15 +279,17 @@ $(HANDOFF)/txbf_top_clocking.rpt: $(TOP)/final/txbf_top.v $(TILE)/final/txbf_til
 	  --block-spef '$(BUILD)/signoff/txbf_tile/parasitics/{corner}.spef' \
 	  --work $(TOP)/handoff_clocking --out $@ 2>&1 | tee $(TOP)/logs/handoff_clocking.log
 
-# Sign-off of the tile, then the top, then the project's own checks
+# Sign-off of the tile, the top and the top with the element mask change, then the project's
+# own checks and the hand-off of both releases
 SIGNOFF_OUT := $(BUILD)/signoff
 # Extra flags of the sign-off command, such as --record to write runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds
+signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds eco
 	time $(SIGNOFF) run signoff/txbf_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile
 	time $(SIGNOFF) run signoff/txbf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top
-	$(MAKE) checks handoff
+	time $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+	$(MAKE) checks handoff eco-checks eco-handoff
 
 -include scripts/checks.mk
 include tools/size.mk

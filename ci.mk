@@ -20,10 +20,12 @@ test: ci-model ci-sim
 ci-sim:
 	$(BENCH_RUN)
 
-# Testbench, coverage and mutants on the RTL, at both levels
-ci-bench:
+# Testbench, coverage and mutants on the RTL, at both levels and on the patched RTL of the
+# element mask change
+ci-bench: eco-src
 	$(SIGNOFF) run signoff/txbf_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_bench
 	$(SIGNOFF) run signoff/txbf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_bench
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/element_mask_bench
 
 # Tile flow through global placement, with the floorplan and scan targets
 ci-flow: global-tile check-tile ci-floorplan-bad

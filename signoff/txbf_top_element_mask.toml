@@ -98,6 +98,33 @@ max = 450
 figure = "cells_removed"
 max = 40
 
+# Faults of the change's own logic, each caught by the testbench's element_mask run. Each is
+# planted in the patched copy of the sources, which make eco-src writes.
+[[fault]]
+name = "element_mask_copy_at_setup_start"
+build = "patch -d build/txbf_top_element_mask/src -p1 < eco/faults/element_mask_copy_at_setup_start.patch"
+fails = "bench"
+
+[[fault]]
+name = "element_mask_code_zero"
+build = "patch -d build/txbf_top_element_mask/src -p1 < eco/faults/element_mask_code_zero.patch"
+fails = "bench"
+
+[[fault]]
+name = "element_mask_error_decode"
+build = "patch -d build/txbf_top_element_mask/src -p1 < eco/faults/element_mask_error_decode.patch"
+fails = "bench"
+
+[[fault]]
+name = "element_mask_fabric_reset"
+build = "patch -d build/txbf_top_element_mask/src -p1 < eco/faults/element_mask_fabric_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "element_mask_readback"
+build = "patch -d build/txbf_top_element_mask/src -p1 < eco/faults/element_mask_readback.patch"
+fails = "bench"
+
 # frozen: written by flow/eco_except.py from the change record; do not edit
 [frozen]
 start = "build/txbf_top/final/txbf_top.def"
