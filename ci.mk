@@ -5,7 +5,7 @@ SIGNOFF := signoff
 
 .PHONY: ci test ci-model ci-sim ci-bench ci-flow ci-floorplan-bad ci-equiv ci-early
 
-ci: ci-model ci-sim ci-bench ci-flow ci-equiv ci-early
+ci: ci-model eco-model ci-sim ci-bench ci-flow ci-equiv ci-early
 	@echo "ci: every check passed"
 
 # Model unit tests, and the committed cases equal to what the generator writes

@@ -204,3 +204,14 @@ eco-check-clocking-bad: $(HANDOFF)/txbf_top_clocking.rpt
 
 .PHONY: eco-handoff eco-check-pins eco-check-clocking eco-checks eco-check-frozen-bad eco-check-pins-bad \
   eco-check-clocking-bad
+
+# Model unit tests of the patched copy, and its committed cases equal to what its generator
+# writes
+eco-model: $(ECO_DESIGN)
+	cd $(ECO_SRC) && python3 -B -m pytest -q -p no:cacheprovider model/test_model.py
+	rm -rf $(ECO)/cases_committed
+	cp -r $(ECO_SRC)/tests/cases $(ECO)/cases_committed
+	python3 -B $(ECO_SRC)/model/gen_cases.py
+	diff -r $(ECO)/cases_committed $(ECO_SRC)/tests/cases
+
+.PHONY: eco-model

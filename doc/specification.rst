@@ -1293,41 +1293,49 @@ ECO stages
 
 The released RTL, flow and scripts stay as they are, so make still rebuilds
 release 1.0 exactly. The changes to the RTL, the model, the testbench and the
-cases are one patch, which make applies to a copy under the build folder. A
-scripted sequence of stages then works on release 1.0's final top database:
+cases are one patch in ``eco/``, which make applies to a copy under the build
+folder. ``make eco`` then runs a sequence of stages on release 1.0's final top
+database, each from the checkpoint of the one before:
 
 1. Resynthesize the patched RTL with the flow's synthesis settings.
-2. Copy the fan-in cones of the changed registers into the database.
-3. Remove the fillers where the new cells go.
-4. Place the new cells near their loads, with every other start cell locked.
-5. Stitch the new flops into the scan chains and connect their clocks.
-6. Route the changed nets incrementally, repair and fill.
-7. Write the GDS, the views and the hand-off.
+2. Write a target netlist, the resynthesized one with the released scan cells
+   and chains, and update the database to it. Only the changed registers' cones
+   come in: cells whose signals still serve stay, and the new gates take names
+   beginning with ``eco_``.
+3. Take the fill out, lock every start cell, and legalize the new cells next to
+   the places that the update gave them, near their loads. The new flops take
+   their scan twins first.
+4. Insert each new flop into the core-clock chain after the nearest core-clock
+   flop, which is never a synchronizer stage or a code register bit, and give
+   it the scan enable net of a near flop.
+5. Hang each new flop on the nearest leaf net of the core tree whose buffer
+   drives fewer than 8 sinks.
+6. Route the nets whose pins changed, incrementally, and repair antenna
+   ratios with diodes, start cells locked.
+7. Repair timing with new buffers only, start cells neither sized nor moved,
+   to the top's hold margin of 0.1 ns.
+8. Put back every filler whose place is still free and fill the rest, then
+   write the final database, netlist, parasitics, GDS, views and hand-off.
+
+The stages run at a fixed thread count, so the change repeats exactly.
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
 The ECO top has its own sign-off configuration, a variant of ``txbf_top``
-with the same limits. Its frozen table compares the result with release 1.0's
-final top database and keeps the ports, pins, pin order, outline, placement
-and clock tree. Its except list names every cell that the change adds and
-every start cell that it removes or resizes, each with its reason:
+with the same limits and die-area goal. Its frozen table compares the result
+with release 1.0's final top database and keeps the ports, pins, pin order,
+outline, placement and clock tree. The check counts start cells that move or
+go, and sinks that the clock tree gains. Its except list therefore names the
+32 new flops, which are new sinks of the core tree, and by name each start
+gate that the patched cones replace: 18 gates of the read-back multiplexer,
+and the 16 inverters ahead of the code register bits that reset to 1. The
+slave's address decode keeps its gates and gains new ones. ``flow/eco_except.py`` writes the list from the change record, and
+``make eco`` fails where the committed list differs from it. The new gates,
+repair buffers and fillers are no start cells, and the fillers that give way
+to the new cells are not counted by the check. Every other start cell keeps
+its place and kind (Design review, case E3). The configuration's own goals
+bound the cells added, removed and moved.
 
-.. list-table::
-   :header-rows: 1
-
-   * - cells
-     - reason
-   * - new flops and gates
-     - added by the patched cones
-   * - fillers
-     - removed to make room for the new cells
-   * - read-back and address decode gates
-     - replaced by the patched cones
-   * - repeaters on replaced nets
-     - removed or resized with the nets they drive
-
-Every other start cell keeps its place (Design review, case E3). The
-configuration's own targets bound the cells added, moved and removed.
 ``make signoff`` builds release 1.0 at both levels, then the ECO, and signs
 off the tile, the top and the ECO top.

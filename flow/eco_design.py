@@ -21,6 +21,10 @@ def main():
     for key in ('files', 'inc', 'data'):
         bench[key] = [moved(path) for path in bench[key]]
     design['model'] = moved(design['model'])
+
+    # The testbench reads its case files from tests/cases unless +cases names another folder
+    cases = moved('tests/cases')
+    bench['plusargs'] = [f'{run} +cases={cases}' for run in bench['plusargs']]
     for path in design['files'] + bench['files'] + bench['data'] + [design['model']]:
         if not os.path.exists(path):
             raise SystemExit(f'eco_design: FAIL  {path} is missing')

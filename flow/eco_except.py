@@ -37,7 +37,7 @@ def block(record, start):
     lines = [BEGIN, '[frozen]', f'start = "{start}"',
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
              'reason = "the element mask change hangs its 32 new registers on leaf nets of the core tree, and its '
-             'patched cones replace the read-back, address decode and code register input gates named here; '
+             'patched cones replace the read-back multiplexer gates and code register input inverters named here; '
              'its other new cells (named eco_*) and the fillers it moves are no start cells that these checks keep"',
              'except = [',
              f'  # the {len(registers)} registers of the change, new sinks of the core tree']

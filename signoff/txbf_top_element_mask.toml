@@ -129,7 +129,7 @@ fails = "bench"
 [frozen]
 start = "build/txbf_top/final/txbf_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the element mask change hangs its 32 new registers on leaf nets of the core tree, and its patched cones replace the read-back, address decode and code register input gates named here; its other new cells (named eco_*) and the fillers it moves are no start cells that these checks keep"
+reason = "the element mask change hangs its 32 new registers on leaf nets of the core tree, and its patched cones replace the read-back multiplexer gates and code register input inverters named here; its other new cells (named eco_*) and the fillers it moves are no start cells that these checks keep"
 except = [
   # the 32 registers of the change, new sinks of the core tree
   "mask_copy*",
