@@ -4,7 +4,8 @@
 The resynthesized netlist has plain flops and no chains. Each of its flops that the routed
 netlist already holds takes that flop's scan cell, with its scan input on the signal that the
 routed chain feeds it (traced back through the repair buffers) and its scan enable on the
-port, and each scan output port takes the last flop of its chain. The router's netlist update
+port, each clock gate that synthesis added takes the scan enable as its test enable, and each
+scan output port takes the last flop of its chain. The router's netlist update
 then keeps the chains, their buffers and the clock tree, and changes only the logic that the
 patched RTL changes. Flops that the routed netlist lacks stay plain, for the stitch stage.
 """
@@ -148,6 +149,20 @@ def main():
     if missing:
         fail(f'{len(missing)} routed scan flops are not in the new netlist, such as {missing[0]}')
 
+    # Put the test enable of every clock gate that synthesis added onto the scan enable, as the
+    # floorplan step of the flow does; left on its tie, the gate would stop its flops' clock
+    # in shift and break their chain
+    gates = 0
+    for name, (master, pins, start, end) in cells.items():
+        if master != 'sg13g2_slgcp_1' or pins.get('SCE') == args.scan_enable:
+            continue
+        body = text[start:end]
+        enable = re.compile(r'\.SCE\s*\(\s*' + re.escape(pins['SCE']) + r'\s*\)')
+        if len(enable.findall(body)) != 1:
+            fail(f'no single test enable pin on the clock gate {name}')
+        edits.append((start, end, enable.sub(f'.SCE({args.scan_enable})', body)))
+        gates += 1
+
     # Drive each scan output from its chain's last flop in place of the tie
     for port, last in ends.items():
         tie = None
@@ -163,7 +178,8 @@ def main():
     with open(args.out, 'w') as file:
         file.write(f'/* written by flow/eco_target.py from {args.synth} and the chains of {args.routed} */\n')
         file.write(text)
-    say(f'{kept} flops take their scan cells, {len(ends)} scan outputs their chain ends; wrote {args.out}')
+    say(f'{kept} flops take their scan cells, {gates} clock gates the scan enable, {len(ends)} scan outputs '
+        f'their chain ends; wrote {args.out}')
 
 
 if __name__ == '__main__':
