@@ -58,19 +58,19 @@ $(ECO)/eco_netlist.inputs: $(ECO)/target.v $(ECO_START) FORCE
 	@$(call stamp,$@,$(ECO)/target.v $(ECO_START) flow/eco_netlist.tcl tools/eco_hooks/eco_update.tcl $(ECO_COMMON),)
 
 define eco_stage
-$(ECO)/$(1).inputs: $(ECO)/$(2).odb FORCE
-	@$$(call stamp,$$@,$(ECO)/$(2).odb flow/$(1).tcl $$(ECO_COMMON),)
+$(ECO)/$(1).inputs: $(ECO)/$(2).odb $(3) FORCE
+	@$$(call stamp,$$@,$(ECO)/$(2).odb $(3) flow/$(1).tcl $$(ECO_COMMON),)
 endef
 $(eval $(call eco_stage,eco_place,eco_netlist))
 $(eval $(call eco_stage,eco_scan,eco_place))
-$(eval $(call eco_stage,eco_clock,eco_scan))
+$(eval $(call eco_stage,eco_clock,eco_scan,$(TOP)/final/txbf_top_slow.spef))
 $(eval $(call eco_stage,eco_route,eco_clock))
 $(eval $(call eco_stage,eco_repair,eco_route))
 $(eval $(call eco_stage,eco_final,eco_repair))
 
 $(ECO_STAGES:%=$(ECO)/%.odb): $(ECO)/%.odb: $(ECO)/%.inputs
 	@mkdir -p $(ECO)/logs
-	ECO_START=$(ECO_START) ECO_TARGET=$(ECO)/target.v $(ECO_ENV) $(ECO_PNR_RUN) flow/$*.tcl 2>&1 | tee $(ECO)/logs/$*.log
+	ECO_START=$(ECO_START) ECO_START_SPEF=$(TOP)/final/txbf_top_slow.spef ECO_TARGET=$(ECO)/target.v $(ECO_ENV) $(ECO_PNR_RUN) flow/$*.tcl 2>&1 | tee $(ECO)/logs/$*.log
 
 $(ECO_FILES) $(ECO)/eco_final.changes &: $(ECO)/eco_final.inputs
 	$(ECO_ENV) $(PNR_RUN) flow/eco_final.tcl 2>&1 | tee $(ECO)/logs/eco_final.log

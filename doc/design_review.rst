@@ -193,7 +193,9 @@ cases through the change.
      - serious
      - The 32 new flops hold their value through a feedback multiplexer,
        with no new clock gate, on existing leaf nets near the code
-       register's arrival.
+       register's arrival. The netlist update would also have put the 17
+       gates that synthesis added in release 1.0 back on tie cells; the
+       ECO's target netlist keeps their test enable on ``scan_en``.
      - the flat insertion and skew check and the scan shift simulation on
        the ECO top
    * - E3
