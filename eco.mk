@@ -120,9 +120,13 @@ $(ECO_HANDOFF)/txbf_top.v: $(ECO)/final/txbf_top.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_HANDOFF)/txbf_top.lef $(ECO_HANDOFF)/txbf_top_%.lib: $(ECO)/views/txbf_top_slow.lib $(ECO_VIEWS)
+$(ECO_HANDOFF)/txbf_top.lef: $(ECO)/views/txbf_top_slow.lib
 	@mkdir -p $(@D)
-	cp $(ECO)/views/$(@F) $@
+	cp $(ECO)/views/txbf_top.lef $@
+
+$(ECO_HANDOFF)/txbf_top_%.lib: $(ECO)/views/txbf_top_slow.lib
+	@mkdir -p $(@D)
+	cp $(ECO)/views/txbf_top_$*.lib $@
 
 $(ECO_HANDOFF)/txbf_top_%.spef: $(ECO)/views/txbf_top_%.lib
 	@mkdir -p $(@D)

@@ -1275,12 +1275,19 @@ Clocks and scan
 
 The 32 new flops hold their value through a feedback multiplexer and have no
 clock gate, so the gate counts in Clock gates stay those of release 1.0. They
-are connected to existing leaf nets of the core tree near the code register's
-arrival. A new gate would delay its flops by 0.3 to 0.4 ns, against 0.19 ns of
-headroom under the 0.6 ns skew limit in release 1.0's flat check. Its test
-enable would also stay on a tie cell, because only the floorplan step moves a
-synthesized gate's test enable onto ``scan_en``, and the ECO does not run that
-step (Design review, case E2).
+are connected to existing leaf nets of the core tree, near the mean arrival of
+the top's flops. The code register's own leaves, which arrive 0.3 ns early by
+design, are not loaded, so that its clock-to-output stays that of release 1.0.
+The copy therefore arrives about 0.3 ns after the code register, which only
+adds hold margin on the short path from the copy to the code register.
+
+A new gate would delay its flops by 0.3 to 0.4 ns, against 0.19 ns of headroom
+under the 0.6 ns skew limit in release 1.0's flat check. Its test enable would
+also stay on a tie cell, because only the floorplan step moves a synthesized
+gate's test enable onto ``scan_en``, and the ECO does not run that step
+(Design review, case E2). The same holds for the 17 gates that synthesis adds
+on fabric registers, so the ECO's target netlist puts their test enable on
+``scan_en`` before the netlist update.
 
 The new flops join the top's core-clock chains, so the top keeps its six
 chains. No chain ends on the first stage of a synchronizer, and the fabric
@@ -1299,7 +1306,8 @@ database, each from the checkpoint of the one before:
 
 1. Resynthesize the patched RTL with the flow's synthesis settings.
 2. Write a target netlist, the resynthesized one with the released scan cells
-   and chains, and update the database to it. Only the changed registers' cones
+   and chains and with the synthesized clock gates' test enable on
+   ``scan_en``, and update the database to it. Only the changed registers' cones
    come in: cells whose signals still serve stay, and the new gates take names
    beginning with ``eco_``.
 3. Take the fill out, lock every start cell, and legalize the new cells next to
@@ -1308,8 +1316,12 @@ database, each from the checkpoint of the one before:
 4. Insert each new flop into the core-clock chain after the nearest core-clock
    flop, which is never a synchronizer stage or a code register bit, and give
    it the scan enable net of a near flop.
-5. Hang each new flop on the nearest leaf net of the core tree whose buffer
-   drives fewer than 8 sinks.
+5. Hang each new flop on a leaf net of the core tree whose buffer drives
+   fewer than 8 sinks, all of them flops and none a code register bit, chosen
+   by distance and by the leaf's clock arrival on the released layout's slow
+   extraction: the copy near the code register's arrival, the register near
+   the mean. A leaf of a clock gate is left alone, since a new load there
+   delays a whole balanced branch.
 6. Route the nets whose pins changed, incrementally, and repair antenna
    ratios with diodes, start cells locked.
 7. Repair timing with new buffers only, start cells neither sized nor moved,

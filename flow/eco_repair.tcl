@@ -30,6 +30,31 @@ if {$misses == 0} {
       set_dont_touch $inst
     }
   }
+  # Keep the code bus as it is: the nets from the code register to its ports get no new
+  # buffer, so that its clock to output stays release 1.0's. A small shift of the tree's mean
+  # arrival moves the ports' hold bounds, and hold repair would otherwise pad them.
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match code* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set_dont_touch [get_nets [$net getName]]
+      incr kept
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  puts "eco: $kept nets of the code bus kept"
   global_route -start_incremental
   repair_design
   repair_timing -setup -hold -hold_margin $hold_margin

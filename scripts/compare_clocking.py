@@ -16,6 +16,10 @@ def fail(text):
 
 def clock_to_output(path):
     rows = {}
+    try:
+        open(path).close()
+    except OSError as error:
+        fail(f'cannot read {path}: {error.strerror}')
     section = False
     for line in open(path):
         line = line.rstrip('\n')
