@@ -1325,7 +1325,8 @@ database, each from the checkpoint of the one before:
 6. Route the nets whose pins changed, incrementally, and repair antenna
    ratios with diodes, start cells locked.
 7. Repair timing with new buffers only, start cells neither sized nor moved,
-   to the top's hold margin of 0.1 ns.
+   to the top's hold margin of 0.1 ns. The nets from the code register to its
+   ports get no buffer, so that the code bus keeps its clock-to-output.
 8. Put back every filler whose place is still free and fill the rest, then
    write the final database, netlist, parasitics, GDS, views and hand-off.
 

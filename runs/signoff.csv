@@ -34,17 +34,17 @@ txbf_top,wire_length_um,1.08131e+06
 txbf_top-element_mask,bench_codes_per_cycle,16
 txbf_top-element_mask,bench_cycles,24406
 txbf_top-element_mask,bench_latency_cycles,17
-txbf_top-element_mask,cell_area_um2,267392
+txbf_top-element_mask,cell_area_um2,266931
 txbf_top-element_mask,core_area_um2,4.48345e+06
 txbf_top-element_mask,die_area_um2,4.58716e+06
 txbf_top-element_mask,excepted_endpoints,2275
 txbf_top-element_mask,exceptions,13
-txbf_top-element_mask,hold_slack_ns,0.129498
+txbf_top-element_mask,hold_slack_ns,0.125165
 txbf_top-element_mask,max_delays_ns,112.54
 txbf_top-element_mask,multicycles,3
 txbf_top-element_mask,period_ns,7.27
-txbf_top-element_mask,power_mw,74.7456
-txbf_top-element_mask,setup_slack_ns,0.714359
+txbf_top-element_mask,power_mw,74.7493
+txbf_top-element_mask,setup_slack_ns,0.844043
 txbf_top-element_mask,synth_cells,6657
 txbf_top-element_mask,timed_endpoints,14794
-txbf_top-element_mask,wire_length_um,1.10461e+06
+txbf_top-element_mask,wire_length_um,1.10449e+06
