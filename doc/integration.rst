@@ -86,6 +86,19 @@ block's registers. The top's models leave out the exceptions that name a
 crossings, so those paths are tighter in the models than in the block. The budgets, drivers and loads are in the specification,
 section Port budgets and the tile boundary.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds the element mask to the top as a change on release 1.0's
+routed layout. ``make signoff`` writes its views into ``build/handoff-1.1``,
+with the same names and kinds as release 1.0's top views. Its outline, pins,
+pin order, power grid and tiles are release 1.0's, and the build fails if its
+pin list differs from release 1.0's. The code bus's earliest and latest clock
+to output at each corner stay within 5 ps of release 1.0's (single outputs
+moved by up to 21 ps), and the build fails beyond that. The core scan chains
+2 to 4 are 532, 544 and 541 flops long; the other chains are unchanged. The
+figures on this page are release 1.0's unless a section names release 1.1.
+
 Placing the block
 -----------------
 

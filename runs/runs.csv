@@ -45,3 +45,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012,txbf_top,sign-off,1.272,,0.123,,0,262473,whole run with the die area goal PASS
 013,txbf_tile,sign-off,0.526,,0.089,,0,477572,release 1.0 from a fresh clone of fe99827: whole run PASS and release bars PASS
 013,txbf_top,sign-off,1.272,,0.123,,0,262473,release 1.0 from a fresh clone of fe99827: whole run PASS and release bars PASS
+014,txbf_top-element_mask,sign-off,0.844,,0.125,,0,266931,build 4 of the element mask change: whole run PASS; builds 2 and 3 passed sign-off but failed the fabric chain's scan shift and the flat skew
+014,txbf_top-element_mask,repair,0.367,0.000,0.109,,0,266343,flow's routed change before repair (implementation mode)
+014,txbf_top-element_mask,final,0.849,0.000,0.126,,0,266931,flow's functional-mode figures after repair and fill

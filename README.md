@@ -15,27 +15,82 @@ hardened tiles (`txbf_tile`, four elements each) abutted in a row.
 
 ![Top level: SRAM column, feeder column and four abutted tiles](doc/images/txbf_top.png)
 
-## Release
+## Releases
 
-Release 1.0 is tagged `v1.0`. Both levels give **SIGNOFF PASS** at the
-frozen outlines, with the die area goals, and every one of the project's own
-checks passes on the same build. Nothing is listed in `signoff/pending`.
+Release 1.1 is release 1.0 with an element mask at the top level, made as a
+functional ECO on release 1.0's routed top. Both are built by one `make`:
+release 1.0 exactly as before, then the ECO on top of it. Every level of both
+gives **SIGNOFF PASS**, and every one of the project's own checks passes on
+both tops. Nothing is listed in `signoff/pending`.
 
-| level | signed off |
-| --- | --- |
-| `txbf_tile` | RTL, bench, coverage and mutants, equivalence, timing in `func` and `shift` at three corners, layout, power grid and drop, DRC and LVS (28 checks, 29 with the release bars) |
-| `txbf_top` | the same with its four tiles as hardened blocks and its six SRAMs (30 checks, 31 with the release bars) |
+| level | configuration | signed off |
+| --- | --- | --- |
+| `txbf_tile` | `signoff/txbf_tile.toml` | RTL, bench, coverage and mutants, equivalence, timing in `func` and `shift` at three corners, layout, power grid and drop, DRC and LVS, and the recorded figures (29 checks) |
+| `txbf_top` (1.0) | `signoff/txbf_top.toml` | the same with its four tiles as hardened blocks and its six SRAMs (31 checks) |
+| `txbf_top-element_mask` (1.1) | `signoff/txbf_top_element_mask.toml` | the same limits on the changed top, with its own bench run, five faults of the new logic, equivalence against the resynthesized patched RTL, a frozen table on release 1.0's top and goals on cells added, removed and moved (33 checks, and 33 with the release bars) |
 
-The release was built and signed off from a fresh clone of commit fe99827
-with an empty build folder (`make all signoff`), and then passed the release
-bars (`signoff run --release`) at both levels on that build
-(`runs/013-release-1.0.rst`). Every figure in this README comes from that
-run. The same figures and the same GDS came from the build of commit b420572
-in `runs/012-closure-signoff.rst`. The tagged commit differs from fe99827
-only in this README and the run records. Open points, none of which fails a
-check, are listed under Open below.
+### Release 1.1: element mask (commit 5dc5a92)
 
-## Targets and results
+`ELEMENT_MASK` at `0x3044` holds chosen elements at the idle code 2 for whole
+fires, without rewriting their tables (see
+[doc/interface.rst](doc/interface.rst), section Element mask). Setup copies
+it with the configuration item, so a write during a fire changes only later
+fires, and the latency of 17 cycles and the elements' alignment are
+unchanged. The tiles, the SRAMs, the outline, every pin, the power grid and
+the code register keep release 1.0's places.
+
+The released RTL, model, testbench, flow and scripts are unchanged. The RTL,
+model, testbench and case changes are one patch, `eco/element_mask.patch`,
+which `make eco` applies to a copy under `build/`, resynthesizes, and brings
+into release 1.0's final top database by a sequence of stages
+(`flow/eco_*.tcl`): the changed cones come in by the router's netlist update,
+the new cells are legalized with every start cell locked, the 32 new flops
+join the core scan chains and hang on leaf nets of the core tree with no new
+clock gate, the touched nets are rerouted, timing is repaired with new
+buffers only, and the rows are filled again. The specification, section
+Element mask ECO, gives the stages, and `runs/014-element-mask-eco.rst` the
+run.
+
+| figure | release 1.0 | release 1.1 |
+| --- | --- | --- |
+| sign-off verdict | PASS, 31 checks | PASS, 33 checks |
+| cells added, removed, moved (frozen check) | | 360, 34, 0 (goals 450, 40, 0) |
+| setup at slow, `func` | +1.272 ns | +0.844 ns |
+| hold at fast | +0.123 ns | +0.125 ns |
+| insertion, slow, flat | 1.563 to 1.993 ns | 1.568 to 1.993 ns |
+| core skew, flat, slow | 0.430 ns | 0.426 ns |
+| code clock to output, slow / typical / fast | 2.457-2.806 / 1.535-1.744 / 1.018-1.159 ns | 2.462-2.810 / 1.538-1.746 / 1.020-1.160 ns |
+| top scan chains (core lengths) | 6 (529, 530, 528, 528, 529) | 6 (529, 530, 532, 544, 541) |
+| cell area of the top | 262,473 um2 | 266,931 um2 (+1.7%) |
+| power, workload, typical | 74.51 mW | 74.75 mW |
+| static IR drop | 0.087% | 0.087% |
+| coverage, lines / branches | 99.3% / 98.2% | 99.3% / 98.2% |
+| mutants caught, all / control | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 |
+
+![Release 1.1: the 300 um square that holds most of the new cells (red), south of the register block](doc/images/txbf_top_element_mask.png)
+
+The figures of both releases come from one fresh clone of commit 5dc5a92
+with an empty build folder. `make THREADS=8 all signoff` built release 1.0
+and the ECO, signed off all three configurations and ran the project's checks
+on both tops in 32 min 41 s, and `signoff run --release` then passed on the
+changed top (`runs/014-element-mask-eco.rst`). The clone's layouts and
+hand-off reports are identical, byte for byte, to those of the build that the
+run record describes. This README's commit differs from 5dc5a92 only in the
+documents and run records.
+The hand-off of release 1.1 goes to `build/handoff-1.1`, and its pin list
+equals release 1.0's.
+
+### Release 1.0 (commit 39b47a3)
+
+Release 1.0 is the base. It was built and signed off from a fresh clone of
+commit fe99827 with an empty build folder (`make all signoff`), and then
+passed the release bars (`signoff run --release`) at both levels on that
+build (`runs/013-release-1.0.rst`). Commit 39b47a3 differs from fe99827 only
+in this README and the run records. Its figures below come from that run,
+and the release 1.1 run gave the same figures for the tile and release 1.0's
+top. Open points, none of which fails a check, are listed under Open below.
+
+## Targets and results of release 1.0
 
 | target | specification | tile (`txbf_tile`) | top (`txbf_top`) |
 | --- | --- | --- | --- |
@@ -97,6 +152,29 @@ worst paths of each level and what limits a 10% faster clock are in
   shares in `runs/010-worst-paths.rst` come from one separate timing session
   on four paths.
 
+- Release 1.1: a core reset clears the mask's setup copy, but no port can
+  show it, since setup takes a new copy before any fire uses one. The fault
+  that leaves the clear out passes the bench and is not among the change's
+  planted faults.
+- Release 1.1: the interface document's rule that a fire pulse in the cycle
+  in which a write completes, or in the cycle after, still uses the earlier
+  copies counts cycles after the fire input register. The bench cannot see
+  the write's completion at the ports; it checks over a sweep of pulse
+  cycles that no fire uses the new mask and that pulses after the write's
+  bus response are missed. A fault that moves that boundary by one cycle
+  would pass.
+- Release 1.1: single code outputs moved by up to 21 ps against release 1.0
+  (the bus's earliest and latest outputs by at most 5 ps), since the router
+  rerouted wires near the change; the code register and its nets are
+  unchanged.
+- Release 1.1: the router padded 94 endpoints that met hold narrowly with 59
+  buffers, and 17 nets that the new cones took over a fanout of 8 with 22.
+- Release 1.1: the frozen check counts neither fillers nor new gates, so the
+  572 removed and 345 new fillers and the new gates appear only in the
+  change record and the run record.
+- Release 1.1: the specification's scan chain lengths are release 1.0's; the
+  hand-off scan listing and the run record give release 1.1's.
+
 RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
 both outlines are frozen with it.
 
@@ -104,11 +182,13 @@ both outlines are frozen with it.
 
 | command | what it does |
 | --- | --- |
-| `make test` | model unit tests, generated cases up to date, the eleven bench runs on the RTL with the memory assertions bound in |
-| `make ci` | the CI checks: the above, the sign-off command's lock, design, bench and mutant checks at both levels, the tile flow to global placement with its floorplan and scan check, equivalence of the placed tile netlist, and early sign-off of both levels |
+| `make test` | model unit tests, generated cases up to date, the eleven bench runs of release 1.0 on the RTL with the memory assertions bound in |
+| `make ci` | the CI checks: the above, the patched model's tests and cases, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched RTL of release 1.1, the tile flow to global placement with its floorplan and scan check, equivalence of the placed tile netlist, and early sign-off of both levels |
 | `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives |
 | `make handoff` | into `build/handoff`, for both levels: GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, pin lists and scan chain listings, and the block's clocking report, which needs the sign-off's parasitics (see [doc/integration.rst](doc/integration.rst)) |
-| `make signoff` | rebuilds every level, runs the sign-off command on the tile and then the top, the project's own checks and the whole hand-off (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's top, to GDS, with the frozen table checked against the change record and the picture of the changed region |
+| `make signoff` | rebuilds every level and the ECO, runs the sign-off command on the tile, the top and the changed top, then the project's own checks on both tops and the hand-off of both releases (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make eco-checks eco-handoff` | the project's checks on the changed top, and its hand-off into `build/handoff-1.1` with its pin list and code bus timing held to release 1.0's |
 | `make worst-paths` | tables of each level's worst paths from its sign-off reports, into `build/checks` |
 | `make top-size` | the top's cells and flops by unit, into the specification's table |
 
@@ -125,12 +205,13 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | folder | contents |
 | --- | --- |
 | `doc/` | specification, interface, integration notes, design review |
+| `eco/` | the element mask patch of release 1.1 and its planted faults |
 | `model/` | bit-exact Python reference model and the case generator |
 | `rtl/` | SystemVerilog: `common/` wrappers, `tile/`, `top/` |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
-| `flow/` | one script per layout stage, per-level settings |
+| `flow/` | one script per layout stage, per-level settings, the ECO stages (`eco_*`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
