@@ -1225,8 +1225,9 @@ tiles are tested where they stand, through the top. Each run is named by its
        alternate and all elements masked, mask writes while armed (the same
        value too) with fire pulses swept across them, a fire with ``DWELL``
        15 and ``FIRE_LENGTH`` 99 and a mask write during it in each
-       direction for elements that step on the last sample, a core reset
-       with the mask set
+       direction for elements that step on the last sample, core resets
+       with the mask set (between fires and mid-fire), and fabric resets
+       while armed and mid-fire that leave the mask
      - E1
 
 Every run reports ``BENCH PASS`` or ``BENCH FAIL``. The first fire with an
