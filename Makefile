@@ -46,6 +46,8 @@ txbf_tile_VIEWS :=
 txbf_tile_LEFS :=
 txbf_tile_GDS :=
 txbf_tile_PICTURE_WIDTH := 400
+txbf_tile_SYNTH_SCRIPT := tools/synth.tcl
+txbf_tile_TILE := $(TILE)
 
 TILE_VIEWS := $(TILE)/views/txbf_tile.lef $(TILE)/views/txbf_tile_slow.lib $(TILE)/views/txbf_tile_typ.lib $(TILE)/views/txbf_tile_fast.lib
 txbf_top_FILES := $(call design_files,txbf_top)
@@ -56,6 +58,8 @@ txbf_top_VIEWS := $(SRAM_VIEWS) $(TILE_VIEWS)
 txbf_top_LEFS := $(foreach sram,$(SRAM_48) $(SRAM_32),$(call sram_view,lef/$(sram).lef)) $(TILE)/views/txbf_tile.lef
 txbf_top_GDS := $(SRAM_GDS) $(TILE)/final/txbf_tile.gds
 txbf_top_PICTURE_WIDTH := 1000
+txbf_top_SYNTH_SCRIPT := tools/synth.tcl
+txbf_top_TILE := $(TILE)
 
 .PHONY: all synth-tile global-tile place-tile cts-tile route-tile final-tile gds-tile abstract-tile check-tile \
   synth-top global-top place-top cts-top route-top final-top gds-top check-top signoff handoff handoff-layout clean-tile clean-top FORCE
@@ -81,93 +85,94 @@ gds-top: $(TOP)/final/txbf_top.gds doc/images/txbf_top.png
 check-top: $(TOP)/check_floorplan.rpt
 
 # Stages of one level: synthesis, floorplan with scan flops, power grid, global placement with
-# scan chains, detailed placement, and the floorplan check
+# scan chains, detailed placement, and the floorplan check. The level names the build folder
+# and the settings (LEVEL, MODULE): a grade of a level builds the same module with its own.
 define level_rules
 $(BUILD)/$(1)/synth/inputs: FORCE $$(filter $(BUILD)/%,$$($(1)_MACRO_LIBS))
 	@mkdir -p $(BUILD)/$(1)/logs
-	@$$(call stamp,$$@,$(DESIGNS)/$(1).json $$($(1)_FILES) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $$(KIT_VIEWS) $$($(1)_MACRO_LIBS),$$($(1)_RESETS) $$($(1)_BLACKBOXES))
+	@$$(call stamp,$$@,$(DESIGNS)/$(1).json $$($(1)_FILES) constraints/$(1).sdc $$($(1)_SYNTH_SCRIPT) tools/tools.mk $$(KIT_VIEWS) $$($(1)_MACRO_LIBS),$$($(1)_RESETS) $$($(1)_BLACKBOXES))
 
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs
-	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_THREADS=$$(THREADS) SYNTH_SDC=constraints/$(1).sdc \
+$(BUILD)/$(1)/synth/$(2).v: $(BUILD)/$(1)/synth/inputs
+	SYNTH_TOP=$(2) SYNTH_OUT=$$(@D) SYNTH_THREADS=$$(THREADS) SYNTH_SDC=constraints/$(1).sdc \
 	SYNTH_FILES="$$($(1)_FILES)" SYNTH_RESETS="$$($(1)_RESETS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
-	SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/logs/1_synth.log
+	SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$(SYNTH) $$($(1)_SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/$(1)/logs/1_synth.log
 
-$(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/synth/$(1).v FORCE $$(filter $(BUILD)/%,$$($(1)_VIEWS))
+$(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/synth/$(2).v FORCE $$(filter $(BUILD)/%,$$($(1)_VIEWS))
 	@$$(call stamp,$$@,$$< flow/floorplan.tcl flow/$(1).cfg.tcl flow/$(1).floorplan.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_STRICT_RUN) flow/floorplan.tcl 2>&1 | tee $$(@D)/logs/2_floorplan.log
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_STRICT_RUN) flow/floorplan.tcl 2>&1 | tee $$(@D)/logs/2_floorplan.log
 
 $(BUILD)/$(1)/3_power.inputs: $(BUILD)/$(1)/2_floorplan.odb FORCE
 	@$$(call stamp,$$@,$$< flow/power.tcl flow/$(1).cfg.tcl flow/$(1).pdn.tcl $$(FLOW_COMMON),)
 
 $(BUILD)/$(1)/3_power.odb: $(BUILD)/$(1)/3_power.inputs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/power.tcl 2>&1 | tee $$(@D)/logs/3_power.log
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/power.tcl 2>&1 | tee $$(@D)/logs/3_power.log
 
 $(BUILD)/$(1)/4_1_global.inputs: $(BUILD)/$(1)/3_power.odb FORCE
 	@$$(call stamp,$$@,$$< flow/place_global.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON),)
 
 $(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/4_1_global.inputs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/place_global.tcl 2>&1 | tee $$(@D)/logs/4_1_global.log
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/place_global.tcl 2>&1 | tee $$(@D)/logs/4_1_global.log
 
 $(BUILD)/$(1)/4_2_place.inputs: $(BUILD)/$(1)/4_1_global.odb FORCE
 	@$$(call stamp,$$@,$$< flow/place_detail.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON),)
 
 $(BUILD)/$(1)/4_2_place.odb: $(BUILD)/$(1)/4_2_place.inputs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/place_detail.tcl 2>&1 | tee $$(@D)/logs/4_2_place.log
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/place_detail.tcl 2>&1 | tee $$(@D)/logs/4_2_place.log
 
 $(BUILD)/$(1)/5_1_cts.inputs: $(BUILD)/$(1)/4_2_place.odb FORCE
 	@$$(call stamp,$$@,$$< flow/cts.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/5_1_cts.odb: $(BUILD)/$(1)/5_1_cts.inputs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/cts.tcl 2>&1 | tee $$(@D)/logs/5_1_cts.log
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/cts.tcl 2>&1 | tee $$(@D)/logs/5_1_cts.log
 
 $(BUILD)/$(1)/5_2_groute.inputs: $(BUILD)/$(1)/5_1_cts.odb FORCE
 	@$$(call stamp,$$@,$$< flow/route_global.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/5_2_groute.odb: $(BUILD)/$(1)/5_2_groute.inputs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/route_global.tcl 2>&1 | tee $$(@D)/logs/5_2_groute.log
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/route_global.tcl 2>&1 | tee $$(@D)/logs/5_2_groute.log
 
 $(BUILD)/$(1)/5_3_route.inputs: $(BUILD)/$(1)/5_2_groute.odb FORCE
 	@$$(call stamp,$$@,$$< flow/route_detail.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/5_3_route.odb: $(BUILD)/$(1)/5_3_route.inputs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/route_detail.tcl 2>&1 | tee $$(@D)/logs/5_3_route.log
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/route_detail.tcl 2>&1 | tee $$(@D)/logs/5_3_route.log
 
 # The change stage repairs the routed design only where it misses, else keeps it as it is
 $(BUILD)/$(1)/5_4_eco.inputs: $(BUILD)/$(1)/5_3_route.odb FORCE
 	@$$(call stamp,$$@,$$< flow/eco.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_4_eco.inputs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $$(@D)/logs/5_4_eco.log
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $$(@D)/logs/5_4_eco.log
 
 $(BUILD)/$(1)/final/inputs: $(BUILD)/$(1)/5_4_eco.odb FORCE
 	@$$(call stamp,$$@,$$< flow/final.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
-$(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef &: $(BUILD)/$(1)/final/inputs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_final.log
+$(BUILD)/$(1)/final/$(2).odb $(BUILD)/$(1)/final/$(2).def $(BUILD)/$(1)/final/$(2).v $(BUILD)/$(1)/final/$(2).spef &: $(BUILD)/$(1)/final/inputs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_final.log
 
 # Stream out with the layouts of the cells, the SRAMs and the hardened blocks
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $$($(1)_LEFS) $$($(1)_GDS)
+$(BUILD)/$(1)/final/$(2).gds: $(BUILD)/$(1)/final/$(2).def flow/gds.py $$($(1)_LEFS) $$($(1)_GDS)
 	klayout -zz -r flow/gds.py -rd lyt=$$(PLATFORM)/sg13g2.lyt -rd layer_map=$$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$$(PLATFORM)/lef/sg13g2_tech.lef $$(PLATFORM)/lef/sg13g2_stdcell.lef $$($(1)_LEFS)" \
 	  -rd cell_gds="$$(PLATFORM)/gds/sg13g2_stdcell.gds $$($(1)_GDS)" -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
 	  -rd def_file=$$< -rd out_file=$$@ 2>&1 | tee $(BUILD)/$(1)/logs/7_gds.log
 
-doc/images/$(1).png: $(BUILD)/$(1)/final/$(1).gds flow/picture.py
+doc/images/$(1).png: $(BUILD)/$(1)/final/$(2).gds flow/picture.py
 	@mkdir -p $$(@D)
 	klayout -zz -r flow/picture.py -rd gds_file=$$< -rd out_file=$$@ -rd width=$$($(1)_PICTURE_WIDTH)
 
-$(BUILD)/$(1)/check_floorplan.rpt: $(BUILD)/$(1)/4_1_global.odb scripts/check_floorplan.tcl flow/$(1).cfg.tcl signoff/$(1).limits.toml
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$(TILE)/views FLOW_THREADS=$$(THREADS) CHECK_STAGE=4_1_global $$(PNR_READ) scripts/check_floorplan.tcl 2>&1 | tee $$@.log
+$(BUILD)/$(1)/check_floorplan.rpt: $(BUILD)/$(1)/4_1_global.odb scripts/check_floorplan.tcl flow/$(1).cfg.tcl signoff/$(2).limits.toml
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) CHECK_STAGE=4_1_global $$(PNR_READ) scripts/check_floorplan.tcl 2>&1 | tee $$@.log
 	mv $$@.log $$@
 
 clean-$(subst txbf_,,$(1)):
 	rm -rf $(BUILD)/$(1)
 endef
 
-$(eval $(call level_rules,txbf_tile))
-$(eval $(call level_rules,txbf_top))
+$(eval $(call level_rules,txbf_tile,txbf_tile))
+$(eval $(call level_rules,txbf_top,txbf_top))
 
 # Tile views for the top: a LEF abstract, and a timing model at each corner written in a
 # session of its own from the routed and extracted tile, from constraints without drivers
@@ -297,3 +302,4 @@ include tools/size.mk
 FORCE:
 include ci.mk
 include eco.mk
+include grade.mk

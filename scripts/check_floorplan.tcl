@@ -26,8 +26,12 @@ set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 
-# Read the routing limits from the specification's limits file
-set limits [read [open signoff/$level.limits.toml]]
+# Read the routing limits from the specification's limits file of the level; a grade of a
+# level names the file that it shares with the released level
+if {![info exists limits_file]} {
+  set limits_file signoff/$level.limits.toml
+}
+set limits [read [open $limits_file]]
 regexp {top_layer *= *"([^"]+)"} $limits -> limit_top_layer
 regexp {top_supply_layer *= *"([^"]+)"} $limits -> limit_supply_layer
 set tech [[ord::get_db] getTech]
