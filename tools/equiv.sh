@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Equivalence of a placed netlist with the RTL
 #
-# usage: tools/equiv.sh LEVEL NETLIST
+# usage: tools/equiv.sh LEVEL NETLIST [REFERENCE]
+# REFERENCE is the design description whose RTL the netlist is proven against, by default the
+# level's own. A grade of a level is proven against the released RTL of its module.
 # The checker refuses paths through links and inputs in its working folder, so the job runs in
 # the real build folder with its inputs one folder below. Scan is compared in functional mode:
 # scan_en is held at 0 and the scan outputs come off both designs.
@@ -9,6 +11,7 @@ set -euo pipefail
 
 level=$1
 netlist=$2
+reference=${3:-designs/$level.json}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 threads=${THREADS:-8}
 build=$(realpath build)/$level
@@ -17,20 +20,22 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 # Collect the design's files
-files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$level.json)
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$reference")
+module=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "designs/$level.json")
+tile_views=$(realpath "${EQUIV_TILE_VIEWS:-$build/../txbf_tile/views}")
 libs=($platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib)
 blackboxes=()
 scan_ports=(scan_out)
-if [ "$level" = txbf_top ]; then
+if [ "$module" = txbf_top ]; then
   sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
   libs+=($sram/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
-  libs+=($build/../txbf_tile/views/txbf_tile_slow.lib)
+  libs+=($tile_views/txbf_tile_slow.lib)
   blackboxes=(--blackbox txbf_tile)
   scan_ports=(scan_out tile_scan_out)
 fi
 
 # Write the reference without the scan outputs
-echo "equiv: reference of $level"
+echo "equiv: reference of $level from $reference"
 lib_options=()
 for lib in "${libs[@]}"; do
   lib_options+=(--lib "$lib")
@@ -39,7 +44,7 @@ remove_options=()
 for port in "${scan_ports[@]}"; do
   remove_options+=(--remove-port "$port")
 done
-gatesyn ref --top "$level" "${lib_options[@]}" "${blackboxes[@]}" "${remove_options[@]}" \
+gatesyn ref --top "$module" "${lib_options[@]}" "${blackboxes[@]}" "${remove_options[@]}" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $files
 
 # Copy the netlist without the scan outputs
@@ -61,7 +66,7 @@ cp -r "$build/synth/hints" "$work/in/hints"
 # Write the job
 clocks="['clk']"
 control=""
-if [ "$level" = txbf_top ]; then
+if [ "$module" = txbf_top ]; then
   clocks="['clk', 'ahb_hclk']"
   control="control_rule: off"
 fi
@@ -69,8 +74,8 @@ fi
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: '$level'"
-  echo "verilog_design2_top: '$level'"
+  echo "verilog_design1_top: '$module'"
+  echo "verilog_design2_top: '$module'"
   echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
   echo "mode: replace"
   echo "golden_x: free"
