@@ -36,6 +36,8 @@ ANNOTATION = $(if $(filter $(CHECKS)/estimated/%,$(1)),,--full-annotation)
 SCAN_REPORT_TILE ?= $(TILE)/logs/4_1_global.log
 SCAN_REPORT_TOP ?= $(TOP)/logs/4_1_global.log
 SIGNOFF_REPORTS ?= $(BUILD)/signoff/txbf_tile/report.json $(BUILD)/signoff/txbf_top/report.json
+TILE_SDC ?= constraints/txbf_tile.sdc
+TOP_SDC ?= constraints/txbf_top.sdc
 
 SRAM_LEFS := $(SRAM_KIT)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(SRAM_KIT)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 SRAM_MODELS := $(addprefix $(SRAM_KIT)/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -109,7 +111,7 @@ check-reset-x-bad:
 
 # Flat timing across the hierarchy against the top's timing on the tile views
 flat_timing = python3 -B scripts/flat_timing.py --timer "$(TIMER)" --threads $(CHECK_THREADS) --top txbf_top \
-  --block txbf_tile --clocks $(CHECK_CLOCKS) --sdc constraints/txbf_top.sdc --top-netlist $(TOP_NETLIST) \
+  --block txbf_tile --clocks $(CHECK_CLOCKS) --sdc $(TOP_SDC) --top-netlist $(TOP_NETLIST) \
   --top-spef "$(TOP_SPEF)" --block-netlist $(TILE_NETLIST) --block-spef "$(TILE_SPEF)" \
   $(call ANNOTATION,$(TOP_SPEF) $(TILE_SPEF))
 
@@ -128,7 +130,7 @@ check-flat-timing-bad: $(estimated_spefs)
 # Boundary arcs of the tile views against the extracted tile. The views are written in the
 # implementation mode, and the top derates their delays by the constraints' 5%.
 view_arcs = python3 -B scripts/view_arcs.py --timer "$(TIMER)" --threads $(CHECK_THREADS) --block txbf_tile \
-  --clocks $(CHECK_CLOCKS) --sdc constraints/txbf_tile.sdc --mode implement --derate 0.05 \
+  --clocks $(CHECK_CLOCKS) --sdc $(TILE_SDC) --mode implement --derate 0.05 \
   --netlist $(TILE_NETLIST) --spef "$(TILE_SPEF)" $(call ANNOTATION,$(TILE_SPEF))
 
 check-view-arcs: $(filter $(CHECKS)/estimated/%,$(TILE_SPEF))
@@ -190,6 +192,6 @@ handoff-scan-bad:
 handoff-clocking-bad:
 	mkdir -p $(CHECKS)/bad/no_parasitics
 	$(call expect_failure,python3 -B flow/handoff_clocking.py --timer "$(TIMER)" --threads 2 --top txbf_top \
-	  --block txbf_tile --sdc constraints/txbf_top.sdc --top-netlist $(TOP_NETLIST) --block-netlist $(TILE_NETLIST) \
+	  --block txbf_tile --sdc $(TOP_SDC) --top-netlist $(TOP_NETLIST) --block-netlist $(TILE_NETLIST) \
 	  --top-spef '$(CHECKS)/bad/no_parasitics/{corner}.spef' --block-spef '$(TILE_SPEF)' \
 	  --work $(CHECKS)/bad/clocking --out $(CHECKS)/bad/txbf_top_clocking.rpt,$(CHECKS)/bad/clocking,missing input)
