@@ -64,7 +64,7 @@ txbf_top_TILE := $(TILE)
 .PHONY: all synth-tile global-tile place-tile cts-tile route-tile final-tile gds-tile abstract-tile check-tile \
   synth-top global-top place-top cts-top route-top final-top gds-top check-top signoff handoff handoff-layout clean-tile clean-top FORCE
 
-all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top) $(if $(txbf_top_FILES),handoff-layout)
+all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top) $(if $(txbf_top_FILES),handoff-layout) grade
 
 synth-tile: $(TILE)/synth/txbf_tile.v
 global-tile: $(TILE)/4_1_global.odb
@@ -284,17 +284,19 @@ $(HANDOFF)/txbf_top_clocking.rpt: $(TOP)/final/txbf_top.v $(TILE)/final/txbf_til
 	  --block-spef '$(BUILD)/signoff/txbf_tile/parasitics/{corner}.spef' \
 	  --work $(TOP)/handoff_clocking --out $@ 2>&1 | tee $(TOP)/logs/handoff_clocking.log
 
-# Sign-off of the tile, the top and the top with the element mask change, then the project's
-# own checks and the hand-off of both releases
+# Sign-off of the tile, the top, the top with the element mask change and both levels of the
+# 150 MHz grade, then the project's own checks and the hand-off of every release
 SIGNOFF_OUT := $(BUILD)/signoff
 # Extra flags of the sign-off command, such as --record to write runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds eco
+signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds eco grade
 	time $(SIGNOFF) run signoff/txbf_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile
 	time $(SIGNOFF) run signoff/txbf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top
 	time $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
-	$(MAKE) checks handoff eco-checks eco-handoff
+	time $(SIGNOFF) run $(GRADE_TILE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile_150
+	time $(SIGNOFF) run $(GRADE_TOP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top_150
+	$(MAKE) checks handoff eco-checks eco-handoff grade-signoff-checks grade-equiv
 
 -include scripts/checks.mk
 include tools/size.mk
@@ -303,3 +305,4 @@ FORCE:
 include ci.mk
 include eco.mk
 include grade.mk
+include grade_checks.mk

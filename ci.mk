@@ -21,14 +21,17 @@ ci-sim:
 	$(BENCH_RUN)
 
 # Testbench, coverage and mutants on the RTL, at both levels and on the patched RTL of the
-# element mask change
-ci-bench: eco-src
+# element mask change, and the testbench at the 150 MHz grade's period on the grade's RTL. The
+# grade's coverage and mutants run in make signoff.
+ci-bench: eco-src grade-src
 	$(SIGNOFF) run signoff/txbf_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_bench
 	$(SIGNOFF) run signoff/txbf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_bench
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/element_mask_bench
+	$(SIGNOFF) run $(GRADE_TILE_CONFIG) --only lock,design,bench --out $(CI_OUT)/tile_150_bench
+	$(SIGNOFF) run $(GRADE_TOP_CONFIG) --only lock,design,bench --out $(CI_OUT)/top_150_bench
 
-# Tile flow through global placement, with the floorplan and scan targets
-ci-flow: global-tile check-tile ci-floorplan-bad
+# Tile flow through global placement, with the floorplan and scan targets, at both grades
+ci-flow: global-tile check-tile ci-floorplan-bad global-tile-150 check-tile-150
 
 # Floorplan check on the tile's floorplan with a tenth taken off each side of the core
 ci-floorplan-bad: $(TILE)/2_floorplan.odb
@@ -37,11 +40,14 @@ ci-floorplan-bad: $(TILE)/2_floorplan.odb
 	$(call expect_failure,FLOW_LEVEL=txbf_tile FLOW_BUILD=$(CI_OUT)/bad_floorplan FLOW_THREADS=$(THREADS) CHECK_STAGE=2_floorplan \
 	  $(PNR_READ) scripts/check_floorplan.tcl,$(CI_OUT)/bad_floorplan/check,FAIL  utilization of the netlist)
 
-# Placed tile netlist against the RTL
-ci-equiv: global-tile
+# Placed tile netlist against the RTL, and the grade's placed tile against the released RTL
+ci-equiv: global-tile global-tile-150
 	THREADS=$(THREADS) $(EQUIV_RUN) txbf_tile $(TILE)/4_1_global.v
+	THREADS=$(THREADS) $(EQUIV_RUN) txbf_tile_150 $(TILE150)/4_1_global.v designs/txbf_tile.json
 
 # Constraints of each level before routing: the placed tile, the synthesized top
-ci-early: global-tile synth-top
+ci-early: global-tile synth-top global-tile-150 synth-top-150
 	$(SIGNOFF) run signoff/txbf_tile.toml --early $(TILE)/4_1_global.def --out $(CI_OUT)/tile_early
 	$(SIGNOFF) run signoff/txbf_top.toml --early $(TOP)/synth/txbf_top.v --out $(CI_OUT)/top_early
+	$(SIGNOFF) run $(GRADE_TILE_CONFIG) --early $(TILE150)/4_1_global.def --out $(CI_OUT)/tile_150_early
+	$(SIGNOFF) run $(GRADE_TOP_CONFIG) --early $(TOP150)/synth/txbf_top.v --out $(CI_OUT)/top_150_early

@@ -109,3 +109,10 @@ $(TOP150_VIEWS) &: $(TOP150)/abstract.inputs
 	  FLOW_LEVEL=txbf_top_150 FLOW_BUILD=$(TOP150) FLOW_TILE_VIEWS=$(TILE150)/views FLOW_THREADS=$(THREADS) \
 	  FLOW_CORNER=$$corner $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(TOP150)/logs/abstract_$$corner.log; \
 	done
+
+# Equivalence of the grade's placed netlists with release 1.1's RTL: the tile's, and the top's
+# with the element mask
+.PHONY: grade-equiv
+grade-equiv: global-tile-150 global-top-150 $(ECO_DESIGN)
+	THREADS=$(THREADS) $(EQUIV_RUN) txbf_tile_150 $(TILE150)/4_1_global.v designs/txbf_tile.json
+	EQUIV_TILE_VIEWS=$(TILE150)/views THREADS=$(THREADS) $(EQUIV_RUN) txbf_top_150 $(TOP150)/4_1_global.v $(ECO_DESIGN)
