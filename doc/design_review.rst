@@ -211,3 +211,86 @@ cases through the change.
      - the frozen check of the ECO's sign-off configuration, with
        ``cells_added``, ``cells_removed`` and ``cells_moved`` in the ECO's
        run record
+
+150 MHz grade review (release 1.2)
+----------------------------------
+
+The plan of the 150 MHz grade got the same review before the grade was
+built. The review was given the requirements, the block's plan, the grade's
+plan and the released design's constraints, RTL and worst-path and ECO
+records, and worked the grade's budgets and limits at 6.666 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The grade's sign-off configurations include the specification's
+       limits, whose core period of 7.27 ns is an upper bound. With the
+       grade's constraints, design descriptions and period goal all at
+       6.80 ns, every locked bar would still pass, and a 147 MHz design
+       would sign off as the grade.
+     - serious
+     - The grade's period stands in three places of the project (the design
+       descriptions, the constraints and a ``period_ns`` goal of at most
+       6.666 ns in both configurations), and a check compares all three
+       with 6.666 ns, and the signed-off ``period_ns`` figure where it
+       exists.
+     - the ``period_ns`` goal of ``txbf_tile-150`` and ``txbf_top-150``,
+       and ``make grade-check-period`` with its bad input
+   * - S2
+     - The released tile netlist fills 58.03% of its core and the floorplan
+       check allows 58% within 2 points, so the tile netlist can grow by
+       about 3.4%. Registered saturation constants (150 flops) and a full
+       copy of the configuration word (70 flops) alone reach 59.9% before
+       any adder.
+     - serious
+     - No new registers: saturation constants are formed from the existing
+       level and threshold registers, only threshold bits would be copied,
+       and the grade's tile netlist grows by at most about 3.3%. The grade
+       was synthesized anew at 6.666 ns before any RTL change and met its
+       clock, so it carries none. The three-input add alone, tried at
+       global route, grew the netlist by 3.5%.
+     - the floorplan check on the grade's tile in CI, and cell area and
+       utilization in the grade's run record
+   * - S3
+     - Copy flops and registered constants that release 1.1 lacks are
+       unmatched key points, so each compare point that they feed
+       (``threshold``, ``threshold_always``, each element's
+       ``level_offset`` and ``error_threshold``) is left unproven. Logic
+       moved across a stage changes a register's meaning in the same way.
+     - serious
+     - No register beyond a duplicate of an existing one, each declared
+       equal to its original or proven sequentially, and no logic moved
+       across a register. The grade's RTL is release 1.1's, so its placed
+       netlists are proven against release 1.1's RTL with every compare
+       point.
+     - the equivalence proof of the grade's placed tile in CI, and of both
+       grade levels by ``make grade-equiv``
+   * - S4
+     - The plan took the top's own worst path from release 1.0 (+1.272 ns,
+       +0.668 ns at 6.666 ns). Release 1.1's worst path, from
+       ``u_sequencer.state_q[2]`` through the feeder's decode to the mask
+       copy flops, is +0.844 ns and keeps only +0.240 ns.
+     - minor
+     - The top's baseline is release 1.1's, and that path is read again
+       after the grade's synthesis.
+     - the grade's top worst-path table against release 1.1's in the run
+       record
+   * - S5
+     - Only four tile registers fall under 0 at 6.666 ns with release 1.1's
+       netlist: element 2's ``level_offset`` (8 endpoints), element 3's
+       ``error_threshold`` (7), ``threshold_always`` (1) and element 1's
+       ``pair_sum`` (1), at most 17 a tile. The ``pair_sum`` endpoint, the
+       apodization multiply into the pair add, misses by 7 ps, and no
+       planned RTL change touches it.
+     - minor
+     - The count is corrected, and the apodization stage is in the plan
+       with setup repair, or a better order of its partial products, as
+       its fix.
+     - the grade's endpoint table by register in its run record

@@ -1353,3 +1353,97 @@ bound the cells added, removed and moved.
 
 ``make signoff`` builds release 1.0 at both levels, then the ECO, and signs
 off the tile, the top and the ECO top.
+
+150 MHz grade (release 1.2)
+---------------------------
+
+Release 1.2 is a faster grade of release 1.1. It has the same function,
+element mask included, the same registers, pins and footprint, and its core
+clock runs at 150 MHz (6.666 ns) in place of 137.5 MHz. Its delay quantum is
+6.67 ns. A chip that places four release 1.1 blocks can place four of these
+in the same outlines and wire them the same way. Both levels are built anew
+from synthesis at 6.666 ns into their own build folders, from settings files
+beside the released ones (``flow/txbf_tile_150.cfg.tcl``,
+``flow/txbf_top_150.cfg.tcl``, ``constraints/txbf_tile_150.sdc`` and
+``constraints/txbf_top_150.sdc``). The top of the grade instantiates the
+grade's tile through the grade's own tile views.
+
+Every limit of the specification holds unchanged: the uncertainties, the
+I/O delays in ns, the fabric and shift clocks, insertion and skew, the drop
+of each level, the routing layers, and the coverage and mutant bars. The
+latency stays 17 cycles with every element aligned, and no stage is added on
+the fire-to-code path.
+
+Clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Abutted tiles share 6.666 - 0.22 = 6.446 ns between the register of one and
+the register of the next. The near side of each tile keeps its 2.0 ns, and
+the side that crosses the tile gets the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - time left inside the tile
+   * - ``bus_in_*``
+     - 4.446 ns
+     -
+     - 2.0 ns, west pins to the bus register
+   * - ``bus_out_*``
+     -
+     - 2.0 ns
+     - 4.446 ns, bus register to the east pins
+   * - ``code_in*``
+     - 2.0 ns
+     -
+     - 4.446 ns, east pins to the code chain register
+   * - ``code_out*``
+     -
+     - 4.446 ns
+     - 2.0 ns, code registers to the west pins
+
+The other tile and top ports keep the budgets of Port budgets and the tile
+boundary. The crossing bounds of one core period (see Crossings) follow the
+grade's period, so the fabric-to-core and core-to-fabric paths are bounded to
+6.666 ns and the fabric reset to 9.0 + 6.666 ns. The SRAM reads keep their
+two-cycle capture, which leaves over 6 ns of slack at the slow corner.
+
+Implementation
+~~~~~~~~~~~~~~
+
+With release 1.1's netlist, four tile registers fall under 0 at 6.666 ns:
+element 2's ``level_offset`` (8 endpoints), element 3's ``error_threshold``
+(7), ``threshold_always`` (1) and element 1's ``pair_sum`` (1), at most 17 a
+tile (Design review, case S5). The planned fixes, in order, were a
+three-input add of the pair sums and each level or threshold beside the
+overflow detection of the beam sum, a rebalanced quantizer loop, a copy of
+the configuration bus register's threshold bits, and repair or a better
+order of the apodization product. Each was to keep every register of release
+1.1 and its meaning, and to be proven equivalent register for register.
+
+Synthesis at 6.666 ns rebuilds these stages faster without any of them: the
+grade's tile placed with +0.37 ns and reached global route with +0.37 ns,
+the four stages within 30 ps of each other. The three-input add, tried at
+global route, grew the tile netlist by 3.5% and took that margin to
++0.11 ns, so it was not taken. The grade's RTL is therefore release 1.1's,
+with an empty patch in ``grade/``, and the grade's placed netlists are proven
+equal to release 1.1's RTL by the equivalence checker. The tile's outline
+and the floorplan check (58% within 2 points) are unchanged.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade has two sign-off configurations, ``txbf_tile-150`` and
+``txbf_top-150``, each including its level's limits, so every bar of the
+specification binds. The limits hold the core period of 7.27 ns as an upper
+bound, so the grade's own period stands in its design descriptions, its
+constraints and a ``period_ns`` goal of at most 6.666 ns in each
+configuration, and ``make grade-check-period`` compares all three with
+6.666 ns (Design review, case S1). The project's own checks run on the grade
+as on the released tops, and the grade's pin lists and tile LEF are compared
+with release 1.0's, and its code bus clock-to-output with release 1.1's.
+``make signoff`` builds and signs off releases 1.0 and 1.1 and the grade, and
+writes the grade's hand-off into ``build/handoff-1.2``.

@@ -14,6 +14,21 @@ txbf_tile,setup_slack_ns,0.525854
 txbf_tile,synth_cells,23277
 txbf_tile,timed_endpoints,16720
 txbf_tile,wire_length_um,1.41085e+06
+txbf_tile-150,bench_codes_per_cycle,16
+txbf_tile-150,bench_cycles,25749
+txbf_tile-150,bench_latency_cycles,17
+txbf_tile-150,cell_area_um2,478183
+txbf_tile-150,core_area_um2,750704
+txbf_tile-150,die_area_um2,769494
+txbf_tile-150,excepted_endpoints,0
+txbf_tile-150,exceptions,4
+txbf_tile-150,hold_slack_ns,0.097214
+txbf_tile-150,period_ns,6.666
+txbf_tile-150,power_mw,17.1521
+txbf_tile-150,setup_slack_ns,0.434988
+txbf_tile-150,synth_cells,23544
+txbf_tile-150,timed_endpoints,16720
+txbf_tile-150,wire_length_um,1.3834e+06
 txbf_top,bench_codes_per_cycle,16
 txbf_top,bench_cycles,24406
 txbf_top,bench_latency_cycles,17
@@ -31,6 +46,23 @@ txbf_top,setup_slack_ns,1.27204
 txbf_top,synth_cells,6500
 txbf_top,timed_endpoints,14666
 txbf_top,wire_length_um,1.08131e+06
+txbf_top-150,bench_codes_per_cycle,16
+txbf_top-150,bench_cycles,25749
+txbf_top-150,bench_latency_cycles,17
+txbf_top-150,cell_area_um2,265087
+txbf_top-150,core_area_um2,4.48345e+06
+txbf_top-150,die_area_um2,4.58716e+06
+txbf_top-150,excepted_endpoints,2275
+txbf_top-150,exceptions,13
+txbf_top-150,hold_slack_ns,0.127993
+txbf_top-150,max_delays_ns,111.332
+txbf_top-150,multicycles,3
+txbf_top-150,period_ns,6.666
+txbf_top-150,power_mw,78.7004
+txbf_top-150,setup_slack_ns,0.524336
+txbf_top-150,synth_cells,6654
+txbf_top-150,timed_endpoints,14794
+txbf_top-150,wire_length_um,1.09677e+06
 txbf_top-element_mask,bench_codes_per_cycle,16
 txbf_top-element_mask,bench_cycles,24406
 txbf_top-element_mask,bench_latency_cycles,17

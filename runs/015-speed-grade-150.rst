@@ -1,0 +1,157 @@
+150 MHz grade of both levels
+============================
+
+Release 1.2 builds release 1.1 anew from synthesis with the core clock at
+6.666 ns (150 MHz), at both levels, into ``build/txbf_tile_150`` and
+``build/txbf_top_150``. The settings are the released ones with the grade's
+constraints (specification, section 150 MHz grade). The closure plan named
+four RTL and synthesis changes, to be judged in order at placement or global
+route from the paths of release 1.1's netlist, which would miss 6.666 ns on
+17 endpoints a tile. The first synthesis at 6.666 ns met the clock without
+any of them, and the one change that was tried lost margin, so the grade's
+RTL is release 1.1's. The figures below are those of the build on commit
+6ba3331 with the grade's settings, signed off with ``--record``.
+
+Baseline and the three-input add
+--------------------------------
+
+Synthesis reads the clock, so at 6.666 ns it builds the beam sum, the
+quantizer loop and the configuration path with more parallel carry networks
+than at 7.27 ns, for 0.8% more cell area. The tile's flow figures, setup at
+slow and hold at fast, with release 1.1's tile (that of release 1.0) at
+7.27 ns beside them:
+
+=====================  ============================  ============================  ============================
+stage                  release 1.1, 7.27 ns          grade, 6.666 ns               grade with three-input add
+=====================  ============================  ============================  ============================
+synthesis              23,277 cells, 378,671 um2     23,544 cells, 381,769 um2     24,977 cells, 395,213 um2
+detailed placement     +0.184 / +0.087 ns            +0.367 / +0.086 ns            +0.030 / +0.086 ns
+clock tree             +0.379 / +0.048 ns            +0.430 / +0.050 ns
+global route           +0.400 / +0.057 ns            +0.373 / +0.058 ns            +0.105 / +0.064 ns
+cell area, global rt.  476,142 um2                   476,503 um2                   494,045 um2
+detailed route         +0.525 / +0.046 ns            +0.435 / +0.037 ns
+final, after repair    +0.525 / +0.089 ns            +0.435 / +0.093 ns
+=====================  ============================  ============================  ============================
+
+At global route the grade's worst paths were the apodization multiply into
+``pair_sum`` (+0.37 ns), the beam sum into ``level_offset`` and
+``error_threshold`` (+0.38 ns), the quantizer loop (+0.38 ns) and the
+configuration bus register into ``threshold_always`` (+0.40 ns), all four
+stages of the plan within 30 ps of each other and none under 0.
+
+The first planned change, each level and threshold difference as one
+three-input add of the two pair sums beside the overflow detection, with the
+saturated differences formed from the level and threshold registers, was
+built in a patch and taken to global route. Nine adds an element in place of
+one shared total grew the synthesized netlist by 3.5% (more than the 3.3%
+that the floorplan check leaves), each ``pair_sum`` bit then fed ten adders,
+and the denser placement slowed every stage: the worst path fell to +0.10 ns
+at the beam sum and +0.14 ns at the quantizer loop. The change was dropped.
+The rebalanced quantizer loop, the threshold copy and the apodization repair
+were not tried, because none of their stages missed and each would cost area
+(Design review, cases S2 and S5). The grade's patch is therefore empty, and
+the equivalence checker proved the grade's placed tile against release 1.1's
+tile RTL and the grade's placed top against release 1.1's top RTL, every
+compare point proven.
+
+Worst paths
+-----------
+
+Sign-off, mode ``func``, slow corner, from ``make worst-paths``' script on
+the grade's reports:
+
+======  =============================================  =============================================  ======  =======
+level   start                                          end                                            stages  slack
+======  =============================================  =============================================  ======  =======
+tile    ``g_element[2].u_quantizer.error[1]``          ``g_element[2].u_quantizer.error[6]``          31      +0.435
+tile    ``g_element[1].u_quantizer.error[0]``          ``g_element[1].u_quantizer.error[4]``          28      +0.444
+tile    ``g_element_beam[3].u_element_beam.weight[2]`` ``g_element[0].u_beam_sum.pair_sum[29]``       28      +0.447
+top     ``u_access.address_q[9]``                      ``u_template0.enable_q``                       13      +0.524
+top     ``u_access.address_q[9]``                      ``u_template1.enable_q``                       13      +0.568
+======  =============================================  =============================================  ======  =======
+
+Tile endpoints under 0.66 ns (a tenth of the period), by register, against
+none under 0 in the grade and 17 under 0 with release 1.1's netlist at
+6.666 ns (Design review, case S5):
+
+==========================================  =========  ===========
+register                                    endpoints  worst slack
+==========================================  =========  ===========
+``g_element[2].u_quantizer.error``          11         +0.435
+``g_element[1].u_quantizer.error``          9          +0.444
+``g_element[0].u_beam_sum.pair_sum``        5          +0.447
+``u_config.threshold``                      3          +0.459
+``g_element[2].u_beam_sum.level_offset``    11         +0.462
+``g_element[3].u_beam_sum.pair_sum``        5          +0.463
+``g_element[0].u_quantizer.error``          12         +0.482
+==========================================  =========  ===========
+
+142 of the tile's 8,360 setup endpoints lie under 0.66 ns. At the top, only
+the two template enable flops do; 69 lie under 1.32 ns. Release 1.1's worst
+top path, from ``u_sequencer.state_q[2]`` through the feeder's decode to the
+mask copy flops (+0.844 ns at 7.27 ns, Design review, case S4), was read
+again after the grade's synthesis and is no longer among the endpoints under
+0.66 ns.
+
+Figures against release 1.1
+---------------------------
+
+From sign-off, the workload at the typical corner for power:
+
+=======================================  ===================  ===================
+figure                                   release 1.1          grade
+=======================================  ===================  ===================
+tile setup, slow / typical / fast        +0.526 / +1.212 / +1.510 ns  +0.435 / +1.254 / +1.529 ns
+tile hold, fast                          +0.089 ns            +0.097 ns
+tile cell area                           477,572 um2          478,183 um2 (+0.13%)
+tile netlist at the outline              57.4%                57.7%
+tile utilization, placed                 63.6%                63.7%
+tile insertion (mean) / skew             1.066 / 0.187 ns     1.265 / 0.174 ns
+tile hold buffers (flow)                 379                  440
+tile power, workload                     16.31 mW             17.15 mW
+tile static IR drop                      0.060%               0.058%
+top setup, slow / typical / fast         +0.844 / +3.034 / +3.296 ns  +0.524 / +2.439 / +2.696 ns
+top hold, fast                           +0.125 ns            +0.128 ns
+top cell area                            266,931 um2          265,087 um2 (-0.7%)
+top utilization, placed                  83.1%                83.1%
+top insertion (mean) / skew              1.811 / 0.367 ns     1.814 / 0.326 ns
+top hold buffers (flow)                  1,546 (release 1.0)  1,553
+block power, workload                    74.75 mW             78.70 mW (+5.3%)
+top static IR drop                       0.087%               0.092%
+coverage, lines / branches (top)         99.3% / 98.2%        99.3% / 97.5%
+mutants, all / control (top)             30 of 30 / 20 of 20  30 of 30 / 20 of 20
+=======================================  ===================  ===================
+
+The block's power rises by 5.3% against the clock's 9.1%. The review had
+estimated about 81.5 mW.
+
+At 6.666 ns the fabric clock (20 ns) is almost exactly three core cycles, so
+the locked bench's accesses meet the core clock in fewer phases. Two branches
+of the handshake that release 1.1's bench reached at 7.27 ns are not reached
+at the grade's period: the orphan path of the access unit's release state,
+and the slave's wait for the acknowledge to fall. Branch coverage falls from
+98.2% to 97.5%, above the bar, and the bench, which is locked, leaves these
+two branches unexercised at the grade's period.
+
+Sign-off
+--------
+
+::
+
+   signoff run signoff/txbf_tile_150.toml -j 8 --record --out build/signoff/txbf_tile_150
+   figures: ... period_ns=6.666 setup_slack_ns=0.43499 hold_slack_ns=0.097214 ...
+   SIGNOFF PASS txbf_tile-150: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+   signoff run signoff/txbf_top_150.toml -j 8 --record --out build/signoff/txbf_top_150
+   PASS  goals        3 of 3 items passed   (die area, period_ns 6.666 of 6.666)
+   PASS  faults       5 of 5 items passed
+   SIGNOFF PASS txbf_top-150: 31 passed; not applicable: frozen, rebuilt, record
+
+The first sign-off of the tile was started while ``make`` was copying the
+grade's sources anew (the copy had changed), and a second run was started on
+the same output folder before the first had ended. Its ``bench``, ``design``,
+``coverage``, ``gatesim``, ``power`` and ``ir`` checks failed on missing
+sources; the clean run above replaced it.
+
+.. image:: ../doc/images/txbf_top_150.png
+   :width: 600
