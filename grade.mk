@@ -116,3 +116,10 @@ $(TOP150_VIEWS) &: $(TOP150)/abstract.inputs
 grade-equiv: global-tile-150 global-top-150 $(ECO_DESIGN)
 	THREADS=$(THREADS) $(EQUIV_RUN) txbf_tile_150 $(TILE150)/4_1_global.v designs/txbf_tile.json
 	EQUIV_TILE_VIEWS=$(TILE150)/views THREADS=$(THREADS) $(EQUIV_RUN) txbf_top_150 $(TOP150)/4_1_global.v $(ECO_DESIGN)
+
+# The grade's top against release 1.0's RTL, which lacks the element mask, must fail
+.PHONY: grade-equiv-bad
+grade-equiv-bad: global-top-150
+	mkdir -p $(BUILD)/checks/grade_150/bad
+	$(call expect_failure,EQUIV_TILE_VIEWS=$(TILE150)/views THREADS=$(THREADS) $(EQUIV_RUN) txbf_top_150 \
+	  $(TOP150)/4_1_global.v designs/txbf_top.json,$(BUILD)/checks/grade_150/bad/equiv,equiv: FAIL)
