@@ -255,7 +255,7 @@ records, and worked the grade's budgets and limits at 6.666 ns.
        and the grade's tile netlist grows by at most about 3.3%. The grade
        was synthesized anew at 6.666 ns before any RTL change and met its
        clock, so it carries none. The three-input add alone, tried at
-       global route, grew the netlist by 3.5%.
+       global route, grew the netlist by 3.5% and lost 0.27 ns.
      - the floorplan check on the grade's tile in CI, and cell area and
        utilization in the grade's run record
    * - S3

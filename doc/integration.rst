@@ -99,6 +99,22 @@ moved by up to 21 ps), and the build fails beyond that. The core scan chains
 2 to 4 are 532, 544 and 541 flops long; the other chains are unchanged. The
 figures on this page are release 1.0's unless a section names release 1.1.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a 150 MHz grade of release 1.1. Drive ``clk`` at up to
+150 MHz (6.666 ns) with the uncertainty and I/O delays of release 1.0. The
+fabric clock and the scan shift clock are unchanged. ``make signoff`` writes
+its views into ``build/handoff-1.2``, with the same names and kinds as the
+released views, for both levels. Its outline, pins, pin order, tile and SRAM
+places and power grid are release 1.0's, and the build fails if a pin list or
+a LEF's pins or outline differ from release 1.0's. The code bus's clock to
+output is 17 to 36 ps later than release 1.1's at each corner (the build
+fails beyond 0.1 ns), so the code bus's 2.6 ns output budget holds at the
+faster clock. The block draws about 78.7 mW with the workload at the typical
+corner, 5.3% more than release 1.1, and its static drop is 0.150% over both
+levels.
+
 Placing the block
 -----------------
 

@@ -1409,7 +1409,7 @@ The other tile and top ports keep the budgets of Port budgets and the tile
 boundary. The crossing bounds of one core period (see Crossings) follow the
 grade's period, so the fabric-to-core and core-to-fabric paths are bounded to
 6.666 ns and the fabric reset to 9.0 + 6.666 ns. The SRAM reads keep their
-two-cycle capture, which leaves over 6 ns of slack at the slow corner.
+two-cycle capture (see Memory reads).
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -1428,7 +1428,8 @@ Synthesis at 6.666 ns rebuilds these stages faster without any of them: the
 grade's tile placed with +0.37 ns and reached global route with +0.37 ns,
 the four stages within 30 ps of each other. The three-input add, tried at
 global route, grew the tile netlist by 3.5% and took that margin to
-+0.11 ns, so it was not taken. The grade's RTL is therefore release 1.1's,
++0.11 ns, and a synthesis with a deeper search for the quantizer loop's
+restructuring took it to +0.13 ns, so neither was taken. The grade's RTL is therefore release 1.1's,
 with an empty patch in ``grade/``, and the grade's placed netlists are proven
 equal to release 1.1's RTL by the equivalence checker. The tile's outline
 and the floorplan check (58% within 2 points) are unchanged.

@@ -8,8 +8,8 @@ constraints (specification, section 150 MHz grade). The closure plan named
 four RTL and synthesis changes, to be judged in order at placement or global
 route from the paths of release 1.1's netlist, which would miss 6.666 ns on
 17 endpoints a tile. The first synthesis at 6.666 ns met the clock without
-any of them, and the one change that was tried lost margin, so the grade's
-RTL is release 1.1's. The figures below are those of the build on commit
+any of them, and the two changes that were tried lost margin, so the grade's
+RTL is release 1.1's and its synthesis the released script's. The figures below are those of the build on commit
 6ba3331 with the grade's settings, signed off with ``--record``.
 
 Baseline and the three-input add
@@ -21,17 +21,20 @@ than at 7.27 ns, for 0.8% more cell area. The tile's flow figures, setup at
 slow and hold at fast, with release 1.1's tile (that of release 1.0) at
 7.27 ns beside them:
 
-=====================  ============================  ============================  ============================
-stage                  release 1.1, 7.27 ns          grade, 6.666 ns               grade with three-input add
-=====================  ============================  ============================  ============================
-synthesis              23,277 cells, 378,671 um2     23,544 cells, 381,769 um2     24,977 cells, 395,213 um2
-detailed placement     +0.184 / +0.087 ns            +0.367 / +0.086 ns            +0.030 / +0.086 ns
-clock tree             +0.379 / +0.048 ns            +0.430 / +0.050 ns
-global route           +0.400 / +0.057 ns            +0.373 / +0.058 ns            +0.105 / +0.064 ns
-cell area, global rt.  476,142 um2                   476,503 um2                   494,045 um2
-detailed route         +0.525 / +0.046 ns            +0.435 / +0.037 ns
-final, after repair    +0.525 / +0.089 ns            +0.435 / +0.093 ns
-=====================  ============================  ============================  ============================
+=====================  ==========================  ==========================  ==========================  ==========================
+stage                  release 1.1, 7.27 ns        grade, 6.666 ns             three-input add             high-effort synthesis
+=====================  ==========================  ==========================  ==========================  ==========================
+synthesis              23,277 cells, 378,671 um2   23,544 cells, 381,769 um2   24,977 cells, 395,213 um2   23,206 cells, 379,210 um2
+detailed placement     +0.184 / +0.087 ns          +0.367 / +0.086 ns          +0.030 / +0.086 ns          +0.006 / +0.088 ns
+clock tree             +0.379 / +0.048 ns          +0.430 / +0.050 ns                                      +0.283 / +0.051 ns
+global route           +0.400 / +0.057 ns          +0.373 / +0.058 ns          +0.105 / +0.064 ns          +0.126 / +0.059 ns
+cell area, global rt.  476,142 um2                 476,503 um2                 494,045 um2                 476,710 um2
+detailed route         +0.525 / +0.046 ns          +0.435 / +0.037 ns
+final, after repair    +0.525 / +0.089 ns          +0.435 / +0.093 ns
+=====================  ==========================  ==========================  ==========================  ==========================
+
+The two experiments ran at 4 threads in a build of their own, from the
+grade's settings with the one change each.
 
 At global route the grade's worst paths were the apodization multiply into
 ``pair_sum`` (+0.37 ns), the beam sum into ``level_offset`` and
@@ -47,12 +50,31 @@ one shared total grew the synthesized netlist by 3.5% (more than the 3.3%
 that the floorplan check leaves), each ``pair_sum`` bit then fed ten adders,
 and the denser placement slowed every stage: the worst path fell to +0.10 ns
 at the beam sum and +0.14 ns at the quantizer loop. The change was dropped.
-The rebalanced quantizer loop, the threshold copy and the apodization repair
-were not tried, because none of their stages missed and each would cost area
-(Design review, cases S2 and S5). The grade's patch is therefore empty, and
+
+For the quantizer loop, synthesis already collapses every late cone of a few
+signals into its function and rebuilds it as a balanced sum of products for
+the clock, which is the restructuring that the reference document on delay
+optimization using SOP balancing describes (sections SOP-balancing and
+Implementation); its loop at the grade's period came out at +0.38 ns at
+global route. The synthesis tool's deeper search (high effort), which spends
+longer on that restructuring and the sizing, was tried at global route as
+the second idea: it rated its netlist better (23,206 cells, 379,210 um2,
+0.7% less area) but placed with +0.006 ns and reached global route with
++0.126 ns, the quantizer loop of element 3 and the apodization of element 0
+worst. It was dropped too. The copy of the configuration bus register's
+threshold bits would take only the register's first buffer (0.37 ns) off a
+path that met with +0.40 ns, and the apodization stage met with +0.37 ns, so
+neither was tried (Design review, cases S2 and S5). The grade's patch is therefore empty, and
 the equivalence checker proved the grade's placed tile against release 1.1's
 tile RTL and the grade's placed top against release 1.1's top RTL, every
 compare point proven.
+
+The grade's top reached global route with +0.533 ns and +0.100 ns of hold.
+Its global route went over the adjusted capacity (the share of each layer
+held back for detailed routing) on 78 gcell edges by 221 tracks, mostly on
+Metal2 and tightest at the south-east corner (3355, 72 um), against 5 tracks
+in release 1.0's top; every edge kept free tracks, and detailed routing
+ended with no violations.
 
 Worst paths
 -----------
@@ -147,11 +169,47 @@ Sign-off
    PASS  faults       5 of 5 items passed
    SIGNOFF PASS txbf_top-150: 31 passed; not applicable: frozen, rebuilt, record
 
+The goals check of each configuration reads ``period_ns`` 6.666 (at most
+6.666), which is the core clock's: the top's report gives ``period_clk_ns``
+6.666 and ``period_ahb_hclk_ns`` 20.0. ``make grade-check-period`` found the
+grade's period at 6.666 ns in all ten places that it reads (both design
+descriptions, both constraint files, both period goals and both sign-off
+reports), and its bad input, the top's constraints at 6.8 ns, fails.
+
 The first sign-off of the tile was started while ``make`` was copying the
 grade's sources anew (the copy had changed), and a second run was started on
 the same output folder before the first had ended. Its ``bench``, ``design``,
 ``coverage``, ``gatesim``, ``power`` and ``ir`` checks failed on missing
 sources; the clean run above replaced it.
+
+Project's checks
+----------------
+
+On the grade's final netlists and sign-off parasitics (``make
+grade-signoff-checks``), against release 1.1 where it has the figure:
+
+=========================================  ==================  ==================
+figure                                     release 1.1         grade
+=========================================  ==================  ==================
+insertion, slow, every core register       1.568 to 1.993 ns   1.647 to 1.989 ns
+insertion, fast, every core register       0.668 to 0.863 ns   0.701 to 0.855 ns
+insertion inside a tile, slow              under 1.21 ns       under 1.392 ns
+core skew, flat, slow / fast               0.426 / 0.195 ns    0.343 / 0.154 ns
+flat timing against the tile views         within 9 ps (1.0)   within 8 ps
+view arcs over 60 ps, three corners        0 of 187,084        0 of 186,764
+static drop, tile + top, VDD               0.147%              0.150%
+code clock to output against release 1.1                       +17 to +36 ps
+=========================================  ==================  ==================
+
+The code bus is later by 30 to 36 ps at the slow corner, 24 ps at the
+typical and 17 ps at the fast one, within the check's 0.1 ns. Scan shift
+passed through all 4 tile chains and 22 top chains, the four-state reset
+simulation of the grade's RTL and netlists showed no unknown control or scan
+output, the tile row is abutted, and both pin lists and both LEFs (pins,
+shapes and outline) equal release 1.0's. Every bad input of these checks
+failed as it should (``make grade-checks-bad``), and so did the grade's top
+proven against release 1.0's RTL, which lacks the element mask (``make
+grade-equiv-bad``: ``code[0]`` not equivalent).
 
 .. image:: ../doc/images/txbf_top_150.png
    :width: 600

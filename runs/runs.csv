@@ -48,3 +48,12 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 014,txbf_top-element_mask,sign-off,0.844,,0.125,,0,266931,build 4 of the element mask change: whole run PASS; builds 2 and 3 passed sign-off but failed the fabric chain's scan shift and the flat skew
 014,txbf_top-element_mask,repair,0.367,0.000,0.109,,0,266343,flow's routed change before repair (implementation mode)
 014,txbf_top-element_mask,final,0.849,0.000,0.126,,0,266931,flow's functional-mode figures after repair and fill
+015,txbf_tile-150,4_2_place,0.367,0.000,0.086,,,459036,release 1.1's RTL synthesized anew at 6.666 ns
+015,txbf_tile-150,5_2_groute,0.373,0.000,0.058,0,,476503,grade baseline: four planned stages within 30 ps of each other
+015,txbf_tile-150,4_2_place,0.030,0.000,0.086,,,473869,three-input add in the beam sum (experiment)
+015,txbf_tile-150,5_2_groute,0.105,0.000,0.064,1,,494045,three-input add: 3.5% more synthesized area and 0.27 ns less slack; dropped
+015,txbf_tile-150,sign-off,0.435,,0.097,,0,478183,grade tile: whole run PASS at 6.666 ns
+015,txbf_top-150,5_2_groute,0.533,0.000,0.100,221,,261433,grade top on the grade's tile views; 221 tracks over the adjusted capacity on Metal2 and Metal4 (all with free tracks); routed clean
+015,txbf_top-150,sign-off,0.524,,0.128,,0,265087,grade top: whole run PASS at 6.666 ns
+015,txbf_tile-150,4_2_place,0.006,0.000,0.088,,,458466,high-effort synthesis (experiment)
+015,txbf_tile-150,5_2_groute,0.126,0.000,0.059,0,,476710,high-effort synthesis: 0.7% less area and 0.25 ns less slack; dropped

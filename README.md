@@ -17,17 +17,65 @@ hardened tiles (`txbf_tile`, four elements each) abutted in a row.
 
 ## Releases
 
-Release 1.1 is release 1.0 with an element mask at the top level, made as a
-functional ECO on release 1.0's routed top. Both are built by one `make`:
-release 1.0 exactly as before, then the ECO on top of it. Every level of both
-gives **SIGNOFF PASS**, and every one of the project's own checks passes on
-both tops. Nothing is listed in `signoff/pending`.
+Release 1.2 is a 150 MHz grade of release 1.1: the same function, registers,
+pins and footprint, with the core clock at 6.666 ns in place of 7.27 ns,
+built anew from synthesis at both levels. Release 1.1 is release 1.0 with an
+element mask at the top level, made as a functional ECO on release 1.0's
+routed top. All three are built by one `make`: release 1.0 exactly as
+before, the ECO on top of it, and the grade from release 1.1's sources. Every
+level of each gives **SIGNOFF PASS**, and every one of the project's own
+checks passes on every top. Nothing is listed in `signoff/pending`.
 
 | level | configuration | signed off |
 | --- | --- | --- |
 | `txbf_tile` | `signoff/txbf_tile.toml` | RTL, bench, coverage and mutants, equivalence, timing in `func` and `shift` at three corners, layout, power grid and drop, DRC and LVS, and the recorded figures (29 checks) |
 | `txbf_top` (1.0) | `signoff/txbf_top.toml` | the same with its four tiles as hardened blocks and its six SRAMs (31 checks) |
 | `txbf_top-element_mask` (1.1) | `signoff/txbf_top_element_mask.toml` | the same limits on the changed top, with its own bench run, five faults of the new logic, equivalence against the resynthesized patched RTL, a frozen table on release 1.0's top and goals on cells added, removed and moved (33 checks, and 33 with the release bars) |
+| `txbf_tile-150` (1.2) | `signoff/txbf_tile_150.toml` | the tile's limits at the grade's 6.666 ns, with the bench's twelve runs at that period and a goal holding the core period at 6.666 ns or less (28 checks) |
+| `txbf_top-150` (1.2) | `signoff/txbf_top_150.toml` | the top's limits at 6.666 ns with the grade's tiles, the element mask's five faults and the period goal (31 checks) |
+
+### Release 1.2: 150 MHz grade (figures of commit cec851f)
+
+The grade's core clock runs at 150 MHz, so its delay quantum is 6.67 ns.
+Every other limit is the specification's, unchanged, and the latency stays
+17 cycles with every element aligned. A chip that places four release 1.1
+blocks can place four of these in the same outlines: the tile's LEF and both
+pin lists equal release 1.0's pin for pin (`make grade-check-pins`).
+
+Both levels are synthesized, placed and routed again from release 1.1's
+sources, with settings files beside the released ones (specification,
+section 150 MHz grade). Synthesis at 6.666 ns met the clock without an RTL
+change: the grade's tile reached global route with +0.37 ns, its four
+critical stages within 30 ps of each other. The first two planned changes
+were tried: a three-input add in the beam sum lost 0.27 ns at global route
+for 3.5% more area, and a deeper synthesis search for the quantizer loop
+lost 0.25 ns. So the grade's RTL is release 1.1's, its patch,
+`grade/speed_150.patch`, is empty, and it is synthesized by the released
+script. The equivalence checker proves the
+grade's placed netlists against release 1.1's RTL (`make grade-equiv`).
+Releases 1.0 and 1.1 keep their RTL, patch, settings and scripts.
+
+| figure | release 1.1 | release 1.2 |
+| --- | --- | --- |
+| core clock | 7.27 ns (137.5 MHz) | 6.666 ns (150 MHz) |
+| sign-off verdict, tile / top | PASS, 29 / 33 checks | PASS, 28 / 31 checks |
+| tile setup at slow / hold at fast | +0.526 / +0.089 ns | +0.435 / +0.097 ns |
+| top setup at slow / hold at fast | +0.844 / +0.125 ns | +0.524 / +0.128 ns |
+| tile cell area, netlist at the outline | 477,572 um2, 57.4% | 478,183 um2, 57.7% |
+| top cell area | 266,931 um2 | 265,087 um2 |
+| insertion, slow, flat | 1.568 to 1.993 ns | 1.647 to 1.989 ns |
+| core skew, flat, slow | 0.426 ns | 0.343 ns |
+| code clock to output against release 1.1 | | 17 to 36 ps later (limit 0.1 ns) |
+| power, workload, typical | 74.75 mW | 78.70 mW (+5.3%) |
+| static IR drop, tile + top | 0.147% | 0.150% |
+| coverage, lines / branches (top) | 99.3% / 98.2% | 99.3% / 97.5% |
+| mutants caught, all / control (top) | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 |
+
+![Release 1.2: the grade's top, with the same floorplan as release 1.0's](doc/images/txbf_top_150.png)
+
+The figures come from the build of commit cec851f signed off with
+`--record` (`runs/015-speed-grade-150.rst`). The grade's hand-off goes to
+`build/handoff-1.2`.
 
 ### Release 1.1: element mask (commit 5dc5a92)
 
@@ -142,9 +190,10 @@ worst paths of each level and what limits a 10% faster clock are in
   block on those paths.
 - Capture cycles (`scan_en` at 0, `test_mode` at 1) are not timed, since the
   constraints have no capture mode.
-- The tile misses a 10% faster clock (6.61 ns) on 39 endpoints of the beam
-  sum, the quantizer loop and the configuration path; the specification's
-  clock is met.
+- Release 1.0's tile netlist misses a 10% faster clock (6.61 ns) on 39
+  endpoints of the beam sum, the quantizer loop and the configuration path;
+  the specification's clock is met, and release 1.2's tile, synthesized
+  anew at 6.666 ns, meets that with +0.435 ns.
 - The change stage's hold repair overshoots: the tile's 4 endpoints that were
   4 ps short of the 0.05 ns margin took 197 buffers (0.3% of its area).
 - The sign-off's path reports do not separate a stage's cell delay from its
@@ -175,6 +224,25 @@ worst paths of each level and what limits a 10% faster clock are in
 - Release 1.1: the specification's scan chain lengths are release 1.0's; the
   hand-off scan listing and the run record give release 1.1's.
 
+- Release 1.2: at 6.666 ns the fabric clock is almost exactly three core
+  cycles, so the locked bench meets the crossing handshake in fewer phases.
+  Two of its branches that the bench reaches at 7.27 ns are not reached at
+  the grade's period (the access unit's orphan release and the slave's wait
+  for the acknowledge to fall), and the top's branch coverage falls from
+  98.2% to 97.5%, above the bar.
+- Release 1.2: the specification's limits hold the core period only as an
+  upper bound of 7.27 ns. The grade's 6.666 ns is held by the period goal of
+  each grade configuration and by `make grade-check-period`, which reads it
+  in the design descriptions, constraints, goals and sign-off reports.
+- Release 1.2: the grade carries none of the planned RTL or synthesis
+  changes. The three-input add and a deeper synthesis search for the
+  quantizer loop were tried and dropped; the copy of the threshold bits and
+  the apodization repair were not tried, since their stages met the clock
+  (`runs/015-speed-grade-150.rst`).
+- Release 1.2: the code bus's clock to output is 17 to 36 ps later than
+  release 1.1's, and the tile's mean insertion delay is 0.2 ns longer
+  (1.265 ns), within the limits.
+
 RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
 both outlines are frozen with it.
 
@@ -183,11 +251,13 @@ both outlines are frozen with it.
 | command | what it does |
 | --- | --- |
 | `make test` | model unit tests, generated cases up to date, the eleven bench runs of release 1.0 on the RTL with the memory assertions bound in |
-| `make ci` | the CI checks: the above, the patched model's tests and cases, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched RTL of release 1.1, the tile flow to global placement with its floorplan and scan check, equivalence of the placed tile netlist, and early sign-off of both levels |
+| `make ci` | the CI checks: the above, the patched model's tests and cases, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched RTL of release 1.1, its lock, design and bench checks on both grade levels, the tile flow to global placement with its floorplan and scan check at both grades, equivalence of both placed tile netlists, and early sign-off of all four levels. The grade's coverage and mutants run in `make signoff` |
 | `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives |
 | `make handoff` | into `build/handoff`, for both levels: GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, pin lists and scan chain listings, and the block's clocking report, which needs the sign-off's parasitics (see [doc/integration.rst](doc/integration.rst)) |
 | `make eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's top, to GDS, with the frozen table checked against the change record and the picture of the changed region |
-| `make signoff` | rebuilds every level and the ECO, runs the sign-off command on the tile, the top and the changed top, then the project's own checks on both tops and the hand-off of both releases (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make grade` | release 1.2: the grade's patched copy, and synthesis to routed GDS of the grade's tile and top, with the tile's views, the floorplan checks and the pictures |
+| `make signoff` | rebuilds every level, the ECO and the grade, runs the sign-off command on the tile, the top, the changed top and both grade levels, then the project's own checks on every top and the hand-off of every release (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make grade-signoff-checks grade-equiv` | the project's checks on the grade, its hand-off into `build/handoff-1.2` with its pins held to release 1.0's and its code bus timing to release 1.1's, the check of its period, and the equivalence of its placed netlists with release 1.1's RTL |
 | `make eco-checks eco-handoff` | the project's checks on the changed top, and its hand-off into `build/handoff-1.1` with its pin list and code bus timing held to release 1.0's |
 | `make worst-paths` | tables of each level's worst paths from its sign-off reports, into `build/checks` |
 | `make top-size` | the top's cells and flops by unit, into the specification's table |
