@@ -213,3 +213,53 @@ grade-equiv-bad``: ``code[0]`` not equivalent).
 
 .. image:: ../doc/images/txbf_top_150.png
    :width: 600
+
+Times
+-----
+
+A fresh clone of commit cec851f, with ``build/`` pointed at an empty cache
+folder, built and signed off everything in one call::
+
+   make THREADS=8 all signoff
+
+   SIGNOFF PASS txbf_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS txbf_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS txbf_top-element_mask: 33 passed; not applicable: rebuilt
+   SIGNOFF PASS txbf_tile-150: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS txbf_top-150: 32 passed; not applicable: frozen, rebuilt
+   grade-check-pins: PASS  both levels' pin lists, pins and outlines equal release 1.0's
+   compare_clocking: PASS  clock to output within 100 ps of the base at every corner
+   grade_period: PASS  8 files give 6.666 ns
+   equiv: PASS (txbf_tile_150)
+   equiv: PASS (txbf_top_150)
+
+The record check of each configuration matched every figure of
+``runs/signoff.csv``. The GDS and DEF of all five layouts equal those of the
+build above byte for byte, so releases 1.0 and 1.1 rebuild unchanged, and
+the three hand-off folders differ only in the date line of each SPEF.
+The release bars then passed on both grade levels::
+
+   signoff run signoff/txbf_tile_150.toml --release -j 8 --out build/signoff-release/txbf_tile_150
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS txbf_tile-150: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+   signoff run signoff/txbf_top_150.toml --release -j 8 --out build/signoff-release/txbf_top_150
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS txbf_top-150: 32 passed; not applicable: frozen, rebuilt
+
+==========================================  ==============
+step, 8 threads                             time
+==========================================  ==============
+sign-off of the tile                        10 min 58 s
+sign-off of the top                         8 min 41 s
+sign-off of the changed top                 12 min 19 s
+sign-off of the grade's tile                8 min 48 s
+sign-off of the grade's top                 12 min 16 s
+``make all signoff``, whole                 61 min 58 s
+release bars on the grade's tile            6 min 12 s
+release bars on the grade's top             10 min 29 s
+==========================================  ==============
+
+CI (``.ci/run``) passed in a clean clone of cec851f with an empty home
+folder at 4 threads in 17 min 9 s, while the fresh-clone build ran beside
+it.

@@ -57,3 +57,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,txbf_top-150,sign-off,0.524,,0.128,,0,265087,grade top: whole run PASS at 6.666 ns
 015,txbf_tile-150,4_2_place,0.006,0.000,0.088,,,458466,high-effort synthesis (experiment)
 015,txbf_tile-150,5_2_groute,0.126,0.000,0.059,0,,476710,high-effort synthesis: 0.7% less area and 0.25 ns less slack; dropped
+015,txbf_top-150,sign-off,0.524,,0.128,,0,265087,fresh clone of cec851f: make all signoff PASS at all five configurations; release bars PASS on both grade levels

@@ -31,8 +31,8 @@ checks passes on every top. Nothing is listed in `signoff/pending`.
 | `txbf_tile` | `signoff/txbf_tile.toml` | RTL, bench, coverage and mutants, equivalence, timing in `func` and `shift` at three corners, layout, power grid and drop, DRC and LVS, and the recorded figures (29 checks) |
 | `txbf_top` (1.0) | `signoff/txbf_top.toml` | the same with its four tiles as hardened blocks and its six SRAMs (31 checks) |
 | `txbf_top-element_mask` (1.1) | `signoff/txbf_top_element_mask.toml` | the same limits on the changed top, with its own bench run, five faults of the new logic, equivalence against the resynthesized patched RTL, a frozen table on release 1.0's top and goals on cells added, removed and moved (33 checks, and 33 with the release bars) |
-| `txbf_tile-150` (1.2) | `signoff/txbf_tile_150.toml` | the tile's limits at the grade's 6.666 ns, with the bench's twelve runs at that period and a goal holding the core period at 6.666 ns or less (28 checks) |
-| `txbf_top-150` (1.2) | `signoff/txbf_top_150.toml` | the top's limits at 6.666 ns with the grade's tiles, the element mask's five faults and the period goal (31 checks) |
+| `txbf_tile-150` (1.2) | `signoff/txbf_tile_150.toml` | the tile's limits at the grade's 6.666 ns, with the bench's twelve runs at that period and a goal holding the core period at 6.666 ns or less (29 checks) |
+| `txbf_top-150` (1.2) | `signoff/txbf_top_150.toml` | the top's limits at 6.666 ns with the grade's tiles, the element mask's five faults and the period goal (32 checks) |
 
 ### Release 1.2: 150 MHz grade (figures of commit cec851f)
 
@@ -58,7 +58,7 @@ Releases 1.0 and 1.1 keep their RTL, patch, settings and scripts.
 | figure | release 1.1 | release 1.2 |
 | --- | --- | --- |
 | core clock | 7.27 ns (137.5 MHz) | 6.666 ns (150 MHz) |
-| sign-off verdict, tile / top | PASS, 29 / 33 checks | PASS, 28 / 31 checks |
+| sign-off verdict, tile / top | PASS, 29 / 33 checks | PASS, 29 / 32 checks |
 | tile setup at slow / hold at fast | +0.526 / +0.089 ns | +0.435 / +0.097 ns |
 | top setup at slow / hold at fast | +0.844 / +0.125 ns | +0.524 / +0.128 ns |
 | tile cell area, netlist at the outline | 477,572 um2, 57.4% | 478,183 um2, 57.7% |
@@ -74,8 +74,17 @@ Releases 1.0 and 1.1 keep their RTL, patch, settings and scripts.
 ![Release 1.2: the grade's top, with the same floorplan as release 1.0's](doc/images/txbf_top_150.png)
 
 The figures come from the build of commit cec851f signed off with
-`--record` (`runs/015-speed-grade-150.rst`). The grade's hand-off goes to
-`build/handoff-1.2`.
+`--record` (`runs/015-speed-grade-150.rst`). A fresh clone of cec851f with
+an empty build folder then ran `make THREADS=8 all signoff` in 62 minutes:
+SIGNOFF PASS for all five configurations, every figure equal to the
+record, and every one of the project's checks passed on every top. Its GDS
+and DEF of all five layouts, releases 1.0 and 1.1 included, equal the
+recorded build's byte for byte, and so do the hand-off folders but for the
+date line of each SPEF.
+`signoff run --release` then passed on both grade levels of that build
+(`txbf_tile-150`, 29 checks; `txbf_top-150`, 32 checks).
+The grade's hand-off goes to `build/handoff-1.2`. This README's commit
+differs from cec851f only in documents, run records and a bad-input target.
 
 ### Release 1.1: element mask (commit 5dc5a92)
 
