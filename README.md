@@ -285,12 +285,13 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | --- | --- |
 | `doc/` | specification, interface, integration notes, design review |
 | `eco/` | the element mask patch of release 1.1 and its planted faults |
+| `grade/` | the RTL patch of the 150 MHz grade (release 1.2), empty since the grade needs no RTL change |
 | `model/` | bit-exact Python reference model and the case generator |
 | `rtl/` | SystemVerilog: `common/` wrappers, `tile/`, `top/` |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
-| `constraints/` | SDC of each level, modes `func` and `shift` |
-| `flow/` | one script per layout stage, per-level settings, the ECO stages (`eco_*`) |
+| `constraints/` | SDC of each level and of each grade level (`*_150.sdc`), modes `func` and `shift` |
+| `flow/` | one script per layout stage, per-level settings (the grade's as `*_150.*`), the ECO stages (`eco_*`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
