@@ -262,4 +262,5 @@ release bars on the grade's top             10 min 29 s
 
 CI (``.ci/run``) passed in a clean clone of cec851f with an empty home
 folder at 4 threads in 17 min 9 s, while the fresh-clone build ran beside
-it.
+it, and again on commit a782a73, which differs from cec851f only in
+documents and a bad-input target, in 15 min 34 s.
