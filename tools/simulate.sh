@@ -2,14 +2,18 @@
 # Bench simulation
 
 # Run a bench four-state and without delays: the bench's top module, a work folder, then the
-# source files. SIM_DEFINES lists macros to define and SIM_THREADS gives the thread count.
+# source files and any plusargs. SIM_DEFINES lists macros to define and SIM_THREADS gives the
+# thread count.
 set -euo pipefail
 top=$1
 work=$2
 shift 2
 sources=()
 for file in "$@"; do
-  sources+=("$(realpath "$file")")
+  case $file in
+    +*) sources+=("$file") ;;
+    *) sources+=("$(realpath "$file")") ;;
+  esac
 done
 defines=()
 for name in ${SIM_DEFINES:-}; do
