@@ -9,8 +9,9 @@ four RTL and synthesis changes, to be judged in order at placement or global
 route from the paths of release 1.1's netlist, which would miss 6.666 ns on
 17 endpoints a tile. The first synthesis at 6.666 ns met the clock without
 any of them, and the two changes that were tried lost margin, so the grade's
-RTL is release 1.1's and its synthesis the released script's. The figures below are those of the build on commit
-6ba3331 with the grade's settings, signed off with ``--record``.
+RTL is release 1.1's and its synthesis the released script's. The figures below are those of
+the build of commit cec851f with the grade's settings, signed off with ``--record``. A fresh
+clone of that commit rebuilt them exactly.
 
 Baseline and the three-input add
 --------------------------------
@@ -172,7 +173,7 @@ Sign-off
 The goals check of each configuration reads ``period_ns`` 6.666 (at most
 6.666), which is the core clock's: the top's report gives ``period_clk_ns``
 6.666 and ``period_ahb_hclk_ns`` 20.0. ``make grade-check-period`` found the
-grade's period at 6.666 ns in all ten places that it reads (both design
+grade's period at 6.666 ns in all eight places that it reads (both design
 descriptions, both constraint files, both period goals and both sign-off
 reports), and its bad input, the top's constraints at 6.8 ns, fails.
 
