@@ -64,7 +64,7 @@ txbf_top_TILE := $(TILE)
 .PHONY: all synth-tile global-tile place-tile cts-tile route-tile final-tile gds-tile abstract-tile check-tile \
   synth-top global-top place-top cts-top route-top final-top gds-top check-top signoff handoff handoff-layout clean-tile clean-top FORCE
 
-all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top) $(if $(txbf_top_FILES),handoff-layout) grade
+all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top) $(if $(txbf_top_FILES),handoff-layout) grade lowpower
 
 synth-tile: $(TILE)/synth/txbf_tile.v
 global-tile: $(TILE)/4_1_global.odb
@@ -284,19 +284,23 @@ $(HANDOFF)/txbf_top_clocking.rpt: $(TOP)/final/txbf_top.v $(TILE)/final/txbf_til
 	  --block-spef '$(BUILD)/signoff/txbf_tile/parasitics/{corner}.spef' \
 	  --work $(TOP)/handoff_clocking --out $@ 2>&1 | tee $(TOP)/logs/handoff_clocking.log
 
-# Sign-off of the tile, the top, the top with the element mask change and both levels of the
-# 150 MHz grade, then the project's own checks and the hand-off of every release
+# Sign-off of the tile, the top, the top with the element mask change, both levels of the
+# 150 MHz grade and both levels of the low-power build, then the project's own checks and the
+# hand-off of every release
 SIGNOFF_OUT := $(BUILD)/signoff
 # Extra flags of the sign-off command, such as --record to write runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds eco grade
+signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds eco grade lowpower
 	time $(SIGNOFF) run signoff/txbf_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile
 	time $(SIGNOFF) run signoff/txbf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top
 	time $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
 	time $(SIGNOFF) run $(GRADE_TILE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile_150
 	time $(SIGNOFF) run $(GRADE_TOP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top_150
-	$(MAKE) checks handoff eco-checks eco-handoff grade-signoff-checks grade-equiv
+	time $(SIGNOFF) run $(LP_TILE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile_lp
+	time $(SIGNOFF) run $(LP_TOP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top_lp
+	$(MAKE) checks handoff eco-checks eco-handoff grade-signoff-checks grade-equiv lowpower-signoff-checks \
+	  lowpower-equiv
 
 -include scripts/checks.mk
 include tools/size.mk
@@ -305,4 +309,9 @@ FORCE:
 include ci.mk
 include eco.mk
 include grade.mk
+include lowpower.mk
 include grade_checks.mk
+include lowpower_checks.mk
+include lowpower_faults.mk
+include power.mk
+include estimate.mk

@@ -1,0 +1,68 @@
+include = "signoff/txbf_tile.limits.toml"
+name = "txbf_tile-lp"
+design = "designs/txbf_tile_lp.json"
+
+# Release 1.3: the tile of the low-power build, release 1.1's tile at the same 7.27 ns, pins
+# and outline, built anew from synthesis by the low-power level stages. The specification's
+# limits bind unchanged.
+
+[files]
+synth = "build/txbf_tile_lp/synth/txbf_tile.v"
+def = "build/txbf_tile_lp/final/txbf_tile.def"
+gds = "build/txbf_tile_lp/final/txbf_tile.gds"
+
+# one SDC, the mode chosen by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/txbf_tile_lp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txbf_tile_lp.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+# Port budgets of the tile: the neighbour's register drives the abutted edge.
+# The wire across the tile is paid on the side that crosses it, so the bus input
+# and the code output get 5.05 ns and the other side 2.0 ns of the 7.05 ns.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "bus_in_*"
+modes = ["func"]
+input_ns = [0.0, 5.05]
+
+[[timing.port]]
+name = "code_out*"
+modes = ["func"]
+output_ns = [0.0, 5.05]
+
+# The tile is tested where it stands, through the top's bench, which instantiates the SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Bits 47 to 36 of the code chain are never forwarded, and the tile has no reset
+# synchronizer for test_mode to bypass
+[[allow]]
+what = "unread_input"
+names = ["code_in[36]", "code_in[37]", "code_in[38]", "code_in[39]", "code_in[40]", "code_in[41]",
+         "code_in[42]", "code_in[43]", "code_in[44]", "code_in[45]", "code_in[46]", "code_in[47]",
+         "test_mode"]
+reason = "the code chain forwards bits 35 to 0 only, and test_mode has no load inside the tile"
+
+# Power on the workload run at the typical corner, at least 10% under release 1.1's 16.31 mW
+[[goal]]
+figure = "power_mw"
+max = 14.67
