@@ -3,9 +3,9 @@
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
 
-.PHONY: ci test ci-model ci-sim ci-bench ci-flow ci-floorplan-bad ci-equiv ci-early
+.PHONY: ci test ci-model ci-sim ci-bench ci-settings ci-faults ci-flow ci-floorplan-bad ci-equiv ci-early
 
-ci: ci-model eco-model ci-sim ci-bench ci-flow ci-equiv ci-early
+ci: ci-model eco-model ci-sim ci-bench ci-settings ci-faults ci-flow ci-equiv ci-early
 	@echo "ci: every check passed"
 
 # Model unit tests, and the committed cases equal to what the generator writes
@@ -21,17 +21,27 @@ ci-sim:
 	$(BENCH_RUN)
 
 # Testbench, coverage and mutants on the RTL, at both levels and on the patched RTL of the
-# element mask change, and the testbench at the 150 MHz grade's period on the grade's RTL. The
-# grade's coverage and mutants run in make signoff.
-ci-bench: eco-src grade-src
+# element mask change, and the testbench on the RTL of the 150 MHz grade, at its period, and of
+# the low-power build. Their coverage and mutants run in make signoff.
+ci-bench: eco-src grade-src lowpower-src
 	$(SIGNOFF) run signoff/txbf_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_bench
 	$(SIGNOFF) run signoff/txbf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_bench
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/element_mask_bench
 	$(SIGNOFF) run $(GRADE_TILE_CONFIG) --only lock,design,bench --out $(CI_OUT)/tile_150_bench
 	$(SIGNOFF) run $(GRADE_TOP_CONFIG) --only lock,design,bench --out $(CI_OUT)/top_150_bench
+	$(SIGNOFF) run $(LP_TILE_CONFIG) --only lock,design,bench --out $(CI_OUT)/tile_lp_bench
+	$(SIGNOFF) run $(LP_TOP_CONFIG) --only lock,design,bench --out $(CI_OUT)/top_lp_bench
 
-# Tile flow through global placement, with the floorplan and scan targets, at both grades
-ci-flow: global-tile check-tile ci-floorplan-bad global-tile-150 check-tile-150
+# Power goals and period of the low-power build, and the check on its bad inputs
+ci-settings: lowpower-check-settings lowpower-check-settings-bad
+
+# Planted faults of the low-power build's held registers, and the fault step on a change that
+# plants nothing
+ci-faults: lowpower-faults lowpower-faults-bad
+
+# Tile flow through global placement, with the floorplan and scan targets, at both grades and
+# in the low-power build
+ci-flow: global-tile check-tile ci-floorplan-bad global-tile-150 check-tile-150 global-tile-lp check-tile-lp
 
 # Floorplan check on the tile's floorplan with a tenth taken off each side of the core
 ci-floorplan-bad: $(TILE)/2_floorplan.odb

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -50,7 +51,7 @@ def run_corner(options, corner):
         "CHECK_BLOCK_NETLIST": options.block_netlist,
         "CHECK_BLOCK_SPEF": block_spef,
         "CHECK_CLOCK_PORTS": options.clocks,
-        "CHECK_OUTPUTS": options.outputs,
+        "CHECK_OUTPUTS": " ".join(pattern for group in options.groups for pattern in group["patterns"]),
         "CHECK_OUT": str(out),
         # Count from the block's pins, as the timing models do
         "TXBF_SDC_NO_DRIVERS": "1",
@@ -78,9 +79,10 @@ def run_corner(options, corner):
         elif row[0] in ("register", "memory") and len(row) == 6:
             sinks.append({"kind": row[0], "clock": row[1], "scope": row[2], "pin": row[3],
                           "arrival": number(row[4], row)})
-        elif row[0] == "output" and len(row) == 6:
+        elif row[0] == "output" and len(row) == 8:
             outputs.append({"port": row[1], "latest": number(row[2], row), "latest_from": row[3],
-                            "earliest": number(row[4], row), "earliest_from": row[5]})
+                            "earliest": number(row[4], row), "earliest_from": row[5],
+                            "launched_by": {row[6], row[7]}})
         else:
             fail(f"unparsed row in {out}: {line}")
     return ports, sinks, outputs
@@ -88,6 +90,17 @@ def run_corner(options, corner):
 
 def spread(values):
     return min(values), sum(values) / len(values), max(values)
+
+
+def output_group(text, clock):
+    """A group of outputs: port patterns with * and ?, and after @ the clock that launches them."""
+    patterns, _, launch = text.partition("@")
+    patterns = patterns.split()
+    if not patterns:
+        fail(f"no port pattern in the outputs '{text}'")
+    expression = "|".join(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".") for pattern in patterns)
+    return {"label": " ".join(patterns), "patterns": patterns, "clock": launch or clock,
+            "match": re.compile(f"(?:{expression})$")}
 
 
 def main():
@@ -102,12 +115,16 @@ def main():
     parser.add_argument("--block-netlist", required=True)
     parser.add_argument("--block-spef", required=True, help="{role} and {corner} stand for the corner")
     parser.add_argument("--clocks", default="clk,ahb_hclk")
-    parser.add_argument("--outputs", default="code*")
+    parser.add_argument("--outputs", action="append",
+                        help="port patterns of a group of outputs, and after @ their clock if not the first; "
+                             "may be given again, and is code* by default")
     parser.add_argument("--corners", default="slow typ fast")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     options = parser.parse_args()
     options.work.mkdir(parents=True, exist_ok=True)
+    first_clock = options.clocks.split(",")[0]
+    options.groups = [output_group(text, first_clock) for text in options.outputs or ["code*"]]
 
     insertion = ["corner\tclock\tsinks\tcount\tleast\tmean\tmost"]
     output_rows = ["corner\toutputs\tcount\tearliest\tlatest\tearliest from\tlatest from"]
@@ -134,18 +151,34 @@ def main():
                 insertion.append(f"{corner}\t{clock}\t{label}\t{len(members)}\t{least:.3f}\t{mean:.3f}\t{most:.3f}")
                 say(f"{corner} {clock}: {label}, {len(members)} pins, {least:.3f} / {mean:.3f} / {most:.3f} ns")
 
+        # Sort the outputs into their groups
+        members = {group["label"]: [] for group in options.groups}
+        for output in outputs:
+            owners = [group for group in options.groups if group["match"].match(output["port"])]
+            if len(owners) != 1:
+                fail(f"{output['port']} falls in {len(owners)} groups of outputs, not one")
+            group = owners[0]
+            if output["launched_by"] != {group["clock"]}:
+                fail(f"{output['port']} is launched by {' and '.join(sorted(output['launched_by']))} at {corner}, "
+                     f"not by {group['clock']} alone")
+            members[group["label"]].append(output)
+
         # Clock to output, from the edge at the pin of the launching clock
-        if not outputs:
-            fail(f"no output matches {options.outputs} at {corner}")
-        clock = options.clocks.split(",")[0]
-        earliest = min(outputs, key=lambda row: row["earliest"])
-        latest = max(outputs, key=lambda row: row["latest"])
-        first = earliest["earliest"] - ports[clock]
-        last = latest["latest"] - ports[clock]
-        output_rows.append(f"{corner}\t{options.outputs}\t{len(outputs)}\t{first:.3f}\t{last:.3f}\t"
-                           f"{earliest['port']} from {earliest['earliest_from']}\t"
-                           f"{latest['port']} from {latest['latest_from']}")
-        say(f"{corner} {options.outputs}: {len(outputs)} outputs, clock to output {first:.3f} to {last:.3f} ns")
+        for group in options.groups:
+            mine = members[group["label"]]
+            if not mine:
+                fail(f"no output matches {group['label']} at {corner}")
+            clock = group["clock"]
+            if clock not in ports:
+                fail(f"the {corner} report lacks the arrival at the {clock} pin")
+            earliest = min(mine, key=lambda row: row["earliest"])
+            latest = max(mine, key=lambda row: row["latest"])
+            first = earliest["earliest"] - ports[clock]
+            last = latest["latest"] - ports[clock]
+            output_rows.append(f"{corner}\t{group['label']}\t{len(mine)}\t{first:.3f}\t{last:.3f}\t"
+                               f"{earliest['port']} from {earliest['earliest_from']}\t"
+                               f"{latest['port']} from {latest['latest_from']}")
+            say(f"{corner} {group['label']}: {len(mine)} outputs, clock to output {first:.3f} to {last:.3f} ns")
 
     options.out.parent.mkdir(parents=True, exist_ok=True)
     lines = [f"# {options.top} clock insertion delay and clock to output, from {options.top_netlist} and "
@@ -154,6 +187,8 @@ def main():
              "# Written by flow/handoff_clocking.py. Times in ns from the edge at the block's clock pin, with",
              f"# nominal delays (no derate), the constraints of mode func from {options.sdc} without the",
              "# port drivers, and the tiles' registers counted flat.",
+             *[f"# The outputs {group['label']} count from the edge at the {group['clock']} pin."
+               for group in options.groups if group["clock"] != first_clock],
              "",
              "insertion delay", *insertion, "", "clock to output", *output_rows]
     options.out.write_text("\n".join(lines) + "\n")

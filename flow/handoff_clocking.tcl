@@ -57,10 +57,12 @@ foreach clock_name [split $::env(CHECK_CLOCK_PORTS) ,] {
   puts "clocking: $clock_name reaches [dict get $counts register] register and [dict get $counts memory] memory clock pins"
 }
 
-# Latest and earliest arrival at each output of the code bus, launched by clk
+# Latest and earliest arrival at each output of the timed groups, with the clock that
+# launches each path
 foreach port [get_ports $::env(CHECK_OUTPUTS)] {
   set name [get_full_name $port]
   set row [list output $name]
+  set launches {}
   foreach delay {max min} {
     set worst ""
     foreach path [find_timing_paths -to $port -path_delay $delay -group_path_count 1] {
@@ -71,8 +73,10 @@ foreach port [get_ports $::env(CHECK_OUTPUTS)] {
     }
     set points [get_property $worst points]
     lappend row [get_property [lindex $points end] arrival] [get_full_name [get_property $worst startpoint]]
+    set launch [get_property $worst startpoint_clock]
+    lappend launches [expr {$launch eq "" ? "none" : [get_name $launch]}]
   }
-  lappend rows $row
+  lappend rows [concat $row $launches]
 }
 puts "clocking: [llength [get_ports $::env(CHECK_OUTPUTS)]] outputs timed"
 
