@@ -1,7 +1,7 @@
 // Checks of the low-power build's tile: each register that now holds where release 1.1 loaded a
 // value that nothing read is compared with release 1.1's register in every cycle that reads it.
 // The checks bind into the tile's modules and read no signal outside the module that they bind
-// into, but for the beam sums, which bind into the tile and read its element nets.
+// into.
 
 // Tile bus word and aux
 module txbf_lp_bus_checker (
@@ -116,15 +116,16 @@ module txbf_lp_element_beam_checker (
 
 endmodule
 
-// Beam sum of one element. Release 1.1 loaded the pair and sum registers in every cycle; the
-// check computes them so from the element's four products and the tile's levels and thresholds,
-// and compares the sum registers in valid samples, the only cycles in which the quantizer reads
-// them. The pair registers are read by the sum registers alone, so a pair that holds in a cycle
-// that is read shows there. The window is the tile's own valid pipeline, and not the load inputs
-// that the low-power build adds to the beam sum.
+// Beam sum pair and sum registers. Release 1.1 loaded them in every cycle; the check computes
+// them so from the element's four products and the tile's levels and thresholds. The tile loads
+// the pair in its interpolation stage and the sums in its apodization stage, and its quantizer
+// reads the sums in the sample that follows, so the sums must load in the cycle after each pair
+// load, and must then equal release 1.1's. The pair registers are read by the sum registers
+// alone, so a pair that holds in a cycle that is read shows in the sums.
 module txbf_lp_beam_sum_checker (
   input logic             clk,
-  input logic             sum_valid,
+  input logic             pair_load,
+  input logic             sum_load,
   input logic [3:0][13:0] product,
   input logic [4:0][13:0] level,
   input logic [3:0][13:0] threshold,
@@ -137,6 +138,8 @@ module txbf_lp_beam_sum_checker (
 
   logic [2:0]         edges = '0;
   logic               settled;
+  logic               pair_loaded;
+  logic               sum_loaded;
   logic [1:0][14:0]   released_pair;
   logic signed [15:0] total;
   logic signed [13:0] value;
@@ -155,8 +158,10 @@ module txbf_lp_beam_sum_checker (
   assign value = !total[15] && total[14:13] != 2'b00 ? 14'sh1fff
                : total[15] && total[14:13] != 2'b11 ? 14'sh2000 : total[13:0];
 
-  // Load release 1.1's pair and sum registers
+  // Load release 1.1's pair and sum registers, and the loads of the cycle before
   always_ff @(posedge clk) begin
+    pair_loaded <= pair_load;
+    sum_loaded <= sum_load;
     released_pair[0] <= 15'(signed'(product[0])) + 15'(signed'(product[1]));
     released_pair[1] <= 15'(signed'(product[2])) + 15'(signed'(product[3]));
     released_value <= value;
@@ -170,9 +175,15 @@ module txbf_lp_beam_sum_checker (
     end
   end
 
-  // Compare the sum registers in valid samples, where the quantizer reads them
+  // The sums load one stage after the pair, as the tile's valid pipeline steps
+  load_order: assert property (@(posedge clk) disable iff (!settled)
+    sum_load === pair_loaded)
+    else $error("low-power check: the sum load %0b does not follow the pair load %0b of the cycle before",
+                $sampled(sum_load), $sampled(pair_loaded));
+
+  // Compare the sum registers in the sample after each sum load, where the quantizer reads them
   sum_read: assert property (@(posedge clk) disable iff (!settled)
-    sum_valid |-> sum_value === released_value && level_offset === released_offset &&
+    sum_loaded |-> sum_value === released_value && level_offset === released_offset &&
       error_threshold === released_threshold)
     else $error("low-power check: sum_value, level_offset or error_threshold differs from release 1.1");
 
@@ -239,54 +250,16 @@ bind txbf_quantizer txbf_lp_quantizer_checker u_lp_checker (
   .error        (error)
 );
 
-bind txbf_tile txbf_lp_beam_sum_checker u_lp_beam_sum_checker_0 (
+bind txbf_beam_sum txbf_lp_beam_sum_checker u_lp_checker (
   .clk              (clk),
-  .sum_valid        (sum_valid),
-  .product          ({product[3], product[2], product[1], product[0]}),
+  .pair_load        (pair_load),
+  .sum_load         (sum_load),
+  .product          (product),
   .level            (level),
   .threshold        (threshold),
   .threshold_always (threshold_always),
   .threshold_never  (threshold_never),
-  .sum_value        (g_element[0].sum_value),
-  .level_offset     (g_element[0].level_offset),
-  .error_threshold  (g_element[0].error_threshold)
-);
-
-bind txbf_tile txbf_lp_beam_sum_checker u_lp_beam_sum_checker_1 (
-  .clk              (clk),
-  .sum_valid        (sum_valid),
-  .product          ({product[7], product[6], product[5], product[4]}),
-  .level            (level),
-  .threshold        (threshold),
-  .threshold_always (threshold_always),
-  .threshold_never  (threshold_never),
-  .sum_value        (g_element[1].sum_value),
-  .level_offset     (g_element[1].level_offset),
-  .error_threshold  (g_element[1].error_threshold)
-);
-
-bind txbf_tile txbf_lp_beam_sum_checker u_lp_beam_sum_checker_2 (
-  .clk              (clk),
-  .sum_valid        (sum_valid),
-  .product          ({product[11], product[10], product[9], product[8]}),
-  .level            (level),
-  .threshold        (threshold),
-  .threshold_always (threshold_always),
-  .threshold_never  (threshold_never),
-  .sum_value        (g_element[2].sum_value),
-  .level_offset     (g_element[2].level_offset),
-  .error_threshold  (g_element[2].error_threshold)
-);
-
-bind txbf_tile txbf_lp_beam_sum_checker u_lp_beam_sum_checker_3 (
-  .clk              (clk),
-  .sum_valid        (sum_valid),
-  .product          ({product[15], product[14], product[13], product[12]}),
-  .level            (level),
-  .threshold        (threshold),
-  .threshold_always (threshold_always),
-  .threshold_never  (threshold_never),
-  .sum_value        (g_element[3].sum_value),
-  .level_offset     (g_element[3].level_offset),
-  .error_threshold  (g_element[3].error_threshold)
+  .sum_value        (sum_value),
+  .level_offset     (level_offset),
+  .error_threshold  (error_threshold)
 );

@@ -62,6 +62,44 @@ names = ["code_in[36]", "code_in[37]", "code_in[38]", "code_in[39]", "code_in[40
          "test_mode"]
 reason = "the code chain forwards bits 35 to 0 only, and test_mode has no load inside the tile"
 
+# Faults of the registers that the low-power build holds in the cycles that nothing reads, in
+# the tile's bus, element-beams, beam sums and quantizers, each planted in the patched copy of the sources and caught by the low-power checks
+
+[[fault]]
+name = "lowpower_sample_value_own_window"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/sample_value_own_window.patch"
+fails = "bench"
+
+[[fault]]
+name = "lowpower_segment_phase_early"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/segment_phase_early.patch"
+fails = "bench"
+
+[[fault]]
+name = "lowpower_tile_bus_stream_stop"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/tile_bus_stream_stop.patch"
+fails = "bench"
+
+[[fault]]
+name = "lowpower_pair_sum_late"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/pair_sum_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "lowpower_sum_late"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/sum_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "lowpower_quantizer_error_no_clear"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/quantizer_error_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "lowpower_quantizer_error_late"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/quantizer_error_late.patch"
+fails = "bench"
+
 # Power on the workload run at the typical corner, at least 10% under release 1.1's 16.31 mW
 [[goal]]
 figure = "power_mw"

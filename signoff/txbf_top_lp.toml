@@ -112,6 +112,29 @@ name = "element_mask_readback"
 build = "patch -d build/lowpower_13/src -p1 < eco/faults/element_mask_readback.patch"
 fails = "bench"
 
+# Faults of the registers that the low-power build holds in the cycles that nothing reads, in
+# the feeder, each planted in the patched copy of the sources and caught by the low-power checks
+
+[[fault]]
+name = "lowpower_feeder_bus_config"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/feeder_bus_config.patch"
+fails = "bench"
+
+[[fault]]
+name = "lowpower_meta_strobes_only"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/meta_strobes_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "lowpower_schedule_round_stage"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/schedule_round_stage.patch"
+fails = "bench"
+
+[[fault]]
+name = "lowpower_schedule_entry_late"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/schedule_entry_late.patch"
+fails = "bench"
+
 # Power of the block on the workload run at the typical corner, each tile counted at its own
 # run's power, at least 10% under release 1.1's 74.75 mW
 [[goal]]
