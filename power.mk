@@ -33,7 +33,7 @@ POWER_CLOCKS ?= clk
 POWER_FLAGS ?=
 POWER_TITLE ?= Power of $(POWER_NAME)
 
-.PHONY: power-table power-table-1.1 power-table-bad
+.PHONY: power-table power-table-1.1 power-table-1.3 power-table-bad
 
 power-table:
 	@test -n "$(POWER_SIGNOFF)" -a -n "$(POWER_NETLIST)" -a -n "$(POWER_RECORD)" -a -n "$(POWER_NAME)" || \
@@ -50,6 +50,18 @@ power-table-1.1:
 	$(call power_table,$(SIGNOFF_OUT)/txbf_top_element_mask,$(ECO)/final/txbf_top.v,$(ECO)/synth/registers.tsv, \
 	  clk ahb_hclk,--block-report txbf_tile=$(SIGNOFF_OUT)/txbf_tile/report.json \
 	  --title 'Power of the top in release 1.1',$(POWER_OUT)/release_1.1_top)
+
+# Release 1.3: the low-power tile and top, from their own sign-off folders. The tile's pins are
+# release 1.0's, so its view of release 1.0 gives the top's table the directions of its pins.
+power-table-1.3:
+	mkdir -p $(POWER_OUT)
+	$(call power_table,$(SIGNOFF_OUT)/txbf_tile_lp,$(BUILD)/txbf_tile_lp/final/txbf_tile.v, \
+	  $(BUILD)/txbf_tile_lp/synth/registers.tsv,clk,--row-level --title 'Power of the tile in release 1.3', \
+	  $(POWER_OUT)/release_1.3_tile)
+	$(call power_table,$(SIGNOFF_OUT)/txbf_top_lp,$(BUILD)/txbf_top_lp/final/txbf_top.v, \
+	  $(BUILD)/txbf_top_lp/synth/registers.tsv,clk ahb_hclk, \
+	  --block-report txbf_tile=$(SIGNOFF_OUT)/txbf_tile_lp/report.json --title 'Power of the top in release 1.3', \
+	  $(POWER_OUT)/release_1.3_top)
 
 # The tile's table must fail without the row of its strongest clock buffer, and with that
 # row's power taken out
