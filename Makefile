@@ -300,7 +300,7 @@ signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds eco
 	time $(SIGNOFF) run $(LP_TILE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile_lp
 	time $(SIGNOFF) run $(LP_TOP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top_lp
 	$(MAKE) checks handoff eco-checks eco-handoff grade-signoff-checks grade-equiv lowpower-signoff-checks \
-	  lowpower-equiv
+	  lowpower-equiv lowpower-faults lowpower-gate-centroid power-table-1.1 power-table-1.3
 
 -include scripts/checks.mk
 include tools/size.mk

@@ -206,3 +206,16 @@ lowpower-check-clocking-bad: $(LP_BASE_CLOCKING)
 	awk -F'\t' '$$1 == "slow" && $$2 == "$(LP_AHB_OUTPUTS)" { $$4 = sprintf("%.3f", $$4 - 0.150) } { print }' OFS='\t' $< \
 	  > $(LP_BAD)/early_ahb.rpt
 	$(call expect_failure,$(call lowpower_compare_clocking,$(LP_BAD)/early_ahb.rpt),$(LP_BAD)/ahb,-150 ps)
+
+# Each clock gate's place against the centroid of its registers, on both final layouts of the
+# low-power build. A report, which judges nothing; it fails on a layout that it can't read, and
+# on the tile's floorplan, whose cells are not placed yet.
+.PHONY: lowpower-gate-centroid lowpower-gate-centroid-bad
+lowpower-gate-centroid: $(TILELP)/final/txbf_tile.def $(TOPLP)/final/txbf_top.def
+	mkdir -p $(LP_CHECKS)
+	python3 -B scripts/gate_centroid.py --def $(TILELP)/final/txbf_tile.def | tee $(LP_CHECKS)/gate_centroid_tile.txt
+	python3 -B scripts/gate_centroid.py --def $(TOPLP)/final/txbf_top.def | tee $(LP_CHECKS)/gate_centroid_top.txt
+
+lowpower-gate-centroid-bad: $(TILELP)/2_floorplan.odb
+	mkdir -p $(LP_BAD)
+	$(call expect_failure,python3 -B scripts/gate_centroid.py --def $(TILELP)/2_floorplan.def,$(LP_BAD)/gate_centroid,no clock gate cell)

@@ -102,9 +102,11 @@ name = "element_mask_error_decode"
 build = "patch -d build/lowpower_13/src -p1 < eco/faults/element_mask_error_decode.patch"
 fails = "bench"
 
+# The low-power build gates the mask register from its write enable, where release 1.1 held it
+# by a feedback multiplexer, so this fault is planted by a copy made for the gated register
 [[fault]]
 name = "element_mask_fabric_reset"
-build = "patch -d build/lowpower_13/src -p1 < eco/faults/element_mask_fabric_reset.patch"
+build = "patch -d build/lowpower_13/src -p1 < lowpower/faults/element_mask_fabric_reset.patch"
 fails = "bench"
 
 [[fault]]
