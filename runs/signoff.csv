@@ -29,6 +29,21 @@ txbf_tile-150,setup_slack_ns,0.434988
 txbf_tile-150,synth_cells,23544
 txbf_tile-150,timed_endpoints,16720
 txbf_tile-150,wire_length_um,1.3834e+06
+txbf_tile-lp,bench_codes_per_cycle,16
+txbf_tile-lp,bench_cycles,24406
+txbf_tile-lp,bench_latency_cycles,17
+txbf_tile-lp,cell_area_um2,484151
+txbf_tile-lp,core_area_um2,750704
+txbf_tile-lp,die_area_um2,769494
+txbf_tile-lp,excepted_endpoints,0
+txbf_tile-lp,exceptions,4
+txbf_tile-lp,hold_slack_ns,0.078713
+txbf_tile-lp,period_ns,7.27
+txbf_tile-lp,power_mw,11.5765
+txbf_tile-lp,setup_slack_ns,0.390565
+txbf_tile-lp,synth_cells,23892
+txbf_tile-lp,timed_endpoints,16934
+txbf_tile-lp,wire_length_um,1.42055e+06
 txbf_top,bench_codes_per_cycle,16
 txbf_top,bench_cycles,24406
 txbf_top,bench_latency_cycles,17
@@ -80,3 +95,20 @@ txbf_top-element_mask,setup_slack_ns,0.844043
 txbf_top-element_mask,synth_cells,6657
 txbf_top-element_mask,timed_endpoints,14794
 txbf_top-element_mask,wire_length_um,1.10449e+06
+txbf_top-lp,bench_codes_per_cycle,16
+txbf_top-lp,bench_cycles,24406
+txbf_top-lp,bench_latency_cycles,17
+txbf_top-lp,cell_area_um2,262830
+txbf_top-lp,core_area_um2,4.48345e+06
+txbf_top-lp,die_area_um2,4.58716e+06
+txbf_top-lp,excepted_endpoints,2279
+txbf_top-lp,exceptions,13
+txbf_top-lp,hold_slack_ns,0.12497
+txbf_top-lp,max_delays_ns,112.54
+txbf_top-lp,multicycles,3
+txbf_top-lp,period_ns,7.27
+txbf_top-lp,power_mw,53.8209
+txbf_top-lp,setup_slack_ns,0.715271
+txbf_top-lp,synth_cells,6662
+txbf_top-lp,timed_endpoints,14868
+txbf_top-lp,wire_length_um,1.08025e+06
