@@ -9,7 +9,7 @@ LP_FAULT_PATCHES := lowpower/faults
 LP_FAULT_RUNS := sample_value_own_window:back_to_back segment_phase_early:workload \
   tile_bus_stream_stop:back_to_back feeder_bus_config:workload pair_sum_late:back_to_back sum_late:workload \
   quantizer_error_no_clear:back_to_back quantizer_error_late:workload meta_strobes_only:sequencer \
-  schedule_round_stage:workload schedule_entry_late:workload
+  schedule_round_stage:workload schedule_entry_late:workload tile_bus_start_slot:workload
 LP_FAULT_NAMES := $(foreach entry,$(LP_FAULT_RUNS),$(firstword $(subst :, ,$(entry))))
 LP_FAULT_TESTS := $(sort $(foreach entry,$(LP_FAULT_RUNS),$(lastword $(subst :, ,$(entry)))))
 LP_FAULT_DESIGN := designs/txbf_top_lp.json
