@@ -22,7 +22,9 @@ ci-sim:
 
 # Testbench, coverage and mutants on the RTL, at both levels and on the patched RTL of the
 # element mask change, and the testbench on the RTL of the 150 MHz grade, at its period, and of
-# the low-power build. Their coverage and mutants run in make signoff.
+# the low-power build. The low-power top's bench is the tile's with the feeder's checks bound
+# in; the planted faults' clean runs below take three of its runs, so CI reads only its lock and
+# design. Their coverage and mutants run in make signoff.
 ci-bench: eco-src grade-src lowpower-src
 	$(SIGNOFF) run signoff/txbf_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_bench
 	$(SIGNOFF) run signoff/txbf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_bench
@@ -30,7 +32,7 @@ ci-bench: eco-src grade-src lowpower-src
 	$(SIGNOFF) run $(GRADE_TILE_CONFIG) --only lock,design,bench --out $(CI_OUT)/tile_150_bench
 	$(SIGNOFF) run $(GRADE_TOP_CONFIG) --only lock,design,bench --out $(CI_OUT)/top_150_bench
 	$(SIGNOFF) run $(LP_TILE_CONFIG) --only lock,design,bench --out $(CI_OUT)/tile_lp_bench
-	$(SIGNOFF) run $(LP_TOP_CONFIG) --only lock,design,bench --out $(CI_OUT)/top_lp_bench
+	$(SIGNOFF) run $(LP_TOP_CONFIG) --only lock,design --out $(CI_OUT)/top_lp_design
 
 # Power goals and period of the low-power build, and the check on its bad inputs
 ci-settings: lowpower-check-settings lowpower-check-settings-bad
