@@ -294,3 +294,97 @@ records, and worked the grade's budgets and limits at 6.666 ns.
        with setup repair, or a better order of its partial products, as
        its fix.
      - the grade's endpoint table by register in its run record
+
+Low-power build review (release 1.3)
+------------------------------------
+
+The plan of the low-power build got the same review before the build was
+made. The review was given the requirements, the block's plan, the low-power
+plan and release 1.1's sign-off figures, and worked the power targets and the
+clocking of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The top counts each tile at its own run's power, so the block is four
+       tiles and the top's own part: 74.75 - 4 x 16.31 = 9.51 mW. Tiles at
+       the tile's goal with the top unchanged give 68.2 mW, over the block's
+       67.27 mW, and hold buffers alone, at the scan nets' toggle rate, are
+       worth far less than the 0.95 mW missing.
+     - serious
+     - The top's own part has a target of its own, at most 8.59 mW with
+       tiles at 14.67 mW, and the clock means apply to the top's registers
+       too. The power table by unit ranks the means at both levels.
+     - the block's ``power_mw`` goal in ``txbf_top-lp``, and the top's own
+       part against release 1.1's in the run record
+   * - P2
+     - The block's port budgets count from the mean arrival at its own
+       registers, so its sign-off passes at any insertion delay. A tree that
+       takes 0.3 ns from the top's mean insertion at the slow corner moves
+       the code bus's clock to output from 2.462 to about 2.16 ns, and the
+       chip, balanced for release 1.1, loses about 0.13 ns of hold on the
+       code bus, while every check of the plan passes.
+     - serious
+     - The mean insertion at the top's ``clk`` pin and the clock to output
+       of the code bus and of the AHB-Lite outputs stay within 0.1 ns of
+       release 1.1's at every corner.
+     - ``make lowpower-check-clocking`` with its bad inputs, against release
+       1.1's hand-off report and the AHB-Lite outputs of release 1.1 timed
+       again
+   * - P3
+     - Element 0 fires with beam 0 at a coarse delay of 10 and beam 1 at 200,
+       after a fire that was cut while beam 1 was playing (``back_to_back``).
+       In cycles 10 to 199 the beam sum adds beam 1's product, which release
+       1.1 gives as its idle value. A product register that holds outside
+       its window keeps the cut fire's last value, and element 0's codes are
+       wrong for 190 cycles.
+     - serious
+     - The element-beam's sample register loads in every cycle of the
+       tile's fire window and holds only outside it, and the bound check
+       asserts that it carries the idle value in every fire cycle outside
+       its own window.
+     - ``back_to_back``, and the low-power checker with its planted fault
+       ``sample_value_own_window``
+   * - P4
+     - 16.31 x 0.9 = 14.679 mW, so a tile at 14.68 mW would have passed the
+       plan's first goal at 9.99% less.
+     - minor
+     - The tile's goal is 14.67 mW.
+     - the ``power_mw`` goal of ``txbf_tile-lp``, read by
+       ``make lowpower-check-settings``
+   * - P5
+     - The kit's only gate with a test enable, ``sg13g2_slgcp_1``, has a
+       fanout limit of 8, so a gate of a 48-bit word drives a subtree of at
+       least six buffers whatever is done to the gate.
+     - minor
+     - Gate sizing is dropped from the means. Each gate's subtree counts in
+       the clock's share, and gates are placed at their registers'
+       centroid.
+     - the rows of clock gates with their subtrees in the power table by
+       unit; the centroid placement was judged at global route and dropped
+       (below)
+
+Found while building release 1.3:
+
+- The beam sum's check first asserted that the sums load exactly one cycle
+  after the pair. The bench's core reset during a fire (``reset_core``, and
+  ``element_mask``) clears the whole valid pipeline at once, which the beam
+  sum cannot see, and failed it. The check now allows a pair load that
+  neither load follows, which only a reset makes.
+- The beam sum's check takes its read cycle as the cycle after its own sum
+  load, with the two loads' order checked, since a check that reads the
+  tile's valid pipeline from inside the beam sum would not build on the
+  mutants' flattened tile. A wiring fault that moved both loads by the same
+  cycle, or a sum load dropped in a cycle that a reset could also explain,
+  is left to the bench's codes.
+- Clock gates at their registers' centroid, the placement that P5 asks for,
+  cost the tile 2.5% at global route (the ungated trunk must reach each gate
+  inside its registers) and were dropped; the placer's gates already sit
+  within their registers' spread.

@@ -115,6 +115,49 @@ faster clock. The block draws about 78.7 mW with the workload at the typical
 corner, 5.3% more than release 1.1, and its static drop is 0.150% over both
 levels.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is a low-power build of release 1.1, with the same function,
+clocks, pins and footprint. Drive ``clk`` at 137.5 MHz (7.27 ns) with the
+uncertainty and I/O delays of release 1.0. ``make signoff`` writes its views
+into ``build/handoff-1.3``, with the same names and kinds as the released
+views, for both levels. Its outline, pins, pin order, tile and SRAM places and
+power grid are release 1.0's, and the build fails if a pin list or a LEF's
+pins or outline differ from release 1.0's. The mean insertion at ``clk`` over
+every register and the clock to output of the code bus and of the AHB-Lite
+outputs stay within 0.1 ns of release 1.1's at every corner, and the build
+fails beyond that:
+
+Nominal delays in ns, from ``txbf_top_clocking.rpt`` of the fresh clone of
+commit 5ec476f:
+
+======  =====================================  ================  ================  ======
+corner  figure                                 release 1.1 (ns)  release 1.3 (ns)  change
+======  =====================================  ================  ================  ======
+slow    mean insertion at clk, every register  1.602             1.615             +13 ps
+slow    AHB-Lite outputs, earliest             1.627             1.585             -42 ps
+slow    AHB-Lite outputs, latest               2.558             2.516             -42 ps
+slow    code bus, earliest                     2.462             2.453             -9 ps
+slow    code bus, latest                       2.810             2.791             -19 ps
+typ     mean insertion at clk, every register  1.030             1.037             +7 ps
+typ     AHB-Lite outputs, earliest             0.986             0.945             -41 ps
+typ     AHB-Lite outputs, latest               1.532             1.499             -33 ps
+typ     code bus, earliest                     1.538             1.538             +0 ps
+typ     code bus, latest                       1.746             1.743             -3 ps
+fast    mean insertion at clk, every register  0.712             0.713             +1 ps
+fast    AHB-Lite outputs, earliest             0.647             0.611             -36 ps
+fast    AHB-Lite outputs, latest               0.952             0.920             -32 ps
+fast    code bus, earliest                     1.020             1.017             -3 ps
+fast    code bus, latest                       1.160             1.160             +0 ps
+======  =====================================  ================  ================  ======
+
+The block draws 53.82 mW with the workload at the typical corner, 28% less
+than release 1.1: 11.58 mW for each tile at its own run and 7.51 mW for the
+top's own part, 0.11 mW of it in the six SRAMs. Its static drop is 0.119% on
+``VDD`` over both levels. The power is that of the workload run only; the
+idle block's power was not measured.
+
 Placing the block
 -----------------
 

@@ -1448,3 +1448,149 @@ as on the released tops, and the grade's pin lists and tile LEF are compared
 with release 1.0's, and its code bus clock-to-output with release 1.1's.
 ``make signoff`` builds and signs off releases 1.0 and 1.1 and the grade, and
 writes the grade's hand-off into ``build/handoff-1.2``.
+
+Low-power build (release 1.3)
+-----------------------------
+
+Release 1.3 is release 1.1 with less power. It has the same function, element
+mask included, the same registers, pins and footprint, and its core clock
+stays at 137.5 MHz (7.27 ns). A chip that places four release 1.1 blocks can
+place four of these in the same outlines and wire them the same way, and sees
+the same clock arrival and output timing at the ports. Both levels are built
+anew from synthesis into their own build folders, from settings files beside
+the released ones (``flow/txbf_tile_lp.cfg.tcl``, ``flow/txbf_top_lp.cfg.tcl``,
+``constraints/txbf_tile_lp.sdc`` and ``constraints/txbf_top_lp.sdc``). The
+top of release 1.3 instantiates its own tile through that tile's views.
+
+Power targets
+~~~~~~~~~~~~~
+
+Power is measured as for release 1.1: the ``func`` mode at the typical
+corner, the bench's ``workload`` run over its whole length, each tile with
+its own run, and no power setting in the sign-off configurations. The block
+counts four tiles and its own part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.3
+   * - block, workload
+     - 74.75 mW
+     - at most 67.27 mW (10% less)
+   * - tile, its own workload run
+     - 16.31 mW
+     - at most 14.67 mW (10% less)
+   * - top's own part, the block less four tiles
+     - 9.50 mW
+     - at most 8.59 mW with tiles at 14.67 mW
+
+The tiles carry 87% of release 1.1's power, so tiles at their target with an
+unchanged top would leave the block at 68.2 mW (Design review, case P1).
+Both levels must lose about a tenth.
+
+In release 1.1, 57% of the tile's power is its registers, and 8.3 of its
+9.4 mW of register power is in the 1,354 registers that no clock gate
+shields: every clock edge costs such a register about 4.5 uW of internal
+power at its clock pin whether or not its value moves. At the top, 5.0 of the
+5.3 mW of register power is in its 861 ungated registers, 558 of them in the
+feeder. Clock gating of these registers is therefore the first means, and the
+clock network the second.
+
+Gated and held registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers below load in fewer cycles than in release 1.1. In every cycle
+in which a later stage reads one of them it holds release 1.1's value, and in
+the other cycles nothing reads it. Synthesis turns each enable into a clock
+gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - loads when
+     - not read in the other cycles, because
+   * - tile bus ``bus_out_word``, ``bus_out_aux`` (224 bits)
+     - ``bus_in_kind`` is not idle
+     - every decode of the bus stage is qualified by ``bus_out_kind``, and
+       the next tile loads only slots that are not idle
+   * - feeder ``bus_word``, ``bus_aux`` (224)
+     - the next item is not idle
+     - the first tile loads only slots that are not idle
+   * - element-beam ``segment_phase`` (48)
+     - ``delay_valid``
+     - the interpolation reads it only through ``sample_value`` while
+       ``segment_started`` is set, which follows a valid delay stage
+   * - element-beam ``sample_value`` (192)
+     - ``segment_valid``, every cycle of the tile's fire window
+     - inside the fire window it loads in every cycle and carries 0 outside
+       its own window, since the beam sum adds it (Design review, case P3);
+       outside the fire window the pair sums do not load
+   * - beam sum ``pair_sum`` (120)
+     - ``interpolate_valid``
+     - only the sum registers read it, and they load on ``apodize_valid``
+   * - beam sum ``sum_value``, ``level_offset``, ``error_threshold`` (596)
+     - ``apodize_valid``
+     - the quantizer reads them in valid samples only; outside, its code and
+       dwell count depend on neither, and each fire's first sample clears its
+       error
+   * - quantizer ``error`` (56)
+     - the fire's first sample or a valid sample
+     - outside valid samples no code depends on it
+   * - feeder ``schedule_time_q``, ``schedule_entry_q`` (23)
+     - a table item
+     - only the schedule round and index read them, two cycles later
+   * - feeder ``schedule_index_q``, ``schedule_round_q`` (19)
+     - the first stage after a table item
+     - the schedule writes only in the stage after that
+   * - feeder slot details ``meta_*_q`` (64)
+     - firing, or a strobe in ``meta_strobe_q``
+     - only a stream item reads them, when a strobe reaches the bus
+
+The element mask and its copy (32 bits) keep their existing enables behind
+the RTL's clock gate wrapper in place of a feedback multiplexer. Synthesis
+gates up to 64 registers behind one inferred gate, and leaves registers
+behind a gate of the RTL without a second gate in series. The tile then has
+3,797 of its 3,915 registers behind a gate.
+
+Clocking at the ports
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's clock tree and pulser interface were balanced for release 1.1, and
+the block's own sign-off passes at any insertion delay, since its port
+budgets count from the mean arrival at its registers. So the mean insertion
+at the top's ``clk`` pin (over every register, flat) and the clock to output
+of the code bus and of the AHB-Lite outputs must stay within 0.1 ns of
+release 1.1's at every corner (Design review, case P2). A clock gate adds its
+own delay and its subtree's in front of its registers. Gates in series
+(a gate of the RTL with inferred gates behind it) put the tile's mean
+insertion 0.23 ns above release 1.1's, so inferred gates stay out from behind
+the RTL's gates. The top's tree is built with a skew bound of 0.25 ns, against
+0.15 ns in release 1.1, which the flat skew limit of 0.6 ns allows.
+
+Sign-off of the low-power build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power build has two sign-off configurations, ``txbf_tile-lp`` and
+``txbf_top-lp``, each including its level's limits, so every bar of the
+specification binds. Each has a ``power_mw`` goal, at most 14.67 mW for the
+tile and 67.27 mW for the block, and ``make lowpower-check-settings`` reads
+both goals, the 7.27 ns period of both design descriptions and constraints,
+and the absence of power settings. The held registers are checked by the
+low-power checks (``lowpower/txbf_lp_tile_checker.sv`` and
+``lowpower/txbf_lp_top_checker.sv``). The design descriptions list them among
+the RTL files, from where each binds into the module of the registers that it
+checks and reads no signal outside it; synthesis leaves them out. Each check
+compares a held register with release 1.1's register, which loaded in every
+cycle, in every cycle in which it is read, and the element-beam's check also
+asserts the idle value in every fire cycle outside the element-beam's own
+window. Each of twelve planted faults, one or more for every held register,
+fails a bench run on a message of the checks (``make lowpower-faults``, and the
+faults of both sign-off configurations). The placed tile is proven equal to its
+own RTL, and the placed top to its own RTL
+with release 1.1's element mask and copy. The project's checks run on
+release 1.3 as on the grade, with the port clocking compared with release
+1.1's. ``make signoff`` builds and signs off releases 1.0 to 1.3, and writes
+release 1.3's hand-off into ``build/handoff-1.3``.

@@ -58,3 +58,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,txbf_tile-150,4_2_place,0.006,0.000,0.088,,,458466,high-effort synthesis (experiment)
 015,txbf_tile-150,5_2_groute,0.126,0.000,0.059,0,,476710,high-effort synthesis: 0.7% less area and 0.25 ns less slack; dropped
 015,txbf_top-150,sign-off,0.524,,0.128,,0,265087,fresh clone of cec851f: make all signoff PASS at all five configurations; release bars PASS on both grade levels
+016,txbf_tile-lp,5_2_groute,0.389,0.000,0.060,1,,484151,gated from existing enables with inferred gates not behind the RTL's gates; workload estimate 11.970 mW
+016,txbf_tile-lp,5_2_groute,0.391,,,,,,clock gates moved to their registers' centroid before the tree (experiment): 12.275 mW (+2.5%); dropped
+016,txbf_tile-lp,5_2_groute,0.361,0.000,0.060,,,482447,power-aware placement and repair on the workload's ports (experiment): 11.833 mW (-1.1%); not taken
+016,txbf_tile-lp,sign-off,0.391,,0.079,,0,484151,low-power tile: whole run PASS; 11.58 mW against 16.31 mW in release 1.1
+016,txbf_top-lp,5_2_groute,0.477,0.000,0.100,,,260272,low-power top on the low-power tile's views; tree skew bound 0.25 ns
+016,txbf_top-lp,sign-off,0.715,,0.125,,0,262830,low-power top: 53.82 mW for the block against 74.75 mW; faults check failed on the element mask's released fault patch (fixed by a copy for the gated register)

@@ -17,14 +17,17 @@ hardened tiles (`txbf_tile`, four elements each) abutted in a row.
 
 ## Releases
 
-Release 1.2 is a 150 MHz grade of release 1.1: the same function, registers,
-pins and footprint, with the core clock at 6.666 ns in place of 7.27 ns,
-built anew from synthesis at both levels. Release 1.1 is release 1.0 with an
-element mask at the top level, made as a functional ECO on release 1.0's
-routed top. All three are built by one `make`: release 1.0 exactly as
-before, the ECO on top of it, and the grade from release 1.1's sources. Every
-level of each gives **SIGNOFF PASS**, and every one of the project's own
-checks passes on every top. Nothing is listed in `signoff/pending`.
+Release 1.3 is a low-power build of release 1.1: the same function, clock,
+pins and footprint, with 28% less power on the workload, built anew from
+synthesis at both levels. Release 1.2 is a 150 MHz grade of release 1.1: the
+same function, registers, pins and footprint, with the core clock at
+6.666 ns in place of 7.27 ns, built anew from synthesis at both levels.
+Release 1.1 is release 1.0 with an element mask at the top level, made as a
+functional ECO on release 1.0's routed top. All four are built by one
+`make`: release 1.0 exactly as before, the ECO on top of it, and the grade
+and the low-power build from release 1.1's sources. Every level of each
+gives **SIGNOFF PASS**, and every one of the project's own checks passes on
+every top. Nothing is listed in `signoff/pending`.
 
 | level | configuration | signed off |
 | --- | --- | --- |
@@ -33,6 +36,68 @@ checks passes on every top. Nothing is listed in `signoff/pending`.
 | `txbf_top-element_mask` (1.1) | `signoff/txbf_top_element_mask.toml` | the same limits on the changed top, with its own bench run, five faults of the new logic, equivalence against the resynthesized patched RTL, a frozen table on release 1.0's top and goals on cells added, removed and moved (33 checks, and 33 with the release bars) |
 | `txbf_tile-150` (1.2) | `signoff/txbf_tile_150.toml` | the tile's limits at the grade's 6.666 ns, with the bench's twelve runs at that period and a goal holding the core period at 6.666 ns or less (29 checks) |
 | `txbf_top-150` (1.2) | `signoff/txbf_top_150.toml` | the top's limits at 6.666 ns with the grade's tiles, the element mask's five faults and the period goal (32 checks) |
+| `txbf_tile-lp` (1.3) | `signoff/txbf_tile_lp.toml` | the tile's limits at 7.27 ns, the bench's twelve runs with the low-power checks bound in, seven planted faults of the held registers and the tile's power goal of 14.67 mW (30 checks with the record) |
+| `txbf_top-lp` (1.3) | `signoff/txbf_top_lp.toml` | the top's limits with the low-power tiles, the element mask's five faults, four faults of the feeder's held registers and the block's power goal of 67.27 mW (32 checks with the record) |
+
+### Release 1.3: low-power build (figures of commit 3010b82)
+
+The low-power build keeps release 1.1's function, element mask included,
+its 7.27 ns core clock, its registers, both pin lists and the tile's LEF
+(`make lowpower-check-pins` compares them with release 1.0's), and the
+latency of 17 cycles with every element aligned. The mean insertion at the
+top's `clk` pin and the clock to output of the code bus and of the AHB-Lite
+outputs stay within 0.1 ns of release 1.1's at every corner
+(`make lowpower-check-clocking`), so a chip balanced for release 1.1 takes
+it unchanged.
+
+Both levels are synthesized, placed and routed again from release 1.1's
+sources with one RTL patch, `lowpower/low_power_13.patch`, each of whose
+hunks names the line of the power table that calls for it (specification,
+section Low-power build). Synthesis turns the existing enables into clock
+gates of up to 64 registers (`tools/synth_lp.tcl`), and registers whose
+value nothing reads in some cycles (the tile's bus word, the element-beam's
+phase and sample, the beam sums' pair and sum registers, the quantizer's
+error, the feeder's bus word, schedule and slot details) hold in those
+cycles. The tile then has 3,797 of its 3,915 registers behind a gate,
+against 2,609 in release 1.1. The equivalence checker proves both placed
+netlists against their RTL, every compare point proven; against release
+1.1's RTL the tile differs in exactly the 1,236 held register bits
+(`make lowpower-equiv lowpower-equiv-bad`). The held registers are covered
+by the low-power checks (`lowpower/txbf_lp_*_checker.sv`), which bind into
+each held register's module and compare it with release 1.1's register in
+every cycle that reads it; each of twelve planted faults fails a bench run
+on them (`make lowpower-faults`). Releases 1.0 to 1.2 keep their sources,
+patches, settings and scripts.
+
+| figure | release 1.1 | release 1.3 |
+| --- | --- | --- |
+| sign-off verdict, tile / top, with the release bars | PASS, 29 / 33 checks | PASS, 30 / 32 checks |
+| block power, workload, typical (target 67.27 mW) | 74.75 mW | 53.82 mW (-28.0%) |
+| tile power, its own run (target 14.67 mW) | 16.31 mW | 11.58 mW (-29.0%) |
+| top's own part (target 8.59 mW) | 9.50 mW | 7.51 mW (-20.9%) |
+| tile setup at slow / hold at fast | +0.526 / +0.089 ns | +0.391 / +0.079 ns |
+| top setup at slow / hold at fast | +0.844 / +0.125 ns | +0.715 / +0.125 ns |
+| tile netlist at the outline (58% +-2) | 57.4% | 58.2% |
+| tile / top cell area | 477,572 / 266,931 um2 | 484,151 / 262,830 um2 |
+| insertion, slow, flat / core skew, flat | 1.568 to 1.993 / 0.426 ns | 1.674 to 2.069 / 0.395 ns |
+| port clocking against release 1.1 (limit 0.1 ns) | | insertion +1 to +13 ps, code bus -19 to 0 ps, AHB-Lite outputs -42 to -32 ps |
+| static IR drop, tile + top | 0.147% | 0.119% |
+| coverage, lines / branches (top) | 99.3% / 98.2% | 99.4% / 98.4% |
+| mutants caught, all / control (top) | 30 of 30 / 20 of 20 | 28 of 30 / 20 of 20 |
+
+![Release 1.3: the low-power top, with release 1.0's floorplan](doc/images/txbf_top_lp.png)
+
+The figures come from the build of commit 3010b82 signed off with
+`--record` (`runs/016-low-power-13.rst`, which also gives the power table by
+group and unit before and after, and the attempts that were dropped).
+A fresh clone of commit 5ec476f (whose build inputs equal 3010b82's) with
+an empty build folder then ran `make THREADS=8 all signoff
+SIGNOFF_FLAGS=--release` in 162 minutes: SIGNOFF PASS with the release bars
+for all seven configurations, every recorded figure equal, and every one of
+the project's checks passed on every top. CI passed in a clean clone of
+32b19bf at 4 threads in 32 minutes beside that build; it was not timed on a
+quiet machine, so whether it stays near 20 minutes alone is open.
+The low-power build's hand-off goes to `build/handoff-1.3`.
 
 ### Release 1.2: 150 MHz grade (figures of commit cec851f)
 
@@ -252,6 +317,33 @@ worst paths of each level and what limits a 10% faster clock are in
   release 1.1's, and the tile's mean insertion delay is 0.2 ns longer
   (1.265 ns), within the limits.
 
+- Release 1.3: two of the top's 30 mutants survive the locked bench, which
+  can take no new test. Mutant 20 holds bit 1 of tile 0's position at 0,
+  which tile 0's position already is. Mutant 30 has tile 0's bus word hold
+  in start slots and load in idle ones; no decode reads a start slot's word,
+  and the low-power checks, which compare every slot that is not idle, fail
+  it as the planted fault `tile_bus_start_slot`, but they do not bind into
+  the mutants' flattened top.
+- Release 1.3: the beam sum's check takes the cycle in which the quantizer
+  reads the sums as the cycle after its own sum load, with the order of the
+  pair and sum loads checked. A wiring fault that moved both loads by the
+  same cycle is left to the bench's codes.
+- Release 1.3: sign-off's proof of the tile's netlist against its RTL rests
+  on 20,000 random cycles for 296 of its 12,022 compare points, the beam
+  sums' pair registers among them; the equivalence check proves every point.
+- Release 1.3: of the plan's means, gates at their registers' centroid cost
+  2.5% at global route and were dropped, and the router's power-aware
+  repair (-1.1% at global route) was not taken, since it would change the
+  flow's shared stage loader; sizing by hand and the hold buffers (0.07% of
+  the block's power) were not worked (`runs/016-low-power-13.rst`).
+- Release 1.3: the top's own registers see a mean insertion 0.11 ns longer
+  than in release 1.1 at the slow corner (1.923 against 1.811 ns), with its
+  tree built to a skew bound of 0.25 ns against 0.15 ns; the mean over every register
+  at `clk`, which the chip balances to, is within the 0.1 ns of the port
+  clocking check.
+- Release 1.3: the specification's scan chain lengths are release 1.0's; the
+  hand-off scan listing gives release 1.3's.
+
 RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
 both outlines are frozen with it.
 
@@ -260,12 +352,16 @@ both outlines are frozen with it.
 | command | what it does |
 | --- | --- |
 | `make test` | model unit tests, generated cases up to date, the eleven bench runs of release 1.0 on the RTL with the memory assertions bound in |
-| `make ci` | the CI checks: the above, the patched model's tests and cases, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched RTL of release 1.1, its lock, design and bench checks on both grade levels, the tile flow to global placement with its floorplan and scan check at both grades, equivalence of both placed tile netlists, and early sign-off of all four levels. The grade's coverage and mutants run in `make signoff` |
-| `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives |
+| `make ci` | the CI checks: the above, the patched model's tests and cases, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched RTL of release 1.1, its lock, design and bench checks on both grade levels and on the low-power tile, the lock and design checks of the low-power top, the low-power build's power goals, period and planted faults (whose clean runs take three of the bench's runs on the low-power top's RTL), the tile flow to global placement with its floorplan and scan check at both grades and in the low-power build, equivalence of both placed tile netlists, and early sign-off of all four levels. The coverage and mutants of the grade and of the low-power build, and the rest of the low-power build, run in `make signoff` |
+| `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives, then the ECO, the grade and the low-power build |
 | `make handoff` | into `build/handoff`, for both levels: GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, pin lists and scan chain listings, and the block's clocking report, which needs the sign-off's parasitics (see [doc/integration.rst](doc/integration.rst)) |
 | `make eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's top, to GDS, with the frozen table checked against the change record and the picture of the changed region |
 | `make grade` | release 1.2: the grade's patched copy, and synthesis to routed GDS of the grade's tile and top, with the tile's views, the floorplan checks and the pictures |
-| `make signoff` | rebuilds every level, the ECO and the grade, runs the sign-off command on the tile, the top, the changed top and both grade levels, then the project's own checks on every top and the hand-off of every release (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | rebuilds every level, the ECO, the grade and the low-power build, runs the sign-off command on the tile, the top, the changed top, both grade levels and both low-power levels, then the project's own checks on every top, the hand-off of every release, the low-power build's faults and both power tables (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make lowpower` | release 1.3: the low-power patched copy, and synthesis to routed GDS of its tile and top, with the tile's views, the floorplan checks and the pictures |
+| `make lowpower-signoff-checks lowpower-equiv lowpower-faults` | the project's checks on release 1.3, its hand-off into `build/handoff-1.3` with its pins held to release 1.0's and its port clocking to release 1.1's, the check of both power goals, the period and the absence of power settings, the equivalence of its placed netlists, and its twelve planted faults against the low-power checks |
+| `make power-table-1.1 power-table-1.3` | power by group and by unit from the sign-off reports, with the clock trunk, the gates with their subtrees and the hold buffers by path class as rows of their own, into `build/checks/power` |
+| `make power-estimate LEVEL=... STAGE=...` | the workload's power at a flow stage, the port dump of the bench (`make workload-vcd`) played through the stage's netlist |
 | `make grade-signoff-checks grade-equiv` | the project's checks on the grade, its hand-off into `build/handoff-1.2` with its pins held to release 1.0's and its code bus timing to release 1.1's, the check of its period, and the equivalence of its placed netlists with release 1.1's RTL |
 | `make eco-checks eco-handoff` | the project's checks on the changed top, and its hand-off into `build/handoff-1.1` with its pin list and code bus timing held to release 1.0's |
 | `make worst-paths` | tables of each level's worst paths from its sign-off reports, into `build/checks` |
@@ -286,12 +382,13 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `doc/` | specification, interface, integration notes, design review |
 | `eco/` | the element mask patch of release 1.1 and its planted faults |
 | `grade/` | the RTL patch of the 150 MHz grade (release 1.2), empty since the grade needs no RTL change |
+| `lowpower/` | the RTL patch of the low-power build (release 1.3), its checks of the held registers and their planted faults |
 | `model/` | bit-exact Python reference model and the case generator |
 | `rtl/` | SystemVerilog: `common/` wrappers, `tile/`, `top/` |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
-| `constraints/` | SDC of each level and of each grade level (`*_150.sdc`), modes `func` and `shift` |
-| `flow/` | one script per layout stage, per-level settings (the grade's as `*_150.*`), the ECO stages (`eco_*`) |
+| `constraints/` | SDC of each level, of each grade level (`*_150.sdc`) and of each low-power level (`*_lp.sdc`), modes `func` and `shift` |
+| `flow/` | one script per layout stage, per-level settings (the grade's as `*_150.*`, the low-power build's as `*_lp.*`), the ECO stages (`eco_*`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
