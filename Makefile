@@ -64,7 +64,7 @@ txbf_top_TILE := $(TILE)
 .PHONY: all synth-tile global-tile place-tile cts-tile route-tile final-tile gds-tile abstract-tile check-tile \
   synth-top global-top place-top cts-top route-top final-top gds-top check-top signoff handoff handoff-layout clean-tile clean-top FORCE
 
-all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top) $(if $(txbf_top_FILES),handoff-layout) grade lowpower
+all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top) $(if $(txbf_top_FILES),handoff-layout) grade lowpower spare
 
 synth-tile: $(TILE)/synth/txbf_tile.v
 global-tile: $(TILE)/4_1_global.odb
@@ -88,66 +88,71 @@ check-top: $(TOP)/check_floorplan.rpt
 # scan chains, detailed placement, and the floorplan check. The level names the build folder
 # and the settings (LEVEL, MODULE): a grade of a level builds the same module with its own.
 define level_rules
+# A level may share the design description and constraints of another, and name settings files
+# that its own source (EXTRA, each with a leading space) and a floorplan check stage
+$(1)_DESIGN ?= $(DESIGNS)/$(1).json
+$(1)_SDC ?= constraints/$(1).sdc
+$(1)_CHECK_STAGE ?= 4_1_global
 $(BUILD)/$(1)/synth/inputs: FORCE $$(filter $(BUILD)/%,$$($(1)_MACRO_LIBS))
 	@mkdir -p $(BUILD)/$(1)/logs
-	@$$(call stamp,$$@,$(DESIGNS)/$(1).json $$($(1)_FILES) constraints/$(1).sdc $$($(1)_SYNTH_SCRIPT) tools/tools.mk $$(KIT_VIEWS) $$($(1)_MACRO_LIBS),$$($(1)_RESETS) $$($(1)_BLACKBOXES))
+	@$$(call stamp,$$@,$$($(1)_DESIGN) $$($(1)_FILES) $$($(1)_SDC) $$($(1)_SYNTH_SCRIPT) tools/tools.mk $$(KIT_VIEWS) $$($(1)_MACRO_LIBS),$$($(1)_RESETS) $$($(1)_BLACKBOXES))
 
 $(BUILD)/$(1)/synth/$(2).v: $(BUILD)/$(1)/synth/inputs
-	SYNTH_TOP=$(2) SYNTH_OUT=$$(@D) SYNTH_THREADS=$$(THREADS) SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_TOP=$(2) SYNTH_OUT=$$(@D) SYNTH_THREADS=$$(THREADS) SYNTH_SDC=$$($(1)_SDC) \
 	SYNTH_FILES="$$($(1)_FILES)" SYNTH_RESETS="$$($(1)_RESETS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$(SYNTH) $$($(1)_SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/$(1)/logs/1_synth.log
 
 $(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/synth/$(2).v FORCE $$(filter $(BUILD)/%,$$($(1)_VIEWS))
-	@$$(call stamp,$$@,$$< flow/floorplan.tcl flow/$(1).cfg.tcl flow/$(1).floorplan.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
+	@$$(call stamp,$$@,$$< flow/floorplan.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) flow/$(1).floorplan.tcl $$($(1)_SDC) $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_STRICT_RUN) flow/floorplan.tcl 2>&1 | tee $$(@D)/logs/2_floorplan.log
 
 $(BUILD)/$(1)/3_power.inputs: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	@$$(call stamp,$$@,$$< flow/power.tcl flow/$(1).cfg.tcl flow/$(1).pdn.tcl $$(FLOW_COMMON),)
+	@$$(call stamp,$$@,$$< flow/power.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) flow/$(1).pdn.tcl $$(FLOW_COMMON),)
 
 $(BUILD)/$(1)/3_power.odb: $(BUILD)/$(1)/3_power.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/power.tcl 2>&1 | tee $$(@D)/logs/3_power.log
 
 $(BUILD)/$(1)/4_1_global.inputs: $(BUILD)/$(1)/3_power.odb FORCE
-	@$$(call stamp,$$@,$$< flow/place_global.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON),)
+	@$$(call stamp,$$@,$$< flow/place_global.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) $$($(1)_SDC) $$(FLOW_COMMON),)
 
 $(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/4_1_global.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/place_global.tcl 2>&1 | tee $$(@D)/logs/4_1_global.log
 
 $(BUILD)/$(1)/4_2_place.inputs: $(BUILD)/$(1)/4_1_global.odb FORCE
-	@$$(call stamp,$$@,$$< flow/place_detail.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON),)
+	@$$(call stamp,$$@,$$< flow/place_detail.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) $$($(1)_SDC) $$(FLOW_COMMON),)
 
 $(BUILD)/$(1)/4_2_place.odb: $(BUILD)/$(1)/4_2_place.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/place_detail.tcl 2>&1 | tee $$(@D)/logs/4_2_place.log
 
 $(BUILD)/$(1)/5_1_cts.inputs: $(BUILD)/$(1)/4_2_place.odb FORCE
-	@$$(call stamp,$$@,$$< flow/cts.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
+	@$$(call stamp,$$@,$$< flow/cts.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) $$($(1)_SDC) $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/5_1_cts.odb: $(BUILD)/$(1)/5_1_cts.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/cts.tcl 2>&1 | tee $$(@D)/logs/5_1_cts.log
 
 $(BUILD)/$(1)/5_2_groute.inputs: $(BUILD)/$(1)/5_1_cts.odb FORCE
-	@$$(call stamp,$$@,$$< flow/route_global.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
+	@$$(call stamp,$$@,$$< flow/route_global.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) $$($(1)_SDC) $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/5_2_groute.odb: $(BUILD)/$(1)/5_2_groute.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/route_global.tcl 2>&1 | tee $$(@D)/logs/5_2_groute.log
 
 $(BUILD)/$(1)/5_3_route.inputs: $(BUILD)/$(1)/5_2_groute.odb FORCE
-	@$$(call stamp,$$@,$$< flow/route_detail.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
+	@$$(call stamp,$$@,$$< flow/route_detail.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) $$($(1)_SDC) $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/5_3_route.odb: $(BUILD)/$(1)/5_3_route.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/route_detail.tcl 2>&1 | tee $$(@D)/logs/5_3_route.log
 
 # The change stage repairs the routed design only where it misses, else keeps it as it is
 $(BUILD)/$(1)/5_4_eco.inputs: $(BUILD)/$(1)/5_3_route.odb FORCE
-	@$$(call stamp,$$@,$$< flow/eco.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
+	@$$(call stamp,$$@,$$< flow/eco.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) $$($(1)_SDC) $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_4_eco.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $$(@D)/logs/5_4_eco.log
 
 $(BUILD)/$(1)/final/inputs: $(BUILD)/$(1)/5_4_eco.odb FORCE
-	@$$(call stamp,$$@,$$< flow/final.tcl flow/$(1).cfg.tcl constraints/$(1).sdc $$(FLOW_COMMON) $$($(1)_VIEWS),)
+	@$$(call stamp,$$@,$$< flow/final.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) $$($(1)_SDC) $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/final/$(2).odb $(BUILD)/$(1)/final/$(2).def $(BUILD)/$(1)/final/$(2).v $(BUILD)/$(1)/final/$(2).spef &: $(BUILD)/$(1)/final/inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_final.log
@@ -159,12 +164,13 @@ $(BUILD)/$(1)/final/$(2).gds: $(BUILD)/$(1)/final/$(2).def flow/gds.py $$($(1)_L
 	  -rd cell_gds="$$(PLATFORM)/gds/sg13g2_stdcell.gds $$($(1)_GDS)" -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
 	  -rd def_file=$$< -rd out_file=$$@ 2>&1 | tee $(BUILD)/$(1)/logs/7_gds.log
 
-doc/images/$(1).png: $(BUILD)/$(1)/final/$(2).gds flow/picture.py
+doc/images/$(1).png: $(BUILD)/$(1)/final/$(2).gds flow/picture.py $$($(1)_PICTURE_MARKS)
 	@mkdir -p $$(@D)
-	klayout -zz -r flow/picture.py -rd gds_file=$$< -rd out_file=$$@ -rd width=$$($(1)_PICTURE_WIDTH)
+	klayout -zz -r flow/picture.py -rd gds_file=$$< -rd out_file=$$@ -rd width=$$($(1)_PICTURE_WIDTH) \
+	  $$(if $$($(1)_PICTURE_MARKS),-rd marks=$$($(1)_PICTURE_MARKS))
 
-$(BUILD)/$(1)/check_floorplan.rpt: $(BUILD)/$(1)/4_1_global.odb scripts/check_floorplan.tcl flow/$(1).cfg.tcl signoff/$(2).limits.toml
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) CHECK_STAGE=4_1_global $$(PNR_READ) scripts/check_floorplan.tcl 2>&1 | tee $$@.log
+$(BUILD)/$(1)/check_floorplan.rpt: $(BUILD)/$(1)/$$($(1)_CHECK_STAGE).odb scripts/check_floorplan.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) signoff/$(2).limits.toml
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) CHECK_STAGE=$$($(1)_CHECK_STAGE) $$(PNR_READ) scripts/check_floorplan.tcl 2>&1 | tee $$@.log
 	mv $$@.log $$@
 
 clean-$(subst txbf_,,$(1)):
@@ -285,22 +291,34 @@ $(HANDOFF)/txbf_top_clocking.rpt: $(TOP)/final/txbf_top.v $(TILE)/final/txbf_til
 	  --work $(TOP)/handoff_clocking --out $@ 2>&1 | tee $(TOP)/logs/handoff_clocking.log
 
 # Sign-off of the tile, the top, the top with the element mask change, both levels of the
-# 150 MHz grade and both levels of the low-power build, then the project's own checks and the
-# hand-off of every release
+# 150 MHz grade, of the low-power build and of the build with spare cells, then the project's
+# own checks and the hand-off of every release. The sign-off runs go two at a time, each on 7
+# threads, since the levels are built by then and no run reads another's folder.
 SIGNOFF_OUT := $(BUILD)/signoff
-# Extra flags of the sign-off command, such as --record to write runs/signoff.csv
+# Extra flags of the sign-off command, such as --record to write runs/signoff.csv, which runs one
+# at a time (SIGNOFF_JOBS=1)
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 2
+SIGNOFF_THREADS ?= 7
 
-signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds eco grade lowpower
-	time $(SIGNOFF) run signoff/txbf_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile
-	time $(SIGNOFF) run signoff/txbf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top
-	time $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
-	time $(SIGNOFF) run $(GRADE_TILE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile_150
-	time $(SIGNOFF) run $(GRADE_TOP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top_150
-	time $(SIGNOFF) run $(LP_TILE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_tile_lp
-	time $(SIGNOFF) run $(LP_TOP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/txbf_top_lp
+# Configuration and output folder of each sign-off run
+SIGNOFF_RUNS := txbf_tile txbf_top txbf_top_element_mask txbf_tile_150 txbf_top_150 txbf_tile_lp txbf_top_lp \
+  txbf_tile_spare txbf_top_spare
+signoff_config = $(or $(filter %/$(1).toml,$(ECO_CONFIG) $(GRADE_TILE_CONFIG) $(GRADE_TOP_CONFIG) $(LP_TILE_CONFIG) \
+  $(LP_TOP_CONFIG) $(SP_TILE_CONFIG) $(SP_TOP_CONFIG)),signoff/$(1).toml)
+signoff_out = $(if $(filter txbf_top_element_mask,$(1)),$(ECO_SIGNOFF),$(SIGNOFF_OUT)/$(1))
+
+.PHONY: signoff-runs $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
+	time $(SIGNOFF) run $(call signoff_config,$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(call signoff_out,$*)
+
+signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds eco grade lowpower spare
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-runs
 	$(MAKE) checks handoff eco-checks eco-handoff grade-signoff-checks grade-equiv lowpower-signoff-checks \
-	  lowpower-equiv lowpower-faults lowpower-gate-centroid power-table-1.1 power-table-1.3
+	  lowpower-equiv lowpower-faults lowpower-gate-centroid power-table-1.1 power-table-1.3 \
+	  spare-signoff-checks spare-equiv spare-check power-table-1.4 check-release-digests
 
 -include scripts/checks.mk
 include tools/size.mk
@@ -310,8 +328,10 @@ include ci.mk
 include eco.mk
 include grade.mk
 include lowpower.mk
+include spare.mk
 include grade_checks.mk
 include lowpower_checks.mk
 include lowpower_faults.mk
+include spare_checks.mk
 include power.mk
 include estimate.mk

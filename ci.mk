@@ -33,6 +33,8 @@ ci-bench: eco-src grade-src lowpower-src
 	$(SIGNOFF) run $(GRADE_TOP_CONFIG) --only lock,design,bench --out $(CI_OUT)/top_150_bench
 	$(SIGNOFF) run $(LP_TILE_CONFIG) --only lock,design,bench --out $(CI_OUT)/tile_lp_bench
 	$(SIGNOFF) run $(LP_TOP_CONFIG) --only lock,design --out $(CI_OUT)/top_lp_design
+	$(SIGNOFF) run $(SP_TILE_CONFIG) --only lock,design --out $(CI_OUT)/tile_spare_design
+	$(SIGNOFF) run $(SP_TOP_CONFIG) --only lock,design --out $(CI_OUT)/top_spare_design
 
 # Power goals and period of the low-power build, and the check on its bad inputs
 ci-settings: lowpower-check-settings lowpower-check-settings-bad
@@ -42,8 +44,9 @@ ci-settings: lowpower-check-settings lowpower-check-settings-bad
 ci-faults: lowpower-faults lowpower-faults-bad
 
 # Tile flow through global placement, with the floorplan and scan targets, at both grades and
-# in the low-power build
-ci-flow: global-tile check-tile ci-floorplan-bad global-tile-150 check-tile-150 global-tile-lp check-tile-lp
+# in the low-power build, and through the spare step of release 1.4 with its spare check
+ci-flow: global-tile check-tile ci-floorplan-bad global-tile-150 check-tile-150 global-tile-lp check-tile-lp \
+  place-tile-spare check-tile-spare spare-check-placed spare-check-bad
 
 # Floorplan check on the tile's floorplan with a tenth taken off each side of the core
 ci-floorplan-bad: $(TILE)/2_floorplan.odb
@@ -58,8 +61,9 @@ ci-equiv: global-tile global-tile-150
 	THREADS=$(THREADS) $(EQUIV_RUN) txbf_tile_150 $(TILE150)/4_1_global.v designs/txbf_tile.json
 
 # Constraints of each level before routing: the placed tile, the synthesized top
-ci-early: global-tile synth-top global-tile-150 synth-top-150
+ci-early: global-tile synth-top global-tile-150 synth-top-150 place-tile-spare
 	$(SIGNOFF) run signoff/txbf_tile.toml --early $(TILE)/4_1_global.def --out $(CI_OUT)/tile_early
 	$(SIGNOFF) run signoff/txbf_top.toml --early $(TOP)/synth/txbf_top.v --out $(CI_OUT)/top_early
 	$(SIGNOFF) run $(GRADE_TILE_CONFIG) --early $(TILE150)/4_1_global.def --out $(CI_OUT)/tile_150_early
 	$(SIGNOFF) run $(GRADE_TOP_CONFIG) --early $(TOP150)/synth/txbf_top.v --out $(CI_OUT)/top_150_early
+	$(SIGNOFF) run $(SP_TILE_CONFIG) --early $(TILESP)/4_2_place.def --out $(CI_OUT)/tile_spare_early

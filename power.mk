@@ -33,7 +33,7 @@ POWER_CLOCKS ?= clk
 POWER_FLAGS ?=
 POWER_TITLE ?= Power of $(POWER_NAME)
 
-.PHONY: power-table power-table-1.1 power-table-1.3 power-table-bad
+.PHONY: power-table power-table-1.1 power-table-1.3 power-table-1.4 power-table-bad
 
 power-table:
 	@test -n "$(POWER_SIGNOFF)" -a -n "$(POWER_NETLIST)" -a -n "$(POWER_RECORD)" -a -n "$(POWER_NAME)" || \
@@ -62,6 +62,17 @@ power-table-1.3:
 	  $(BUILD)/txbf_top_lp/synth/registers.tsv,clk ahb_hclk, \
 	  --block-report txbf_tile=$(SIGNOFF_OUT)/txbf_tile_lp/report.json --title 'Power of the top in release 1.3', \
 	  $(POWER_OUT)/release_1.3_top)
+
+# Release 1.4: the tile and top with spares, from their own sign-off folders
+power-table-1.4:
+	mkdir -p $(POWER_OUT)
+	$(call power_table,$(SIGNOFF_OUT)/txbf_tile_spare,$(BUILD)/txbf_tile_spare/final/txbf_tile.v, \
+	  $(BUILD)/txbf_tile_spare/synth/registers.tsv,clk,--row-level --title 'Power of the tile in release 1.4', \
+	  $(POWER_OUT)/release_1.4_tile)
+	$(call power_table,$(SIGNOFF_OUT)/txbf_top_spare,$(BUILD)/txbf_top_spare/final/txbf_top.v, \
+	  $(BUILD)/txbf_top_spare/synth/registers.tsv,clk ahb_hclk, \
+	  --block-report txbf_tile=$(SIGNOFF_OUT)/txbf_tile_spare/report.json --title 'Power of the top in release 1.4', \
+	  $(POWER_OUT)/release_1.4_top)
 
 # The tile's table must fail without the row of its strongest clock buffer, and with that
 # row's power taken out

@@ -1594,3 +1594,178 @@ with release 1.1's element mask and copy. The project's checks run on
 release 1.3 as on the grade, with the port clocking compared with release
 1.1's. ``make signoff`` builds and signs off releases 1.0 to 1.3, and writes
 release 1.3's hand-off into ``build/handoff-1.3``.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 is release 1.3 with spare cells in the base layers of both
+levels, so that a later change of function or timing can be made in metal and
+vias alone. Its function, registers, pins, outlines, tile and SRAM places and
+port clocking are release 1.3's. Both levels are built from release 1.3's
+patched sources, synthesis and constraints into ``build/txbf_tile_spare`` and
+``build/txbf_top_spare``, with settings files that take release 1.3's and add
+a spare grid (``flow/txbf_tile_spare.cfg.tcl``,
+``flow/txbf_top_spare.cfg.tcl``). The top of release 1.4 instantiates release
+1.4's tile through that tile's views.
+
+The cluster
+~~~~~~~~~~~
+
+Spares stand in clusters of 22 cells, 85.92 um of row and 324.8 um2 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - inputs tied
+   * - ``sg13g2_inv_1``
+     - 2
+     - low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - low
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_buf_4``
+     - 1 each
+     - low
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - D, SCD and SCE low, RESET_B high
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - GATE and SCE low
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5 and 1
+     - (drivers)
+
+The 34 low inputs share five tie-low nets of 6 or 7 loads and the two reset
+inputs one tie-high net, since the cells' Liberty limits every net to a
+fanout of 8 (Design review, case Q5). No spare output has a load. The two
+registers are clocked by the cluster's clock gate, whose clock input is a
+sink of the core clock tree and whose enables are tied low. In the base they
+are timed endpoints whose clock never pulses (case Q1), and a change that
+uses one releases the gate's enable in metal. Cells are named by cluster,
+kind and number (``spare_r03_c01_nand2_0``), and tie nets by cluster
+(``spare_r03_c01_lo_0``, ``spare_r03_c01_hi_0``, ``spare_r03_c01_gclk``).
+
+Grids
+~~~~~
+
+Every standard cell of a level must lie within 200 um (Manhattan) of a
+cluster's centre. A grid cell of width w and height h meets this for every
+point inside it when w/2 + h/2 <= 200 um.
+
+The tile's core is 612.96 x 1,224.72 um, and its logic fills it. A grid of 4
+columns by 5 rows gives cells of 153.24 x 244.94 um and a farthest point at
+76.62 + 122.47 = 199.1 um. The tile gets 20 clusters: 440 cells and
+6,496 um2, 1.40% of release 1.3's placed cell area of 463,532 um2.
+
+The top's own logic lies around the SRAMs and tiles. The top gets 29
+clusters in seven regions, each cut into a grid with a cluster at the centre
+of every grid cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x, um
+     - y, um
+     - grid
+   * - strip under the first template SRAM
+     - 10.08 to 626.72
+     - 11.34 to 51.66
+     - 2 x 1
+   * - band between template SRAMs 0 and 1
+     - 30.24 to 626.72
+     - 190.60 to 340.20
+     - 3 x 1
+   * - band between template SRAMs 2 and 3
+     - 30.24 to 626.72
+     - 617.74 to 767.34
+     - 3 x 1
+   * - rows east of table SRAM 0
+     - 446.88 to 626.72
+     - 886.12 to 1,044.88
+     - 1 x 1
+   * - band between the table SRAMs
+     - 30.24 to 626.72
+     - 1,044.88 to 1,194.48
+     - 3 x 1
+   * - feeder column
+     - 626.72 to 897.12
+     - 11.34 to 1,341.90
+     - 1 x 9
+   * - strip under the tiles
+     - 897.12 to 3,379.68
+     - 11.34 to 71.82
+     - 8 x 1
+
+Over release 1.3's 11,678 final standard cells of the top, the farthest cell
+is 188 um from a cluster's centre. The bands hold the memory wrappers and
+1,137 of the top's 1,300 hold buffers into the SRAM inputs, the likeliest
+place of a change (Design review, case Q2). The top's spares are 638 cells
+and 9,419 um2, 4.0% of release 1.3's placed cell area of 233,528 um2.
+
+Tile utilization with the spares is 58.2% x 1.014, within the floorplan
+check's 2 points of 58%, and the outline does not move.
+
+Power of the spares
+~~~~~~~~~~~~~~~~~~~
+
+Tied inputs do not switch, so a cluster costs leakage (3.9 nW at the typical
+corner) and the clock at its gate's clock pin. The typical Liberty gives
+that pin 0.0073 pJ on each edge at a slew of 0.1 ns, 2.0 uW at 137.5 MHz, and
+its 5.0 fF of input capacitance takes 5.0 fF x (1.2 V)^2 x 137.5 MHz =
+0.99 uW from the tree. A cluster therefore costs about 3.0 uW before the
+wire and the tree's share of a leaf buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - estimate
+     - release 1.3
+     - bound (release 1.3 plus 1.5%)
+   * - tile
+     - 20
+     - 0.06 mW
+     - 11.58 mW
+     - 11.75 mW
+   * - block, four tiles and the top
+     - 4 x 20 + 29
+     - 0.33 mW
+     - 53.82 mW
+     - 54.62 mW
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+The spare step runs in the detailed placement stage, after scan stitching and
+before the clock tree, only where a level's settings define ``spare_grid``
+(case Q4). It finds the core, rows and macros by query, places each cluster
+as a block of rows centred on its grid point, fails where a block would leave
+the rows or meet a macro, ties and connects the cells, and legalizes the
+placed logic around the locked clusters. The spare logic gates and tie cells
+are then marked against repair, resizing and removal. The registers and clock
+gates are left free for the tree builder, and the spare check shows them
+unchanged. Releases 1.0 to 1.3 define no grid, and their GDS and DEF rebuild
+byte for byte (``runs/release-digests.sha256``).
+
+The spare check (``scripts/check_spares.py``) holds a layout to the plan:
+every planned spare placed with its cell, each input on a tie net of its own
+cluster, no output loaded, no spare in a chain, none resized or removed since
+the spare step, each within a square of 50 um centred on its grid point,
+every tie net at 8 loads or fewer, and every standard cell within 200 um of a
+cluster's centre. It runs in CI on the placed tile and in ``make signoff`` on
+both final layouts. The project's checks that count registers or cells list
+the spares apart (case Q3).
+
+Release 1.4 has two sign-off configurations, ``txbf_tile-spare`` and
+``txbf_top-spare``, each including its level's limits, with ``power_mw``
+goals of 11.75 and 54.62 mW and the planted faults of release 1.3 (the top
+also the element mask's five). ``make signoff`` builds and signs off releases
+1.0 to 1.4, and writes release 1.4's hand-off, with a spare listing of each
+level, into ``build/handoff-1.4``.

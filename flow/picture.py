@@ -27,6 +27,19 @@ for (layer, datatype), color in shown.items():
     properties.frame_color = color
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
+
+# Mark boxes listed in a file, one "x0 y0 x1 y1" line in microns, such as the spare clusters
+if "marks" in globals() and marks:
+    mark_layer = layout.layer(pya.LayerInfo(1000, 0))
+    for line in open(marks):
+        x0, y0, x1, y1 = (float(value) for value in line.split())
+        layout.top_cell().shapes(mark_layer).insert(pya.DBox(x0, y0, x1, y1))
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.fill_color = 0xd000d0
+    properties.frame_color = 0xd000d0
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
 
 width = int(width)

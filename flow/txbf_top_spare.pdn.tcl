@@ -1,0 +1,2 @@
+# Top grid of release 1.4: that of the low-power build
+source flow/txbf_top_lp.pdn.tcl
