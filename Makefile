@@ -293,7 +293,7 @@ $(HANDOFF)/txbf_top_clocking.rpt: $(TOP)/final/txbf_top.v $(TILE)/final/txbf_til
 # Sign-off of the tile, the top, the top with the element mask change, both levels of the
 # 150 MHz grade, of the low-power build and of the build with spare cells, then the project's
 # own checks and the hand-off of every release. The sign-off runs go two at a time, each on 7
-# threads, since the levels are built by then and no run reads another's folder.
+# threads, since the levels are built by then; a top's run waits for its tile's.
 SIGNOFF_OUT := $(BUILD)/signoff
 # Extra flags of the sign-off command, such as --record to write runs/signoff.csv, which runs one
 # at a time (SIGNOFF_JOBS=1)
@@ -302,14 +302,20 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_THREADS ?= 7
 
 # Configuration and output folder of each sign-off run
-SIGNOFF_RUNS := txbf_tile txbf_top txbf_top_element_mask txbf_tile_150 txbf_top_150 txbf_tile_lp txbf_top_lp \
-  txbf_tile_spare txbf_top_spare
+SIGNOFF_RUNS := txbf_tile txbf_tile_lp txbf_tile_spare txbf_tile_150 txbf_top txbf_top_element_mask txbf_top_lp \
+  txbf_top_spare txbf_top_150
 signoff_config = $(or $(filter %/$(1).toml,$(ECO_CONFIG) $(GRADE_TILE_CONFIG) $(GRADE_TOP_CONFIG) $(LP_TILE_CONFIG) \
   $(LP_TOP_CONFIG) $(SP_TILE_CONFIG) $(SP_TOP_CONFIG)),signoff/$(1).toml)
 signoff_out = $(if $(filter txbf_top_element_mask,$(1)),$(ECO_SIGNOFF),$(SIGNOFF_OUT)/$(1))
 
 .PHONY: signoff-runs $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+
+# A top counts each tile with its own run's power, so a tile's run must have passed first
+signoff-run-txbf_top signoff-run-txbf_top_element_mask: signoff-run-txbf_tile
+signoff-run-txbf_top_150: signoff-run-txbf_tile_150
+signoff-run-txbf_top_lp: signoff-run-txbf_tile_lp
+signoff-run-txbf_top_spare: signoff-run-txbf_tile_spare
 
 $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
 	time $(SIGNOFF) run $(call signoff_config,$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(call signoff_out,$*)

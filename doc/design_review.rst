@@ -388,3 +388,83 @@ Found while building release 1.3:
   cost the tile 2.5% at global route (the ungated trunk must reach each gate
   inside its registers) and were dropped; the placer's gates already sit
   within their registers' spread.
+
+Spare cell review (release 1.4)
+-------------------------------
+
+The plan of the spare cells got the same review before the build was made.
+The review was given the requirements, the block's plan, the spare cell plan,
+release 1.3's specification, run record, flow and check scripts, and the
+kit's LEF and Liberty, and worked a hold fix into an SRAM input, the flow
+steps after the spares are made, the project's checks, and the power and area
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - A 4 x 5 tile grid has 40 spare registers. Clocked from the tree, their
+       clock pins cost about 3.4 uW each, 0.3 mW a tile with the leaf buffers,
+       2.6% of 11.58 mW. With the clock tied low they are unclocked, which the
+       placement stage's setup check and sign-off's constraint check reject.
+     - major
+     - Each cluster's two registers are clocked by a spare clock gate whose
+       clock pin is a tree sink and whose enables are tied low. The power
+       bound is release 1.3 plus 1.5%.
+     - the ``power_mw`` goals of ``txbf_tile-spare`` and ``txbf_top-spare``;
+       the setup check after the spare step, in CI on the placed tile
+   * - Q2
+     - A hold fix into ``A_DIN[0]`` of the beam 2 template SRAM at
+       x = 33.5 um is over 580 um from the feeder column and the south strip,
+       and 1,137 of the top's 1,300 hold buffers are on SRAM inputs.
+     - major
+     - The top's clusters also cover the three bands between the SRAM pairs,
+       the strip under the first template SRAM and the rows east of the
+       first table SRAM: 29 clusters.
+     - the spare check's 200 um rule over the top's final cells
+       (``make spare-check``)
+   * - Q3
+     - The floorplan check requires every instance with a scan data pin on a
+       chain, and the hand-off scan listing fails on scan cells on no chain.
+     - major
+     - Both, and the other checks that count registers or cells, list the
+       spares apart by name.
+     - the floorplan check on the placed spare tile in CI, and the hand-off of
+       release 1.4 in ``make signoff``
+   * - Q4
+     - A spare step in a script that every release shares changes the stage
+       stamps of releases 1.0 to 1.3 and reruns their levels.
+     - minor
+     - The step runs only where a level's settings define a spare grid, and
+       releases 1.0 to 1.3 are shown to rebuild byte for byte.
+     - ``make check-release-digests`` on the GDS and DEF of releases 1.0 to
+       1.3, in ``make signoff``
+   * - Q5
+     - One tie-low cell for a cluster's 34 tied inputs exceeds the Liberty's
+       fanout limit of 8, which sign-off applies.
+     - major
+     - Five tie-low nets of 6 or 7 loads and one tie-high net a cluster.
+     - sign-off's fanout check on both spare layouts, and the spare check's
+       tie loads
+
+Found while building release 1.4:
+
+- The flow's timer carries the tie cells' constant through each spare clock
+  gate and reads the two registers behind it as unclocked. The setup check
+  after the spare step therefore accepts exactly those clock pins, named by
+  cluster, and fails on any other gap. Sign-off's ``clocks`` and
+  ``constrained`` checks time the spare registers and pass.
+- In the first build the clock tree stage's repair placed every movable cell
+  again, and 245 of the tile's 440 spares ended up to 188 um from their grid
+  points, found by the spare check's region rule on the final tile. The
+  spares are now locked from the spare step on.
+- The tree builder gave some spare clock gates leaf buffers of their own,
+  which the spares' clock power in the run record includes.
+- The tile's farthest cell is 198.6 um from its cluster's grid point, 1.4 um
+  inside the 200 um rule, as the 4 x 5 grid's 199.1 um allows.
