@@ -1748,10 +1748,16 @@ before the clock tree, only where a level's settings define ``spare_grid``
 (case Q4). It finds the core, rows and macros by query, places each cluster
 as a block of rows centred on its grid point, fails where a block would leave
 the rows or meet a macro, ties and connects the cells, and legalizes the
-placed logic around the locked clusters. The spare logic gates and tie cells
-are then marked against repair, resizing and removal. The registers and clock
-gates are left free for the tree builder, and the spare check shows them
-unchanged. Releases 1.0 to 1.3 define no grid, and their GDS and DEF rebuild
+placed logic around the clusters, which stay locked from then on. The spare
+logic gates and tie cells are then marked against repair, resizing and
+removal. The registers and clock gates are left unmarked, since the tree
+builder stops on a marked register, and the spare check shows them unchanged.
+The clock tree stage takes the spare clock gates off the clock while the tree
+is built and then hangs each on the nearest leaf net of the core clock's tree
+with room under the fanout limit of 8. Built with the gates as sinks, the
+tile's tree reached out to every grid point, and its clock power rose by
+0.34 mW for 0.04 mW of gates, over the bound. The gates' registers never
+clock, so the gates' arrival is of no concern. Releases 1.0 to 1.3 define no grid, and their GDS and DEF rebuild
 byte for byte (``runs/release-digests.sha256``).
 
 The spare check (``scripts/check_spares.py``) holds a layout to the plan:

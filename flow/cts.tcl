@@ -13,7 +13,14 @@ foreach {pattern latency} $early_clock_pins {
 estimate_parasitics -placement
 set cts_options [list -sink_clustering_size $cts_cluster_size]
 run_hook cts_options
+if {[info exists spare_grid]} {
+  source flow/spares.tcl
+  spare_clock_release
+}
 clock_tree_synthesis {*}$cts_options
+if {[info exists spare_grid]} {
+  spare_clock_connect
+}
 report_clock_latency -digits 3 > $build/5_1_cts.latency.rpt
 
 # Read the constraints again, so that the port budgets count from the registers' mean

@@ -245,3 +245,84 @@ proc spare_place {grid} {
   }
   puts "spares: [llength $spare_pins] spare register clock pins read as unclocked behind their tied clock gates, no other gap"
 }
+
+# Take the spare clock gates off the clock before the tree is built, so that the tree builder
+# balances the functional sinks alone. Each spare gate would otherwise pull a branch of the
+# trunk to its grid point, which cost the tile 0.34 mW of clock power for 0.04 mW of gates.
+proc spare_clock_release {} {
+  set block [ord::get_db_block]
+  lassign $::spare_gate_pins gate_clock gate_out
+  set released 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_r*_clkgate_* [$inst getName]]} {
+      [$inst findITerm $gate_clock] disconnect
+      incr released
+    }
+  }
+  puts "spares: $released spare clock gates taken off the clock for the tree"
+}
+
+# Hang each spare clock gate on the nearest leaf net of the built tree that has room under the
+# fanout limit. The gate's registers never clock, so its arrival is of no concern.
+proc spare_clock_connect {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign $::spare_gate_pins gate_clock gate_out
+
+  # Leaf nets: clock nets driven by a cell of the tree whose loads are clock pins
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_leaf_*_$::spare_clock [$driver getName]]} {
+      continue
+    }
+    lappend leaves [list $net $driver $loads]
+  }
+  if {[llength $leaves] == 0} {
+    error "spares: the clock tree has no leaf net"
+  }
+
+  set connected 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    if {![string match spare_r*_clkgate_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net driver loads
+      if {$loads >= $::cts_cluster_size} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $leaf $distance]
+      }
+    }
+    if {$best eq ""} {
+      error "spares: no leaf net has room for [$inst getName]"
+    }
+    lassign $best leaf distance
+    set index [lsearch -exact $leaves $leaf]
+    lassign $leaf net driver loads
+    [$inst findITerm $gate_clock] connect $net
+    lset leaves $index 2 [expr {$loads + 1}]
+    set farthest [expr {max($farthest, $distance / double($units))}]
+    incr connected
+  }
+  puts [format "spares: %d spare clock gates on leaf nets of the tree, the farthest %.1f um from its leaf buffer" \
+    $connected $farthest]
+}
