@@ -3,7 +3,8 @@
 #
 # usage: tools/equiv.sh LEVEL NETLIST [REFERENCE]
 # REFERENCE is the design description whose RTL the netlist is proven against, by default the
-# level's own. A grade of a level is proven against the released RTL of its module.
+# level's own. A grade of a level is proven against the released RTL of its module. EQUIV_WORK
+# moves the working folder out of the level's build folder.
 # The checker refuses paths through links and inputs in its working folder, so the job runs in
 # the real build folder with its inputs one folder below. Scan is compared in functional mode:
 # scan_en is held at 0 and the scan outputs come off both designs.
@@ -15,7 +16,7 @@ reference=${3:-designs/$level.json}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 threads=${THREADS:-8}
 build=$(realpath build)/$level
-work=$build/equiv
+work=${EQUIV_WORK:-$build/equiv}
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -60,6 +61,14 @@ for port in ports:
         sys.exit(f"equiv: port {port} not found in {source}")
     text = re.sub(r'\boutput(\s*\[[^\]]*\])?\s+%s\s*;' % port, lambda m: f"wire{m.group(1) or ''} {port};", text, count=1)
 open(target, 'w').write(text)
+
+# Name the spare cells, which have no counterpart in the reference
+spares = re.findall(r'^\s*(\w+)\s+(spare_r\S+)\s*\(', text, re.M)
+if spares:
+    registers = sum(cell.startswith('sg13g2_sdf') for cell, _ in spares)
+    gates = sum(cell == 'sg13g2_slgcp_1' for cell, _ in spares)
+    print(f"equiv: {len(spares)} spare cells (spare_r*) in the netlist, {registers} registers and {gates} clock gates "
+          "among them, with no counterpart in the reference")
 PY
 cp -r "$build/synth/hints" "$work/in/hints"
 
@@ -100,5 +109,12 @@ set -e
 if [ $status -ne 0 ]; then
   echo "equiv: FAIL ($level, exit $status)"
   exit 1
+fi
+
+# Report the stores with the spares. A spare that reached a compared point would have to match
+# the reference there, and the others are stores of the netlist alone.
+if grep -q '^ *[A-Za-z0-9_]* spare_r' in/net.v; then
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); c = d["counted"]["stores"]; p = d["comparison"]["compare_points_compared"]
+print(f"equiv: {p} points compared, stores {c[0]} in the reference and {c[1]} in the netlist with the spares")' report.json
 fi
 echo "equiv: PASS ($level)"
