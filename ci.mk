@@ -46,7 +46,7 @@ ci-faults: lowpower-faults lowpower-faults-bad
 # Tile flow through global placement, with the floorplan and scan targets, at both grades and
 # in the low-power build, and through the spare step of release 1.4 with its spare check
 ci-flow: global-tile check-tile ci-floorplan-bad global-tile-150 check-tile-150 global-tile-lp check-tile-lp \
-  place-tile-spare check-tile-spare spare-check-placed spare-check-bad
+  place-tile-spare check-tile-spare spare-check-placed spare-check-bad spare-floorplan-bad
 
 # Floorplan check on the tile's floorplan with a tenth taken off each side of the core
 ci-floorplan-bad: $(TILE)/2_floorplan.odb

@@ -154,7 +154,8 @@ spare-check-settings:
 	$(spare_settings) --goal $(SP_TILE_CONFIG)=11.75 $(SP_TOP_CONFIG)=54.62 --sdc $(SP_TILE_SDC) $(SP_TOP_SDC)
 
 # Bad inputs of release 1.4's own checks, and of the project's checks on it
-spare-checks-bad: spare-check-settings-bad spare-check-pins-bad spare-check-clocking-bad
+spare-checks-bad: spare-check-settings-bad spare-check-pins-bad spare-check-clocking-bad spare-handoff-scan-bad \
+  check-release-digests-bad
 	$(MAKE) check-scan-bad check-flat-timing-bad check-view-arcs-bad check-targets-bad $(SP_CHECK_VARS)
 
 # Raise the tile's goal, take the top's goal out, add a power section, and set the top's period
@@ -273,3 +274,25 @@ $(TILESP)/final/spare_marks.txt: $(TILESP)/final/txbf_tile.def flow/handoff_spar
 
 $(TOPSP)/final/spare_marks.txt: $(TOPSP)/final/txbf_top.def flow/handoff_spares.py scripts/check_spares.py
 	python3 -B flow/handoff_spares.py --def $< --lef $(SPARE_LEF) --out $(@D)/spares.csv --marks $@
+.PHONY: spare-floorplan-bad spare-handoff-scan-bad spare-equiv
+
+# Floorplan check on the placed spare tile with a spare register put on a chain
+spare-floorplan-bad: $(TILESP)/4_2_place.odb
+	FLOW_LEVEL=txbf_tile_spare FLOW_BUILD=$(TILESP) FLOW_THREADS=$(THREADS) \
+	  CHECK_BAD_OUT=$(SP_BAD)/spare_on_chain/4_2_place.odb $(PNR_READ) scripts/spare_on_chain.tcl
+	$(call expect_failure,FLOW_LEVEL=txbf_tile_spare FLOW_BUILD=$(SP_BAD)/spare_on_chain FLOW_THREADS=$(THREADS) \
+	  CHECK_STAGE=4_2_place $(PNR_READ) scripts/check_floorplan.tcl,$(SP_BAD)/spare_on_chain/check,1 of them on a chain)
+
+# Hand-off scan listing of the final spare tile with a spare register put on a chain
+spare-handoff-scan-bad: $(TILESP)/final/txbf_tile.v
+	python3 -B scripts/spare_on_chain.py $< $(SP_BAD)/txbf_tile_spare_on_chain.v
+	$(call expect_failure,python3 -B flow/handoff_scan.py --top txbf_tile --netlist $(SP_BAD)/txbf_tile_spare_on_chain.v \
+	  --out $(SP_BAD)/txbf_tile_scan.rpt,$(SP_BAD)/handoff_scan,is on the chain from scan_in)
+
+# Equivalence of the placed netlists with the spares, against release 1.3's references as in
+# lowpower-equiv
+spare-equiv: place-tile-spare place-top-spare $(LP)/txbf_tile_lp.json $(LP_MASK_REF)/txbf_top_lp.json
+	THREADS=$(THREADS) $(EQUIV_RUN) txbf_tile_spare $(TILESP)/4_2_place.v $(LP)/txbf_tile_lp.json
+	EQUIV_TILE_VIEWS=$(TILESP)/views THREADS=$(THREADS) $(EQUIV_RUN) txbf_top_spare $(TOPSP)/4_2_place.v \
+	  $(LP_MASK_REF)/txbf_top_lp.json
+

@@ -2,6 +2,7 @@
 # Clock insertion delay and code bus timing for integration
 
 import argparse
+import math
 import os
 import re
 import shlex
@@ -88,6 +89,12 @@ def run_corner(options, corner):
     return ports, sinks, outputs
 
 
+def spare_register(pin):
+    # Spare registers (spare_r*) sit behind a clock gate that is never enabled
+    parts = pin.split("/")
+    return len(parts) > 1 and parts[-2].startswith("spare_r")
+
+
 def spread(values):
     return min(values), sum(values) / len(values), max(values)
 
@@ -127,6 +134,8 @@ def main():
     options.groups = [output_group(text, first_clock) for text in options.outputs or ["code*"]]
 
     insertion = ["corner\tclock\tsinks\tcount\tleast\tmean\tmost"]
+    spare_count = 0
+    spare_notes = {}
     output_rows = ["corner\toutputs\tcount\tearliest\tlatest\tearliest from\tlatest from"]
     for corner in options.corners.split():
         ports, sinks, outputs = run_corner(options, corner)
@@ -136,7 +145,9 @@ def main():
             if clock not in ports:
                 fail(f"the {corner} report lacks the arrival at the {clock} pin")
             mine = [sink for sink in sinks if sink["clock"] == clock]
-            registers = [sink for sink in mine if sink["kind"] == "register"]
+            registers = [sink for sink in mine if sink["kind"] == "register" and not spare_register(sink["pin"])]
+            spares = [sink for sink in mine if sink["kind"] == "register" and spare_register(sink["pin"])]
+            spare_count += len(spares)
             if not registers:
                 fail(f"no register on {clock} at {corner}")
             groups = [("registers, all", registers),
@@ -150,6 +161,20 @@ def main():
                 least, mean, most = spread([sink["arrival"] - ports[clock] for sink in members])
                 insertion.append(f"{corner}\t{clock}\t{label}\t{len(members)}\t{least:.3f}\t{mean:.3f}\t{most:.3f}")
                 say(f"{corner} {clock}: {label}, {len(members)} pins, {least:.3f} / {mean:.3f} / {most:.3f} ns")
+
+            # Spare registers apart. Their gate's enable is tied low, so the timer may see no
+            # clock edge reach them at all.
+            if spares:
+                label = "spare registers"
+                arrivals = [sink["arrival"] - ports[clock] for sink in spares if math.isfinite(sink["arrival"])]
+                if arrivals:
+                    least, mean, most = spread(arrivals)
+                    insertion.append(f"{corner}\t{clock}\t{label}\t{len(arrivals)}\t{least:.3f}\t{mean:.3f}\t{most:.3f}")
+                    say(f"{corner} {clock}: {label}, {len(arrivals)} pins, {least:.3f} / {mean:.3f} / {most:.3f} ns")
+                unclocked = len(spares) - len(arrivals)
+                if unclocked:
+                    spare_notes[clock] = max(spare_notes.get(clock, 0), unclocked)
+                    say(f"{corner} {clock}: {unclocked} spare registers, no clock edge arrives")
 
         # Sort the outputs into their groups
         members = {group["label"]: [] for group in options.groups}
@@ -187,6 +212,10 @@ def main():
              "# Written by flow/handoff_clocking.py. Times in ns from the edge at the block's clock pin, with",
              f"# nominal delays (no derate), the constraints of mode func from {options.sdc} without the",
              "# port drivers, and the tiles' registers counted flat.",
+             *(["# Spare registers (spare_r*) are counted apart from the registers of the function."]
+               if spare_count else []),
+             *[f"# No {clock} edge reaches {count} spare registers behind their gates, whose enables are tied low."
+               for clock, count in spare_notes.items()],
              *[f"# The outputs {group['label']} count from the edge at the {group['clock']} pin."
                for group in options.groups if group["clock"] != first_clock],
              "",

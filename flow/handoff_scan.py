@@ -8,6 +8,8 @@ from pathlib import Path
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[(){},;.=\[\]:#]|\S")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+# Spare registers of the base layers, tied off and on no chain
+SPARE = re.compile(r"spare_r")
 CHAIN_LINE = re.compile(r"^scan: chain (\S+) to (\S+) on (\S+), (\d+) flops$")
 
 # Cells that repair puts on a net, which pass the scan data on unchanged or inverted
@@ -228,6 +230,8 @@ def walk_chains(netlist, scan_ins, scan_outs, block_chains):
                 scan_out = target
                 break
             if kind == "flop":
+                if SPARE.match(target):
+                    fail(f"spare register {target} is on the chain from {scan_in}")
                 if target in used:
                     fail(f"{target} is on two chains")
                 used.add(target)
@@ -252,10 +256,14 @@ def walk_chains(netlist, scan_ins, scan_outs, block_chains):
             f"{', inverting' if inverted else ''}")
         chains.append(chain)
 
-    total = sum(1 for cell, _ in module.instances.values() if SCAN_FLOP.match(cell))
+    scan_flops = [name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)]
+    spares = sorted(name for name in scan_flops if SPARE.match(name))
+    total = len(scan_flops) - len(spares)
     if len(used) != total:
         fail(f"{total - len(used)} of the {total} scan flops of {module.name} are on no chain")
-    return chains
+    if spares:
+        say(f"{len(spares)} spare registers of {module.name} on no chain, listed apart")
+    return chains, spares
 
 
 def scan_ports(module, names):
@@ -337,7 +345,8 @@ def main():
     if options.block:
         block = read_module(options.block_netlist, options.block)
         say(f"{options.block}: {len(block.instances)} instances read from {options.block_netlist}")
-        inner = walk_chains(Netlist(block, {}), scan_ports(block, ["scan_in"]), scan_ports(block, ["scan_out"]), {})
+        inner, block_spares = walk_chains(Netlist(block, {}), scan_ports(block, ["scan_in"]),
+                                          scan_ports(block, ["scan_out"]), {})
         if options.block_scan_report:
             compare_report(inner, options.block_scan_report, options.block)
         blocks[options.block] = block
@@ -347,8 +356,12 @@ def main():
     module = read_module(options.netlist, options.top)
     say(f"{options.top}: {len(module.instances)} instances read from {options.netlist}")
     netlist = Netlist(module, blocks)
-    chains = walk_chains(netlist, scan_ports(module, options.scan_in.split(",")),
-                         scan_ports(module, options.scan_out.split(",")), block_chains)
+    chains, spares = walk_chains(netlist, scan_ports(module, options.scan_in.split(",")),
+                                 scan_ports(module, options.scan_out.split(",")), block_chains)
+    if options.block:
+        for instance, (cell, _) in module.instances.items():
+            if cell == options.block:
+                spares += [f"{instance}/{name}" for name in block_spares]
     if options.scan_report:
         compare_report(chains, options.scan_report, options.top)
 
@@ -373,9 +386,16 @@ def main():
         lines.append(f"chain {number}: {chain['in']} to {chain['out']} on {chain['clock']}, "
                      f"{len(chain['flops'])} flops")
         lines += [f"{position}\t{flop}" for position, flop in enumerate(chain["flops"], 1)]
+
+    # Spare registers, whose scan pins are tied off
+    if spares:
+        lines += ["", f"spare registers on no chain: {len(spares)}"]
+        lines += [f"spare\t{name}" for name in spares]
     options.out.parent.mkdir(parents=True, exist_ok=True)
     options.out.write_text("\n".join(lines) + "\n")
     say(f"wrote {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops, to {options.out}")
+    if spares:
+        say(f"listed {len(spares)} spare registers apart")
     say("PASS")
 
 

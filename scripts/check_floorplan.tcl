@@ -42,9 +42,11 @@ lassign [split $signal_layers -] low_layer high_layer
 result [expr {[[$tech findLayer $high_layer] getRoutingLevel] <= $limit_level}] \
   "signal layers $signal_layers stay at or below $limit_top_layer"
 
-# Utilization of the synthesized netlist with scan flops, against the core
+# Utilization of the synthesized netlist with scan flops, against the core. Spare cells
+# (spare_r*) count with the netlist and are also given apart.
 if {[info exists utilization]} {
   set netlist_area 0.0
+  set spare_area 0.0
   set total_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -56,12 +58,21 @@ if {[info exists utilization]} {
     if {[$inst getSourceType] eq "NETLIST" || [$inst getSourceType] eq "NONE"} {
       set netlist_area [expr {$netlist_area + $area}]
     }
+    if {[string match spare_r* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set used [expr {100.0 * $netlist_area / $core_area}]
+  set text [format "utilization of the netlist %.1f%% (target %.0f%% +-%.0f)" \
+    $used [expr {100.0 * $utilization}] [expr {100.0 * $utilization_tolerance}]]
+  if {$spare_area > 0} {
+    set text [format "utilization of the netlist with spares %.1f%% (target %.0f%% +-%.0f), spares %.2f%% (%.0f um2)" \
+      $used [expr {100.0 * $utilization}] [expr {100.0 * $utilization_tolerance}] \
+      [expr {100.0 * $spare_area / $core_area}] $spare_area]
+  }
   result [expr {abs($used - 100.0 * $utilization) <= 100.0 * $utilization_tolerance}] \
-    [format "utilization of the netlist %.1f%% (target %.0f%% +-%.0f), with placement buffers %.1f%%" \
-      $used [expr {100.0 * $utilization}] [expr {100.0 * $utilization_tolerance}] [expr {100.0 * $total_area / $core_area}]]
+    [format "%s, with placement buffers %.1f%%" $text [expr {100.0 * $total_area / $core_area}]]
 }
 
 # Aspect of the outline
@@ -215,10 +226,42 @@ foreach inst $macros {
     "macro [$inst getName] [$inst getOrient] $text, inside the core, apart and fixed"
 }
 
-# Scan chains: walk each from its input port and buffer through scan flops to its output port
+# Scan data successors of a net, through the buffers and inverters that repair puts on it:
+# the instances whose SCD pin it reaches, and the ports behind the scan output buffer
+proc scan_successors {net out_buffer} {
+  set flops {}
+  set ends {}
+  set seen {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    if {$current eq "NULL" || [dict exists $seen [$current getId]]} {
+      continue
+    }
+    dict set seen [$current getId] 1
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend flops $inst
+      } elseif {[$inst getName] eq $out_buffer} {
+        set ends [[[$inst findITerm X] getNet] getBTerms]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf_\d+|dlygate\w+|dlyb\w+)$} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $flops $ends]
+}
+
+# Scan chains: walk each from its input port and buffer through scan flops to its output port.
+# Spare registers (spare_r*) have scan pins but belong on no chain.
 if {$stage ne "2_floorplan"} {
   set chains 0
   set on_chain 0
+  set spares_on_chain {}
   foreach spec $scan_chains {
     lassign $spec clock inputs outputs
     foreach input $inputs output $outputs {
@@ -227,39 +270,48 @@ if {$stage ne "2_floorplan"} {
       if {$in_buffer ne "NULL" && [[$in_buffer findITerm A] getNet] eq $net} {
         set net [[$in_buffer findITerm X] getNet]
       }
+      set out_buffer "[string trim [regsub -all {[^A-Za-z0-9]+} $output _] _]_buffer"
       set length 0
+      set spares {}
       set ends ""
       while {$net ne "NULL" && $length < 1000000} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-          if {[[$iterm getMTerm] getName] eq "SCD"} {
-            set next [[[$iterm getInst] findITerm Q] getNet]
-            incr length
-          } elseif {[[$iterm getInst] getName] eq "[string trim [regsub -all {[^A-Za-z0-9]+} $output _] _]_buffer"} {
-            set ends [[[[$iterm getInst] findITerm X] getNet] getBTerms]
-          }
-        }
-        if {$ends ne ""} {
+        lassign [scan_successors $net $out_buffer] flops ends
+        if {$ends ne "" || [llength $flops] != 1} {
           break
         }
-        set net $next
+        set flop [lindex $flops 0]
+        incr length
+        if {[string match spare_r* [$flop getName]]} {
+          lappend spares [$flop getName]
+        }
+        set net [[$flop findITerm Q] getNet]
       }
       set reached [expr {$ends ne "" && [[lindex $ends 0] getName] eq $output}]
       result [expr {$reached && $length > 0}] "chain $input to $output on $clock, $length flops"
       if {$reached} {
         incr chains
-        incr on_chain $length
+        incr on_chain [expr {$length - [llength $spares]}]
       }
+      lappend spares_on_chain {*}$spares
     }
   }
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
-      incr scan_flops
+      if {[string match spare_r* [$inst getName]]} {
+        incr spare_flops
+      } else {
+        incr scan_flops
+      }
     }
   }
   result [expr {$chains == $chain_count}] "$chains chains (target $chain_count)"
   result [expr {$on_chain == $scan_flops}] "$on_chain of $scan_flops scan flops on a chain"
+  if {$spare_flops > 0} {
+    result [expr {[llength $spares_on_chain] == 0}] \
+      "$spare_flops spare registers, [llength $spares_on_chain] of them on a chain[expr {[llength $spares_on_chain] ? ": [lrange $spares_on_chain 0 4]" : ""}]"
+  }
 }
 
 puts "check: $failures failures"

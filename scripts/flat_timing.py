@@ -2,6 +2,7 @@
 # Flat timing across the hierarchy
 
 import argparse
+import math
 import os
 import shlex
 import subprocess
@@ -85,6 +86,12 @@ def groups(rows):
     return found
 
 
+def spare_register(pin):
+    # Spare registers (spare_r*) sit behind a clock gate that is never enabled
+    parts = pin.split("/")
+    return len(parts) > 1 and parts[-2].startswith("spare_r")
+
+
 def arcs_met(flat_path, instances):
     # Count the blocks that a flat path starts or ends in
     _, start, end = flat_path
@@ -152,6 +159,8 @@ def main():
         # Clock insertion and skew over every register of the core domain. Both come from the
         # late arrivals, so that the spread of the derates between early and late is no skew.
         registers = [row for row in flat_rows if row[0] == "register"]
+        spares = [row for row in registers if spare_register(row[2])]
+        registers = [row for row in registers if not spare_register(row[2])]
         ports = {row[1]: float(row[2]) for row in flat_rows if row[0] == "clock_port"}
         if not registers or set(ports) != set(instances):
             fail(f"the flat report at {corner} lacks the clock arrival times")
@@ -164,6 +173,13 @@ def main():
             failures.append(f"insertion delay {insertion:.3f} ns at {corner} over {TOP_INSERTION_NS}")
         if skew > SKEW_NS:
             failures.append(f"skew {skew:.3f} ns at {corner} over {SKEW_NS}")
+        if spares:
+            # A gate whose enable is tied low passes no clock edge, and the timer gives no arrival
+            arrivals = [float(row[3]) for row in spares if math.isfinite(float(row[3]))]
+            shown = f"arrival {min(arrivals):.3f} to {max(arrivals):.3f} ns" if arrivals else "no clock edge reaches them"
+            if arrivals and len(arrivals) < len(spares):
+                shown += f", none at {len(spares) - len(arrivals)}"
+            say(f"{corner} {options.clock}: {len(spares)} spare registers apart from the figures above, {shown}")
         for instance in instances:
             inside = [float(row[3]) - ports[instance] for row in registers if row[1] == instance]
             if not inside:

@@ -5,8 +5,9 @@ For every clock gate cell, the clock net from its gated output is followed throu
 tree's buffers and inverters to the registers' clock pins. The report gives, per gate, the
 registers and tree cells behind it, the distance from the gate to the registers' centroid, and
 the registers' mean distance from that centroid (the subtree's radius), then the median and
-worst over the gates, for the inferred gates and the RTL's gates apart. A gate far from its
-registers' centroid against the subtree's radius pays a longer trunk into its subtree.
+worst over the gates, for the inferred gates, the RTL's gates and the spare gates apart. A gate
+far from its registers' centroid against the subtree's radius pays a longer trunk into its
+subtree.
 
 The script judges nothing: it fails only on input that it can't read, a DEF with no clock gate,
 or a gate whose net reaches no register.
@@ -104,15 +105,17 @@ def main():
         _, gx, gy = components[gate]
         distance = abs(gx - cx) + abs(gy - cy)
         radius = sum(abs(x - cx) + abs(y - cy) for x, y in registers) / len(registers)
-        kind = 'RTL' if gate.endswith('.u_cell') else 'inferred'
+        kind = 'spare' if gate.startswith('spare_r') else 'RTL' if gate.endswith('.u_cell') else 'inferred'
         rows.append((gate, kind, len(registers), tree, distance, radius))
 
     print(f'{args.title} ({args.def_file})')
     print('distances are Manhattan, in um; radius is the registers\' mean distance from their centroid')
     print(f'{"gates":<10} {"count":>6} {"registers":>10} {"tree cells":>11} {"distance median":>16} '
           f'{"distance worst":>15} {"radius median":>14} {"distance over radius, median":>29}')
-    for kind in ('inferred', 'RTL', 'all'):
-        chosen = [row for row in rows if kind == 'all' or row[1] == kind]
+    # Spare gates, each beside its two spare registers, stay out of the figures of the function
+    spares = any(row[1] == 'spare' for row in rows)
+    for kind in ('inferred', 'RTL', 'all') + (('spare',) if spares else ()):
+        chosen = [row for row in rows if (kind == 'all' and row[1] != 'spare') or row[1] == kind]
         if not chosen:
             print(f'{kind:<10} {0:>6}')
             continue
@@ -121,7 +124,8 @@ def main():
               f'{statistics.median(row[4] for row in chosen):>16.1f} {max(row[4] for row in chosen):>15.1f} '
               f'{statistics.median(row[5] for row in chosen):>14.1f} {ratio:>29.2f}')
     print(f'farthest {args.top} gates:')
-    for gate, kind, count, tree, distance, radius in sorted(rows, key=lambda row: -row[4])[:args.top]:
+    function = [row for row in rows if row[1] != 'spare']
+    for gate, kind, count, tree, distance, radius in sorted(function, key=lambda row: -row[4])[:args.top]:
         print(f'  {gate} ({kind}): {count} registers, {tree} tree cells, {distance:.1f} um from their centroid, '
               f'radius {radius:.1f} um')
 

@@ -54,6 +54,9 @@ GATES = 'clock gates and their subtrees'
 HOLD = 'hold buffers'
 OTHER = 'other logic'
 PHYSICAL = 'fill and antenna cells'
+# Spare cells of the base layers, by name, are a unit of their own whatever their group
+SPARE = 'spare cells'
+SPARE_NAME = re.compile(r'spare_r')
 
 HOLD_CLASSES = ('scan shift', 'functional flop to flop', 'into the SRAMs', 'across the tile row',
                 'output port', 'input port', 'other')
@@ -374,7 +377,11 @@ class Level:
         self.register_unit = {}
         self.record_gate = {}
         unrecorded = 0
+        self.spares = {name for name in cells if SPARE_NAME.match(name)}
         for name in sorted(self.registers):
+            if name in self.spares:
+                self.register_unit[name] = SPARE
+                continue
             if name in self.record:
                 source, gate = self.record[name]
                 self.record_gate[name] = gate
@@ -385,7 +392,9 @@ class Level:
             if unit is None:
                 raise TableError(f'register {name} (source {source}) matches no unit')
             self.register_unit[name] = unit
-        say(f'{len(self.registers)} registers, {unrecorded} of them not in the register record')
+        spare_registers = len(self.registers & self.spares)
+        say(f'{len(self.registers) - spare_registers} registers, {unrecorded} of them not in the register record'
+            + (f', and {spare_registers} spare registers' if spare_registers else ''))
         missing = [name for name in self.record if name not in cells]
         if missing:
             self.notes.append(f'{len(missing)} registers of the record are not in the netlist, '
@@ -393,6 +402,9 @@ class Level:
 
         self.trace_clocks()
         self.assign_logic()
+        if self.spares:
+            self.notes.append(f'{len(self.spares)} spare cells (spare_r*) form the unit {SPARE}, among them '
+                              f'{spare_registers} registers and {len(self.gates & self.spares)} clock gates')
 
     def trace_clocks(self):
         netlist = self.netlist
@@ -476,9 +488,10 @@ class Level:
         for name in sorted(self.clock_cells | self.clock_sinks):
             nearest(name)
 
-        # Mark the tree above every gate as trunk
+        # Mark the tree above every gate as trunk. A spare gate's clock pin is a leaf of the tree
+        # like a register's, so the buffers above it stay as they would be without it.
         self.trunk = set()
-        for gate in self.gates:
+        for gate in self.gates - self.spares:
             name = self.parent.get(gate)
             while name is not None and name not in self.trunk and self.nearest_gate.get(name) is None:
                 self.trunk.add(name)
@@ -524,7 +537,7 @@ class Level:
         cells = netlist.cells
         self.logic = {name for name in cells
                       if name not in self.registers and name not in self.macros
-                      and name not in self.clock_cells and self.outputs(name)}
+                      and name not in self.clock_cells and name not in self.spares and self.outputs(name)}
         self.logic_unit = {}
         how = {}
 
@@ -582,7 +595,7 @@ class Level:
             if unit is None:
                 continue
             for net in self.outputs(name):
-                seeds.append((self.order[unit], name, net, unit))
+                seeds.append((self.order.get(unit, len(self.order)), name, net, unit))
         found = spread(seeds, forward=True)
         self.logic_unit.update(found)
         how.update(dict.fromkeys(found, 'backward'))
@@ -601,13 +614,17 @@ class Level:
             return 'macro'
         if cell.pad:
             return 'pad'
-        if name in self.clock_cells:
+        # The sign-off books a spare clock gate as combinational, since no clock passes a gate
+        # whose enable is tied low
+        if name in self.clock_cells and not (name in self.spares and name in self.gates):
             return 'clock'
         if cell.sequential:
             return 'sequential'
         return 'combinational'
 
     def row(self, name):
+        if name in self.spares:
+            return SPARE
         if name in self.macros:
             return self.rule_unit(name) or OTHER
         if name in self.registers:

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -48,6 +49,13 @@ def main():
         if not source.is_file():
             fail(f"missing input {source}")
     say(f"{options.name}: {len(sources)} design files, {len(options.models)} models")
+
+    # Name the spare cells, which the bench sees only through the outputs
+    for netlist in options.netlist:
+        cells = re.findall(r"^\s*(sg13g2_\w+)\s+(spare_r\S+)\s*\(", netlist.read_text(), re.M)
+        if cells:
+            registers = sum(1 for cell, _ in cells if cell.startswith("sg13g2_sdf"))
+            say(f"{netlist}: {len(cells)} spare cells, {registers} of them registers")
 
     options.work.mkdir(parents=True, exist_ok=True)
     log = options.work / "simulation.log"

@@ -57,7 +57,10 @@ def read_ports(body):
 
 
 def scan_flops(body):
-    return len(re.findall(r"^\s*sg13g2_sdf\w+\s", body, re.M))
+    """Scan flops of the function, and the spare registers (spare_r*), which are on no chain."""
+    names = re.findall(r"^\s*sg13g2_sdf\w+\s+(\S+)", body, re.M)
+    spares = sum(1 for name in names if name.startswith("spare_r"))
+    return len(names) - spares, spares
 
 
 def write_bench(path, top, ports, chains, clocks, seed):
@@ -140,9 +143,10 @@ def main():
     # Chains and their lengths from the flow's scan report
     body = module_text(options.netlist, options.top)
     chains = read_chains(options.scan_report)
-    flops = scan_flops(body)
+    flops, spares = scan_flops(body)
     on_chain = sum(chain["length"] for chain in chains)
-    say(f"{options.top}: {len(chains)} chains, {on_chain} flops on them, {flops} scan flops in {options.netlist}")
+    say(f"{options.top}: {len(chains)} chains, {on_chain} flops on them, {flops} scan flops in {options.netlist}"
+        + (f", and {spares} spare registers apart" if spares else ""))
     if on_chain != flops:
         fail(f"the scan report puts {on_chain} flops on chains, the netlist has {flops}")
 
@@ -150,9 +154,11 @@ def main():
     if options.block:
         block_body = module_text(options.block_netlist, options.block)
         block_chains = read_chains(options.block_scan_report)
-        block_flops = scan_flops(block_body)
+        block_flops, block_spares = scan_flops(block_body)
         if sum(chain["length"] for chain in block_chains) != block_flops:
             fail(f"the {options.block} scan report does not cover its {block_flops} scan flops")
+        if block_spares:
+            say(f"{options.block}: {block_spares} spare registers apart from its {block_flops} scan flops")
         instances = re.findall(rf"^\s*{options.block}\s+(\S+)\s*\(", body, re.M)
         if not instances:
             fail(f"no instance of {options.block} in {options.netlist}")
