@@ -50,7 +50,10 @@ txbf_top_spare_CHECK_STAGE := 4_2_place
 txbf_top_spare_FILES := $(txbf_top_lp_FILES)
 txbf_top_spare_RESETS := $(txbf_top_RESETS)
 txbf_top_spare_BLACKBOXES := txbf_tile
-txbf_top_spare_MACRO_LIBS := $(SRAM_LIBS) $(TILESP)/views/txbf_tile_slow.lib
+# The top is synthesized against release 1.3's tile view, which gives release 1.3's netlist. Against
+# release 1.4's, whose arcs differ, synthesis chose otherwise, and the placer
+# then pulled eight registers of the fabric bridge and the feeder under the first tile.
+txbf_top_spare_MACRO_LIBS := $(SRAM_LIBS) $(TILELP)/views/txbf_tile_slow.lib
 txbf_top_spare_VIEWS := $(SRAM_VIEWS) $(TILESP_VIEWS)
 txbf_top_spare_LEFS := $(foreach sram,$(SRAM_48) $(SRAM_32),$(call sram_view,lef/$(sram).lef)) $(TILESP)/views/txbf_tile.lef
 txbf_top_spare_GDS := $(SRAM_GDS) $(TILESP)/final/txbf_tile.gds

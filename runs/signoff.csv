@@ -44,6 +44,21 @@ txbf_tile-lp,setup_slack_ns,0.390565
 txbf_tile-lp,synth_cells,23892
 txbf_tile-lp,timed_endpoints,16934
 txbf_tile-lp,wire_length_um,1.42055e+06
+txbf_tile-spare,bench_codes_per_cycle,16
+txbf_tile-spare,bench_cycles,24406
+txbf_tile-spare,bench_latency_cycles,17
+txbf_tile-spare,cell_area_um2,489821
+txbf_tile-spare,core_area_um2,750704
+txbf_tile-spare,die_area_um2,769494
+txbf_tile-spare,excepted_endpoints,0
+txbf_tile-spare,exceptions,4
+txbf_tile-spare,hold_slack_ns,0.052993
+txbf_tile-spare,period_ns,7.27
+txbf_tile-spare,power_mw,11.6536
+txbf_tile-spare,setup_slack_ns,0.432616
+txbf_tile-spare,synth_cells,23892
+txbf_tile-spare,timed_endpoints,16934
+txbf_tile-spare,wire_length_um,1.42248e+06
 txbf_top,bench_codes_per_cycle,16
 txbf_top,bench_cycles,24406
 txbf_top,bench_latency_cycles,17
