@@ -324,7 +324,7 @@ signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds eco
 	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-runs
 	$(MAKE) checks handoff eco-checks eco-handoff grade-signoff-checks grade-equiv lowpower-signoff-checks \
 	  lowpower-equiv lowpower-faults lowpower-gate-centroid power-table-1.1 power-table-1.3 \
-	  spare-signoff-checks spare-equiv spare-check power-table-1.4 check-release-digests
+	  spare-equiv spare-check power-table-1.4 check-release-digests spare-signoff-checks
 
 -include scripts/checks.mk
 include tools/size.mk

@@ -14,9 +14,10 @@ SP_BAD := $(SP_CHECKS)/bad
   spare-check-clocking-bad
 
 # Run after release 1.4's sign-off, when the settings check reads both levels' reports
+# The port clocking check comes last, since the top of release 1.4 misses it (see the README)
 spare-signoff-checks:
-	$(MAKE) spare-checks spare-handoff spare-check-pins spare-check-clocking spare-check-settings \
-	  SP_SETTINGS_REPORTS='$(SP_REPORTS)'
+	$(MAKE) spare-checks spare-handoff spare-check-pins spare-check-settings SP_SETTINGS_REPORTS='$(SP_REPORTS)'
+	$(MAKE) spare-check-clocking
 
 # Run the project's checks on release 1.4, each file named on its own as for the grade
 SP_CHECK_VARS = CHECKS=$(SP_CHECKS) TILE_NETLIST=$(TILESP)/final/txbf_tile.v \
