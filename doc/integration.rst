@@ -158,6 +158,83 @@ top's own part, 0.11 mW of it in the six SRAMs. Its static drop is 0.119% on
 ``VDD`` over both levels. The power is that of the workload run only; the
 idle block's power was not measured.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is release 1.3 with spare cells in the base layers of the tile
+and the top. Its function, clocks, pins, pin order, outlines, tile and SRAM
+places and power grid are release 1.3's, and the same checks of pins, LEF and
+port clocking against releases 1.0 and 1.1 bind it. ``make signoff`` writes
+its views into ``build/handoff-1.4``, with the same names and kinds as the
+released views, and a spare listing of each level (``txbf_tile_spares.csv``,
+``txbf_top_spares.csv``) with every spare's instance, cell, place,
+orientation and the net on each input.
+
+The mean insertion at ``clk`` and the code bus stay within 0.1 ns of release
+1.1's at every corner. The AHB-Lite outputs do not: their latest output is up
+to 278 ps earlier than release 1.1's, and the earliest 110 ps earlier at the
+slow corner, so a chip that times the fabric bridge's read data against
+release 1.1's window must time release 1.4 again. Nominal delays from
+``txbf_top_clocking.rpt`` of commit bc7eacf:
+
+======  =====================================  ================  ================  ==============
+corner  figure                                 release 1.1 (ns)  release 1.4 (ns)  change
+======  =====================================  ================  ================  ==============
+slow    mean insertion at clk, every register  1.602             1.560             -42 ps
+slow    code bus, earliest                     2.462             2.465             +3 ps
+slow    code bus, latest                       2.810             2.869             +59 ps
+slow    AHB-Lite outputs, earliest             1.627             1.517             -110 ps, over
+slow    AHB-Lite outputs, latest               2.558             2.280             -278 ps, over
+typ     mean insertion at clk, every register  1.030             1.010             -20 ps
+typ     code bus, earliest                     1.538             1.567             +29 ps
+typ     code bus, latest                       1.746             1.792             +46 ps
+typ     AHB-Lite outputs, earliest             0.986             0.914             -72 ps
+typ     AHB-Lite outputs, latest               1.532             1.365             -167 ps, over
+fast    mean insertion at clk, every register  0.712             0.706             -6 ps
+fast    code bus, earliest                     1.020             1.063             +43 ps
+fast    code bus, latest                       1.160             1.197             +37 ps
+fast    AHB-Lite outputs, earliest             0.647             0.592             -55 ps
+fast    AHB-Lite outputs, latest               0.952             0.844             -108 ps, over
+======  =====================================  ================  ================  ==============
+
+The block draws 54.29 mW with the workload at the typical corner, 0.9% more
+than release 1.3: 11.65 mW for each tile at its own run and 7.68 mW for the
+top's own part.
+
+Metal-only changes on release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change on release 1.4 keeps every cell, fill cell and diffusion shape where
+it is and changes only signal wires and vias: Metal1 to Metal4 in the tile,
+and Metal1 to TopMetal1 at the top. The supply grid stays as it is. Each level holds clusters of spares named
+``spare_rRR_cCC_KIND_N``, found by query from the listing. Every standard cell
+of a level is within 200 um (Manhattan) of a cluster's centre. A change is
+made on the routed database of the level as follows:
+
+#. Pick the nearest cluster with free cells of the kinds needed, from the
+   listing.
+#. Disconnect each input that the change uses from its tie net
+   (``spare_rRR_cCC_lo_N`` or ``_hi_N``) and connect it to its new net. The
+   tie cell and the other loads stay, so a tie net never floats. An unused
+   tie cell may be left with no load.
+#. Connect the spare's output to its loads. Spare outputs have no load in the
+   base.
+#. To use a spare register, connect its ``D`` and its ``Q``, and release its
+   cluster's clock gate: take ``GATE`` off the tie-low net and tie it high, or
+   connect it to the function's enable. Both registers of the cluster are then
+   clocked. Tie a register's ``SCD`` and ``SCE`` as they are unless the change
+   puts it into a scan chain, and then rebalance the chain and its listing.
+   ``RESET_B`` is tied high in the base and may join the level's reset.
+#. Reroute the touched nets incrementally, with every other wire kept, and
+   write the GDS.
+
+The sign-off of such a change compares its final layout with release 1.4's:
+the same cells in the same places with fill (``[frozen]`` with
+``base_layers``, ``pins`` and ``outline`` kept, the spares used listed under
+``except`` with a reason), the function with the change's RTL, and every
+other check of the level as for release 1.4. The spare check holds the base; a
+change's run record lists the spares that it used.
+
 Placing the block
 -----------------
 

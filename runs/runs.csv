@@ -64,3 +64,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,txbf_tile-lp,sign-off,0.391,,0.079,,0,484151,low-power tile: whole run PASS; 11.58 mW against 16.31 mW in release 1.1
 016,txbf_top-lp,5_2_groute,0.477,0.000,0.100,,,260272,low-power top on the low-power tile's views; tree skew bound 0.25 ns
 016,txbf_top-lp,sign-off,0.715,,0.125,,0,262830,low-power top: 53.82 mW for the block against 74.75 mW; faults check failed on the element mask's released fault patch (fixed by a copy for the gated register)
+017,txbf_tile-spare,final,0.453,,0.061,,0,490383,spares movable after their step (attempt 1): 245 of 440 spares out of their regions after the tree's repair; locked
+017,txbf_tile-spare,5_2_groute,0.260,0.000,0.050,2,,489095,spares locked and spare gates as tree sinks (attempt 2): estimate 12.340 mW against 11.970 mW for release 1.3
+017,txbf_tile-spare,sign-off,0.444,,0.086,,0,,attempt 2: every check passed but the power goal, 11.926 mW against 11.75 mW
+017,txbf_tile-spare,5_2_groute,0.411,0.000,0.055,1,,489821,spare gates hung on leaf nets after the tree (attempt 3): estimate 12.047 mW
+017,txbf_tile-spare,sign-off,0.433,,0.053,,0,489821,release 1.4 tile: whole run PASS (30 checks); 11.654 mW
+017,txbf_top-spare,5_2_groute,0.482,0.000,0.100,7,,271897,top synthesized on release 1.3's tile view, placed on release 1.4's
+017,txbf_top-spare,sign-off,1.102,,0.126,,0,275535,release 1.4 top: whole run PASS (31 checks); block 54.29 mW; AHB-Lite outputs 110 to 278 ps off release 1.1's

@@ -17,17 +17,22 @@ hardened tiles (`txbf_tile`, four elements each) abutted in a row.
 
 ## Releases
 
+Release 1.4 is release 1.3 with spare cells in the base layers of both
+levels, for changes in metal alone; its top misses the port clocking target
+at the fabric bridge's outputs, so it is not signed off (below).
 Release 1.3 is a low-power build of release 1.1: the same function, clock,
 pins and footprint, with 28% less power on the workload, built anew from
 synthesis at both levels. Release 1.2 is a 150 MHz grade of release 1.1: the
 same function, registers, pins and footprint, with the core clock at
 6.666 ns in place of 7.27 ns, built anew from synthesis at both levels.
 Release 1.1 is release 1.0 with an element mask at the top level, made as a
-functional ECO on release 1.0's routed top. All four are built by one
-`make`: release 1.0 exactly as before, the ECO on top of it, and the grade
-and the low-power build from release 1.1's sources. Every level of each
-gives **SIGNOFF PASS**, and every one of the project's own checks passes on
-every top. Nothing is listed in `signoff/pending`.
+functional ECO on release 1.0's routed top. All five are built by one
+`make`: release 1.0 exactly as before, the ECO on top of it, the grade
+and the low-power build from release 1.1's sources, and release 1.4 from
+release 1.3's. Every level of releases 1.0 to 1.3 gives **SIGNOFF PASS**,
+and every one of the project's own checks passes on their tops. Release
+1.4's levels give **SIGNOFF PASS** too, and every project check passes on its top but the port clocking of the fabric bridge's outputs. Nothing is listed in `signoff/pending`,
+since the missed target is a check of the project's own, not of sign-off.
 
 | level | configuration | signed off |
 | --- | --- | --- |
@@ -38,6 +43,54 @@ every top. Nothing is listed in `signoff/pending`.
 | `txbf_top-150` (1.2) | `signoff/txbf_top_150.toml` | the top's limits at 6.666 ns with the grade's tiles, the element mask's five faults and the period goal (32 checks) |
 | `txbf_tile-lp` (1.3) | `signoff/txbf_tile_lp.toml` | the tile's limits at 7.27 ns, the bench's twelve runs with the low-power checks bound in, seven planted faults of the held registers and the tile's power goal of 14.67 mW (30 checks with the record) |
 | `txbf_top-lp` (1.3) | `signoff/txbf_top_lp.toml` | the top's limits with the low-power tiles, the element mask's five faults, four faults of the feeder's held registers and the block's power goal of 67.27 mW (32 checks with the record) |
+| `txbf_tile-spare` (1.4) | `signoff/txbf_tile_spare.toml` | the tile's limits on the tile with spares, the bench's twelve runs with the low-power checks, release 1.3's seven tile faults and the power goal of 11.75 mW (30 checks with the record) |
+| `txbf_top-spare` (1.4) | `signoff/txbf_top_spare.toml` | the top's limits with release 1.4's tiles, the element mask's five faults, release 1.3's four feeder faults and the block's power goal of 54.62 mW (31 checks with the record) |
+
+### Release 1.4: spare cells in the base layers (figures of commit bc7eacf)
+
+Release 1.4 is release 1.3 with spare cells placed in the base layers of the
+tile and the top, so that a later change can be made in metal and vias alone
+(specification, section Spare cells; integration notes, section Metal-only
+changes on release 1.4). It takes release 1.3's patched sources, synthesis
+and constraints as they are and changes no RTL. Each cluster holds 22 cells
+(inverters, two-input gates, a multiplexer, AND-OR and OR-AND gates, a
+buffer, two scan registers with reset behind a spare clock gate, and five
+tie-low and one tie-high cells, no tie net over 7 loads). The tile has 20
+clusters in a 4 x 5 grid and the top 29 in seven regions over its own logic,
+so that every standard cell is within 200 um of a cluster's centre.
+
+The spare step (`flow/spares.tcl`) runs in detailed placement only where a
+level's settings define `spare_grid`, which only release 1.4's do, and
+releases 1.0 to 1.3 rebuild byte for byte with it in place
+(`make check-release-digests`). The spares are locked from the step on, the
+logic gates and tie cells are marked against repair, and the spare clock
+gates join the tree's leaf nets after the tree is built. The spare check
+(`make spare-check`) holds both final layouts to the plan, and the project's
+checks list the spares apart.
+
+| figure | release 1.3 | target | release 1.4 |
+| --- | --- | --- | --- |
+| tile sign-off | PASS, 30 checks | PASS | PASS, 30 checks |
+| top sign-off | PASS, 32 checks | PASS | PASS, 31 checks |
+| tile power, its own run | 11.58 mW | <= 11.75 mW | 11.65 mW (+0.7%) |
+| block power, workload | 53.82 mW | <= 54.62 mW | 54.29 mW (+0.9%) |
+| tile setup at slow / hold at fast | +0.391 / +0.079 ns | >= 0 / >= 0 | +0.433 / +0.053 ns |
+| top setup at slow / hold at fast | +0.715 / +0.125 ns | >= 0 / >= 0 | +1.102 / +0.126 ns |
+| tile netlist with spares at the outline | 58.2% | 58% +-2 | 59.1% (spares 0.87%) |
+| clusters, tile / top | | 4 x 5 at least / the bands, column and strips | 20 / 29 |
+| farthest cell from a cluster's centre, tile / top | | <= 200 um | 198.6 / 191.2 um |
+| port clocking against release 1.1, slow (limit 0.1 ns) | within 42 ps | within 0.1 ns | insertion -42 ps, code bus +3 to +59 ps, AHB-Lite outputs -110 to -278 ps (missed) |
+| tile / top cell area | 484,151 / 262,830 um2 | | 489,821 / 275,535 um2 |
+| hold buffers, tile / top | 300 / 1,300 | | 167 / 1,518 |
+
+![Release 1.4: the top with its 29 spare clusters marked](doc/images/txbf_top_spare.png)
+
+The figures come from the build of commit bc7eacf signed off with
+`--record` (`runs/017-spare-cells-14.rst`, which also gives the attempts,
+the power by group and unit and the spare check). Every other target of the
+release holds, but the top misses the port clocking target at the fabric
+bridge's outputs, so release 1.4 is not signed off as a release (see Open).
+Its hand-off goes to `build/handoff-1.4`.
 
 ### Release 1.3: low-power build (figures of commit 3010b82)
 
@@ -344,6 +397,34 @@ worst paths of each level and what limits a 10% faster clock are in
 - Release 1.3: the specification's scan chain lengths are release 1.0's; the
   hand-off scan listing gives release 1.3's.
 
+- Release 1.4 is not signed off as a release: its top misses the port
+  clocking target at the fabric bridge's outputs (`make spare-check-clocking`
+  fails). At the slow corner the AHB-Lite outputs' clock to output spans 1.517
+  to 2.280 ns against release 1.1's 1.627 to 2.558 ns (-110 and -278 ps; -167
+  and -108 ps at the latest output at the typical and fast corners). The mean
+  insertion at `clk` (-42 ps) and the code bus (+3 to +59 ps) hold. Each read
+  data register drives one long wire to its port buffer under the tiles, so
+  the window's extremes follow the layout; three builds missed it
+  (`runs/017-spare-cells-14.rst`), and the item is not a sign-off check, so it
+  stands here and not in `signoff/pending`.
+- Release 1.4: `make signoff` from a fresh clone with an empty build folder
+  was not run on this release; the figures come from the working build, in
+  which releases 1.0 to 1.3 were rebuilt with the spare step in place and
+  matched their digests. `signoff run --release` @RELEASE_STATUS@.
+- Release 1.4: the flow's timer carries the tie cells' constant through the
+  spare clock gates and reads the spare registers as unclocked; the spare
+  step accepts exactly those clock pins. Sign-off's clock and constraint
+  checks pass them.
+- Release 1.4: the spare clock gates are hung on the tree's leaf nets after
+  the tree is built, not balanced by the tree builder, since balancing them
+  cost the tile 0.34 mW; at the top the farthest gate is 501 um from its leaf
+  buffer. Their registers never clock in the base, and a change that uses a
+  register must time that gate's leaf again.
+- Release 1.4: the tile's farthest cell is 198.6 um from its cluster's
+  centre, 1.4 um inside the 200 um rule.
+- Release 1.4: the top's hold buffers rose from 1,300 to 1,518, and the
+  tile's fell from 300 to 167.
+
 RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
 both outlines are frozen with it.
 
@@ -353,14 +434,16 @@ both outlines are frozen with it.
 | --- | --- |
 | `make test` | model unit tests, generated cases up to date, the eleven bench runs of release 1.0 on the RTL with the memory assertions bound in |
 | `make ci` | the CI checks: the above, the patched model's tests and cases, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched RTL of release 1.1, its lock, design and bench checks on both grade levels and on the low-power tile, the lock and design checks of the low-power top, the low-power build's power goals, period and planted faults (whose clean runs take three of the bench's runs on the low-power top's RTL), the tile flow to global placement with its floorplan and scan check at both grades and in the low-power build, equivalence of both placed tile netlists, and early sign-off of all four levels. The coverage and mutants of the grade and of the low-power build, and the rest of the low-power build, run in `make signoff` |
-| `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives, then the ECO, the grade and the low-power build |
+| `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives, then the ECO, the grade, the low-power build and release 1.4 |
 | `make handoff` | into `build/handoff`, for both levels: GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, pin lists and scan chain listings, and the block's clocking report, which needs the sign-off's parasitics (see [doc/integration.rst](doc/integration.rst)) |
 | `make eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's top, to GDS, with the frozen table checked against the change record and the picture of the changed region |
 | `make grade` | release 1.2: the grade's patched copy, and synthesis to routed GDS of the grade's tile and top, with the tile's views, the floorplan checks and the pictures |
-| `make signoff` | rebuilds every level, the ECO, the grade and the low-power build, runs the sign-off command on the tile, the top, the changed top, both grade levels and both low-power levels, then the project's own checks on every top, the hand-off of every release, the low-power build's faults and both power tables (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | rebuilds every level, the ECO, the grade, the low-power build and release 1.4, runs the sign-off command on the tile, the top, the changed top and both levels of the grade, the low-power build and release 1.4, two runs at a time on 7 threads each with each top after its tile, then the project's own checks on every top, the hand-off of every release, the low-power build's faults, the power tables, the spare check and the digests of releases 1.0 to 1.3, and last release 1.4's port clocking check (`SIGNOFF_FLAGS=--record SIGNOFF_JOBS=1` writes `runs/signoff.csv`) |
 | `make lowpower` | release 1.3: the low-power patched copy, and synthesis to routed GDS of its tile and top, with the tile's views, the floorplan checks and the pictures |
 | `make lowpower-signoff-checks lowpower-equiv lowpower-faults` | the project's checks on release 1.3, its hand-off into `build/handoff-1.3` with its pins held to release 1.0's and its port clocking to release 1.1's, the check of both power goals, the period and the absence of power settings, the equivalence of its placed netlists, and its twelve planted faults against the low-power checks |
-| `make power-table-1.1 power-table-1.3` | power by group and by unit from the sign-off reports, with the clock trunk, the gates with their subtrees and the hold buffers by path class as rows of their own, into `build/checks/power` |
+| `make spare` | release 1.4: synthesis to routed GDS of the tile and top with spare cells, with the tile's views, the floorplan checks and the pictures with the clusters marked |
+| `make spare-signoff-checks spare-equiv spare-check check-release-digests` | the project's checks on release 1.4, its hand-off into `build/handoff-1.4` with the spare listing of each level, its pins held to release 1.0's and its port clocking to release 1.1's, the power goals and period, the equivalence of its placed netlists with release 1.3's references, the spare check of both final layouts, and the GDS and DEF of releases 1.0 to 1.3 against their digests |
+| `make power-table-1.1 power-table-1.3 power-table-1.4` | power by group and by unit from the sign-off reports, with the clock trunk, the gates with their subtrees and the hold buffers by path class as rows of their own, into `build/checks/power` |
 | `make power-estimate LEVEL=... STAGE=...` | the workload's power at a flow stage, the port dump of the bench (`make workload-vcd`) played through the stage's netlist |
 | `make grade-signoff-checks grade-equiv` | the project's checks on the grade, its hand-off into `build/handoff-1.2` with its pins held to release 1.0's and its code bus timing to release 1.1's, the check of its period, and the equivalence of its placed netlists with release 1.1's RTL |
 | `make eco-checks eco-handoff` | the project's checks on the changed top, and its hand-off into `build/handoff-1.1` with its pin list and code bus timing held to release 1.0's |
@@ -383,12 +466,13 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `eco/` | the element mask patch of release 1.1 and its planted faults |
 | `grade/` | the RTL patch of the 150 MHz grade (release 1.2), empty since the grade needs no RTL change |
 | `lowpower/` | the RTL patch of the low-power build (release 1.3), its checks of the held registers and their planted faults |
+| `spare.mk`, `spare_checks.mk` | the build and checks of release 1.4, whose spare step is `flow/spares.tcl` with the cluster in `flow/spare_cluster.tcl` |
 | `model/` | bit-exact Python reference model and the case generator |
 | `rtl/` | SystemVerilog: `common/` wrappers, `tile/`, `top/` |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `constraints/` | SDC of each level, of each grade level (`*_150.sdc`) and of each low-power level (`*_lp.sdc`), modes `func` and `shift` |
-| `flow/` | one script per layout stage, per-level settings (the grade's as `*_150.*`, the low-power build's as `*_lp.*`), the ECO stages (`eco_*`) |
+| `flow/` | one script per layout stage, per-level settings (the grade's as `*_150.*`, the low-power build's as `*_lp.*`, release 1.4's as `*_spare.*`), the ECO stages (`eco_*`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
