@@ -110,7 +110,9 @@ Sign-off and checks
 -------------------
 
 Both levels give SIGNOFF PASS, the tile with 30 checks and the top with 31
-(``--record``, which wrote their rows of ``runs/signoff.csv``)::
+(``--record``, which wrote their rows of ``runs/signoff.csv``), and again
+with the release bars (``--release``: tile 30 checks in 15 min 53 s, top 32
+in 19 min 7 s at 14 threads)::
 
     SIGNOFF PASS txbf_tile-spare: 30 passed; not applicable: frozen, macros, rebuilt, levels
     PASS  power        4 of 4 items passed, 376 s

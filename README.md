@@ -44,7 +44,7 @@ since the missed target is a check of the project's own, not of sign-off.
 | `txbf_tile-lp` (1.3) | `signoff/txbf_tile_lp.toml` | the tile's limits at 7.27 ns, the bench's twelve runs with the low-power checks bound in, seven planted faults of the held registers and the tile's power goal of 14.67 mW (30 checks with the record) |
 | `txbf_top-lp` (1.3) | `signoff/txbf_top_lp.toml` | the top's limits with the low-power tiles, the element mask's five faults, four faults of the feeder's held registers and the block's power goal of 67.27 mW (32 checks with the record) |
 | `txbf_tile-spare` (1.4) | `signoff/txbf_tile_spare.toml` | the tile's limits on the tile with spares, the bench's twelve runs with the low-power checks, release 1.3's seven tile faults and the power goal of 11.75 mW (30 checks with the record) |
-| `txbf_top-spare` (1.4) | `signoff/txbf_top_spare.toml` | the top's limits with release 1.4's tiles, the element mask's five faults, release 1.3's four feeder faults and the block's power goal of 54.62 mW (31 checks with the record) |
+| `txbf_top-spare` (1.4) | `signoff/txbf_top_spare.toml` | the top's limits with release 1.4's tiles, the element mask's five faults, release 1.3's four feeder faults and the block's power goal of 54.62 mW (32 checks with the record) |
 
 ### Release 1.4: spare cells in the base layers (figures of commit bc7eacf)
 
@@ -70,8 +70,8 @@ checks list the spares apart.
 
 | figure | release 1.3 | target | release 1.4 |
 | --- | --- | --- | --- |
-| tile sign-off | PASS, 30 checks | PASS | PASS, 30 checks |
-| top sign-off | PASS, 32 checks | PASS | PASS, 31 checks |
+| tile sign-off, with the release bars | PASS, 30 checks | PASS | PASS, 30 checks |
+| top sign-off, with the release bars | PASS, 32 checks | PASS | PASS, 32 checks |
 | tile power, its own run | 11.58 mW | <= 11.75 mW | 11.65 mW (+0.7%) |
 | block power, workload | 53.82 mW | <= 54.62 mW | 54.29 mW (+0.9%) |
 | tile setup at slow / hold at fast | +0.391 / +0.079 ns | >= 0 / >= 0 | +0.433 / +0.053 ns |
@@ -410,7 +410,8 @@ worst paths of each level and what limits a 10% faster clock are in
 - Release 1.4: `make signoff` from a fresh clone with an empty build folder
   was not run on this release; the figures come from the working build, in
   which releases 1.0 to 1.3 were rebuilt with the spare step in place and
-  matched their digests. `signoff run --release` @RELEASE_STATUS@.
+  matched their digests. `signoff run --release` passed on both levels of release 1.4 on that build
+  (tile 30 checks, top 32).
 - Release 1.4: the flow's timer carries the tie cells' constant through the
   spare clock gates and reads the spare registers as unclocked; the spare
   step accepts exactly those clock pins. Sign-off's clock and constraint
