@@ -1708,8 +1708,9 @@ is 188 um from a cluster's centre. The bands hold the memory wrappers and
 place of a change (Design review, case Q2). The top's spares are 638 cells
 and 9,419 um2, 4.0% of release 1.3's placed cell area of 233,528 um2.
 
-Tile utilization with the spares is 58.2% x 1.014, within the floorplan
-check's 2 points of 58%, and the outline does not move.
+The tile's netlist with the spares fills 59.1% of the core, 0.87 points of it
+spares, within the floorplan check's 2 points of 58%, and the outline does not
+move.
 
 Power of the spares
 ~~~~~~~~~~~~~~~~~~~
