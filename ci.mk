@@ -20,18 +20,17 @@ test: ci-model ci-sim
 ci-sim:
 	$(BENCH_RUN)
 
-# Testbench, coverage and mutants on the RTL, at both levels and on the patched RTL of the
-# element mask change, and the testbench on the RTL of the 150 MHz grade, at its period, and of
-# the low-power build. The low-power top's bench is the tile's with the feeder's checks bound
-# in; the planted faults' clean runs below take three of its runs, so CI reads only its lock and
-# design. Their coverage and mutants run in make signoff.
+# Testbench, coverage and mutants on the RTL at both levels, the testbench on the patched RTL
+# of the element mask change, and the lock and design of every other configuration. The bench
+# runs of the later releases, the element mask's coverage and mutants, and the planted faults
+# run in make signoff, which keeps CI near 20 minutes at 4 threads.
 ci-bench: eco-src grade-src lowpower-src
 	$(SIGNOFF) run signoff/txbf_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_bench
 	$(SIGNOFF) run signoff/txbf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_bench
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/element_mask_bench
-	$(SIGNOFF) run $(GRADE_TILE_CONFIG) --only lock,design,bench --out $(CI_OUT)/tile_150_bench
-	$(SIGNOFF) run $(GRADE_TOP_CONFIG) --only lock,design,bench --out $(CI_OUT)/top_150_bench
-	$(SIGNOFF) run $(LP_TILE_CONFIG) --only lock,design,bench --out $(CI_OUT)/tile_lp_bench
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(CI_OUT)/element_mask_bench
+	$(SIGNOFF) run $(GRADE_TILE_CONFIG) --only lock,design --out $(CI_OUT)/tile_150_design
+	$(SIGNOFF) run $(GRADE_TOP_CONFIG) --only lock,design --out $(CI_OUT)/top_150_design
+	$(SIGNOFF) run $(LP_TILE_CONFIG) --only lock,design --out $(CI_OUT)/tile_lp_design
 	$(SIGNOFF) run $(LP_TOP_CONFIG) --only lock,design --out $(CI_OUT)/top_lp_design
 	$(SIGNOFF) run $(SP_TILE_CONFIG) --only lock,design --out $(CI_OUT)/tile_spare_design
 	$(SIGNOFF) run $(SP_TOP_CONFIG) --only lock,design --out $(CI_OUT)/top_spare_design
@@ -39,9 +38,8 @@ ci-bench: eco-src grade-src lowpower-src
 # Power goals and period of the low-power build, and the check on its bad inputs
 ci-settings: lowpower-check-settings lowpower-check-settings-bad
 
-# Planted faults of the low-power build's held registers, and the fault step on a change that
-# plants nothing
-ci-faults: lowpower-faults lowpower-faults-bad
+# The fault step on a change that plants nothing; the planted faults run in make signoff
+ci-faults: lowpower-faults-bad
 
 # Tile flow through global placement, with the floorplan and scan targets, at both grades and
 # in the low-power build, and through the spare step of release 1.4 with its spare check
@@ -60,10 +58,10 @@ ci-equiv: global-tile global-tile-150
 	THREADS=$(THREADS) $(EQUIV_RUN) txbf_tile $(TILE)/4_1_global.v
 	THREADS=$(THREADS) $(EQUIV_RUN) txbf_tile_150 $(TILE150)/4_1_global.v designs/txbf_tile.json
 
-# Constraints of each level before routing: the placed tile, the synthesized top
-ci-early: global-tile synth-top global-tile-150 synth-top-150 place-tile-spare
+# Constraints of each level before routing: the placed tiles and the synthesized top. The grade's
+# top would need the grade's tile routed for its views, and make signoff signs it off whole.
+ci-early: global-tile synth-top global-tile-150 place-tile-spare
 	$(SIGNOFF) run signoff/txbf_tile.toml --early $(TILE)/4_1_global.def --out $(CI_OUT)/tile_early
 	$(SIGNOFF) run signoff/txbf_top.toml --early $(TOP)/synth/txbf_top.v --out $(CI_OUT)/top_early
 	$(SIGNOFF) run $(GRADE_TILE_CONFIG) --early $(TILE150)/4_1_global.def --out $(CI_OUT)/tile_150_early
-	$(SIGNOFF) run $(GRADE_TOP_CONFIG) --early $(TOP150)/synth/txbf_top.v --out $(CI_OUT)/top_150_early
 	$(SIGNOFF) run $(SP_TILE_CONFIG) --early $(TILESP)/4_2_place.def --out $(CI_OUT)/tile_spare_early

@@ -434,7 +434,7 @@ both outlines are frozen with it.
 | command | what it does |
 | --- | --- |
 | `make test` | model unit tests, generated cases up to date, the eleven bench runs of release 1.0 on the RTL with the memory assertions bound in |
-| `make ci` | the CI checks: the above, the patched model's tests and cases, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched RTL of release 1.1, its lock, design and bench checks on both grade levels and on the low-power tile, the lock and design checks of the low-power top, the low-power build's power goals, period and planted faults (whose clean runs take three of the bench's runs on the low-power top's RTL), the tile flow to global placement with its floorplan and scan check at both grades and in the low-power build, equivalence of both placed tile netlists, and early sign-off of all four levels. The coverage and mutants of the grade and of the low-power build, and the rest of the low-power build, run in `make signoff` |
+| `make ci` | the CI checks: the above, the patched model's tests and cases, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched RTL of release 1.1, its lock and design checks on both levels of the grade, the low-power build and release 1.4, the low-power build's power goals and period, the fault step's bad input, the tile flow to global placement with its floorplan and scan check at both grades and in the low-power build, the release 1.4 tile through the spare step with its floorplan check and spare check and their bad inputs, equivalence of both placed tile netlists, and early sign-off of release 1.0's tile and top and of the placed tiles of releases 1.2 and 1.4. The bench runs of releases 1.1 to 1.4 beyond these, the element mask's coverage and mutants, the planted faults and everything after placement run in `make signoff` |
 | `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives, then the ECO, the grade, the low-power build and release 1.4 |
 | `make handoff` | into `build/handoff`, for both levels: GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, pin lists and scan chain listings, and the block's clocking report, which needs the sign-off's parasitics (see [doc/integration.rst](doc/integration.rst)) |
 | `make eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's top, to GDS, with the frozen table checked against the change record and the picture of the changed region |
