@@ -197,3 +197,26 @@ output in the three builds above, while release 1.3's happened to stay within
 A fix would give the bridge's outputs a registered path of fixed length to
 the pins, which is an RTL and floorplan change that release 1.4 does not
 allow.
+
+Also from the review of release 1.3
+-----------------------------------
+
+Mutant 20 of the low-power top (bit 1 of tile 0's position held at 0) was
+taken to the equivalence checker: the sign-off's flattened mutated top with
+only mutant 20 on, against the same top with none on, with both clocks, scan
+held off and the scan outputs taken off. The run ended undecided after
+2,396 s of search (``INCONCLUSIVE: budget-exhausted, no-proof``): it found
+no relation between the two designs' registers and left 16,532 registers
+unknown. Mutant 20 therefore stays unproven.
+
+CI (``.ci/run``) was timed alone on a quiet machine, in a clean clone with an
+empty home folder at 4 threads: 36 min 13 s on commit 8c90c8f, with release
+1.4's steps added. Most of it is the benches with coverage and mutants
+(tile 3.1 min, top 5.3 min, element mask 5.6 min), the other releases' bench
+runs (about 2 min each) and the routing of the 1.0 and 1.2 tiles, whose
+views the tops' early sign-off needs. The later releases' bench runs, the
+element mask's coverage and mutants, the planted faults and the grade top's
+early sign-off moved to ``make signoff``, which runs each of them already.
+CI then passed on commit 6293128 in 22 min 21 s at 4 threads, in a clean
+clone with an empty home folder, with one equivalence run of about four
+cores beside it on the 15-core machine.

@@ -425,6 +425,19 @@ worst paths of each level and what limits a 10% faster clock are in
   centre, 1.4 um inside the 200 um rule.
 - Release 1.4: the top's hold buffers rose from 1,300 to 1,518, and the
   tile's fell from 300 to 167.
+- Release 1.4: mutant 20 of the low-power top is not proven harmless. The
+  equivalence checker, run on the sign-off's flattened mutated top with only
+  mutant 20 switched on against the same top with none, ended undecided
+  after 40 minutes: its search found no relation between the designs'
+  registers, and 16,532 registers were left unknown. The reasoning stands
+  (bit 1 of tile 0's position is 0 already), but it is not a proof.
+- Release 1.4: CI alone on a quiet machine took 36 min 13 s at 4 threads with
+  release 1.4's steps added (commit 8c90c8f). The later releases' bench runs,
+  the element mask's coverage and mutants, the planted faults and the grade
+  top's early sign-off then moved to `make signoff`, which runs each of them;
+  CI then passed in 22 min 21 s at 4 threads (commit 6293128), with one
+  equivalence run of about four cores beside it, so under 25 minutes alone is
+  likely but was not timed on an otherwise idle machine.
 
 RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
 both outlines are frozen with it.
