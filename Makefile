@@ -144,12 +144,15 @@ $(BUILD)/$(1)/5_3_route.inputs: $(BUILD)/$(1)/5_2_groute.odb FORCE
 $(BUILD)/$(1)/5_3_route.odb: $(BUILD)/$(1)/5_3_route.inputs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/route_detail.tcl 2>&1 | tee $$(@D)/logs/5_3_route.log
 
-# The change stage repairs the routed design only where it misses, else keeps it as it is
-$(BUILD)/$(1)/5_4_eco.inputs: $(BUILD)/$(1)/5_3_route.odb FORCE
+# The change stage repairs the routed design only where it misses, else keeps it as it is. It
+# starts from detailed routing, or from a stage of the level's own behind it (ROUTED).
+$(1)_ROUTED ?= 5_3_route
+$(BUILD)/$(1)/5_4_eco.inputs: $(BUILD)/$(1)/$$($(1)_ROUTED).odb FORCE
 	@$$(call stamp,$$@,$$< flow/eco.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) $$($(1)_SDC) $$(FLOW_COMMON) $$($(1)_VIEWS),)
 
 $(BUILD)/$(1)/5_4_eco.odb: $(BUILD)/$(1)/5_4_eco.inputs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $$(@D)/logs/5_4_eco.log
+	FLOW_LEVEL=$(1) FLOW_BUILD=$$(@D) FLOW_TILE_VIEWS=$$($(1)_TILE)/views FLOW_THREADS=$$(THREADS) FLOW_ROUTED=$$($(1)_ROUTED) \
+	  $$(PNR_RUN) flow/eco.tcl 2>&1 | tee $$(@D)/logs/5_4_eco.log
 
 $(BUILD)/$(1)/final/inputs: $(BUILD)/$(1)/5_4_eco.odb FORCE
 	@$$(call stamp,$$@,$$< flow/final.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) $$($(1)_SDC) $$(FLOW_COMMON) $$($(1)_VIEWS),)

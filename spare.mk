@@ -61,9 +61,21 @@ txbf_top_spare_PICTURE_WIDTH := 1000
 txbf_top_spare_PICTURE_MARKS := $(TOPSP)/final/spare_marks.txt
 txbf_top_spare_SYNTH_SCRIPT := tools/synth_lp.tcl
 txbf_top_spare_TILE := $(TILESP)
+# The fabric bridge's outputs keep release 1.1's window of clock to output by a stage of their
+# own between detailed routing and the change stage
+txbf_top_spare_ROUTED := 5_3_window
 
 $(eval $(call level_rules,txbf_tile_spare,txbf_tile))
 $(eval $(call level_rules,txbf_top_spare,txbf_top))
+
+# The top's output window stage (flow/port_window.tcl) on the routed top
+$(TOPSP)/5_3_window.inputs: $(TOPSP)/5_3_route.odb FORCE
+	@$(call stamp,$@,$< flow/port_window.tcl flow/txbf_top_spare.cfg.tcl$(txbf_top_spare_EXTRA) $(txbf_top_spare_SDC) \
+	  $(FLOW_COMMON) $(txbf_top_spare_VIEWS),)
+
+$(TOPSP)/5_3_window.odb: $(TOPSP)/5_3_window.inputs
+	FLOW_LEVEL=txbf_top_spare FLOW_BUILD=$(@D) FLOW_TILE_VIEWS=$(TILESP)/views FLOW_THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/port_window.tcl 2>&1 | tee $(@D)/logs/5_3_window.log
 
 # Synthesis of release 1.4 reads the low-power build's patched copy
 $(TILESP)/synth/inputs $(TOPSP)/synth/inputs: $(LP_SRC)/applied

@@ -1,7 +1,9 @@
 # Timing repair on the routed design
 
 source flow/settings.tcl
-load_stage 5_3_route 1
+# The routed design: detailed routing's, or that of a stage of the level's own behind it
+set routed [expr {[info exists ::env(FLOW_ROUTED)] ? $::env(FLOW_ROUTED) : "5_3_route"}]
+load_stage $routed 1
 extract_wires $build/5_4_eco.before.spef
 report_stage 5_4_eco.before
 

@@ -15,3 +15,20 @@ set spare_grid {
   {626.72 11.34 897.12 1341.90 1 9}
   {897.12 11.34 3379.68 71.82 8 1}
 }
+
+# The fabric bridge's outputs keep release 1.1's window of clock to output within 0.1 ns at
+# every corner. Each read data register drives one long wire to its port buffer, so the
+# window's edges follow the layout; the change stage (flow/port_window.tcl) delays the ports
+# that fall short of release 1.1's bounds by delay cells beside their drivers. The bounds are
+# release 1.1's nominal figures of its hand-off clocking report at the corners that the layout
+# steps time (integration notes, Release 1.4); the typical corner lies between them and is
+# judged by the hand-off's clocking check.
+set port_window {
+  ports {ahb_hreadyout ahb_hresp ahb_hrdata*}
+  window {
+    slow {1.627 2.558}
+    fast {0.647 0.952}
+  }
+  aim 0.04
+  cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+}
