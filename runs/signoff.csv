@@ -130,7 +130,7 @@ txbf_top-lp,wire_length_um,1.08025e+06
 txbf_top-spare,bench_codes_per_cycle,16
 txbf_top-spare,bench_cycles,24406
 txbf_top-spare,bench_latency_cycles,17
-txbf_top-spare,cell_area_um2,275535
+txbf_top-spare,cell_area_um2,275564
 txbf_top-spare,core_area_um2,4.48345e+06
 txbf_top-spare,die_area_um2,4.58716e+06
 txbf_top-spare,excepted_endpoints,2279
@@ -143,4 +143,4 @@ txbf_top-spare,power_mw,54.2919
 txbf_top-spare,setup_slack_ns,1.10167
 txbf_top-spare,synth_cells,6662
 txbf_top-spare,timed_endpoints,14868
-txbf_top-spare,wire_length_um,1.1086e+06
+txbf_top-spare,wire_length_um,1.10861e+06
