@@ -14,7 +14,7 @@ SP_BAD := $(SP_CHECKS)/bad
   spare-check-clocking-bad
 
 # Run after release 1.4's sign-off, when the settings check reads both levels' reports
-# The port clocking check comes last, since the top of release 1.4 misses it (see the README)
+# The port clocking check comes last, since it reads the hand-off's clocking report
 spare-signoff-checks:
 	$(MAKE) spare-checks spare-handoff spare-check-pins spare-check-settings SP_SETTINGS_REPORTS='$(SP_REPORTS)'
 	$(MAKE) spare-check-clocking

@@ -468,3 +468,10 @@ Found while building release 1.4:
   which the spares' clock power in the run record includes.
 - The tile's farthest cell is 198.6 um from its cluster's grid point, 1.4 um
   inside the 200 um rule, as the 4 x 5 grid's 199.1 um allows.
+- The spare step moved the fabric bridge's output window: each read data
+  register drives one long wire to its port buffer, and three builds left
+  the AHB-Lite outputs up to 278 ps early against release 1.1. A stage
+  behind detailed routing now puts buffers ahead of the earliest and the
+  latest port, timed as the hand-off's clocking report times them, which
+  brings the window within 30 ps of release 1.1's at every corner
+  (``make spare-check-clocking``, in ``make signoff``).

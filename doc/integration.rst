@@ -170,12 +170,19 @@ released views, and a spare listing of each level (``txbf_tile_spares.csv``,
 ``txbf_top_spares.csv``) with every spare's instance, cell, place,
 orientation and the net on each input.
 
-The mean insertion at ``clk`` and the code bus stay within 0.1 ns of release
-1.1's at every corner. The AHB-Lite outputs do not: their latest output is up
-to 278 ps earlier than release 1.1's, and the earliest 110 ps earlier at the
-slow corner, so a chip that times the fabric bridge's read data against
-release 1.1's window must time release 1.4 again. Nominal delays from
-``txbf_top_clocking.rpt`` of commit bc7eacf:
+The mean insertion at ``clk``, the code bus and the AHB-Lite outputs stay
+within 0.1 ns of release 1.1's at every corner, so a chip balanced for
+release 1.1 takes release 1.4 unchanged. The AHB-Lite outputs keep release
+1.1's window by buffers ahead of two ports: a stage between detailed routing
+and the change stage (``flow/port_window.tcl``) times the fabric bridge's
+outputs as the hand-off's clocking report does and puts one ``sg13g2_buf_1``
+beside the driver of ``ahb_hrdata[2]``, the earliest, and a chain of three
+beside that of ``ahb_hrdata[25]``, the latest. Without them the window lay
+110 ps (earliest) and 278 ps (latest) early at the slow corner, since each
+read data register drives one long wire to its port buffer and the window's
+edges follow the layout. The cells are named ``port_window_*`` in the
+netlist and DEF and are kept from repair. Nominal delays from
+``txbf_top_clocking.rpt`` of commit f66ca15:
 
 ======  =====================================  ================  ================  ==============
 corner  figure                                 release 1.1 (ns)  release 1.4 (ns)  change
@@ -183,18 +190,18 @@ corner  figure                                 release 1.1 (ns)  release 1.4 (ns
 slow    mean insertion at clk, every register  1.602             1.560             -42 ps
 slow    code bus, earliest                     2.462             2.465             +3 ps
 slow    code bus, latest                       2.810             2.869             +59 ps
-slow    AHB-Lite outputs, earliest             1.627             1.517             -110 ps, over
-slow    AHB-Lite outputs, latest               2.558             2.280             -278 ps, over
+slow    AHB-Lite outputs, earliest             1.627             1.599             -28 ps
+slow    AHB-Lite outputs, latest               2.558             2.565             +7 ps
 typ     mean insertion at clk, every register  1.030             1.010             -20 ps
 typ     code bus, earliest                     1.538             1.567             +29 ps
 typ     code bus, latest                       1.746             1.792             +46 ps
-typ     AHB-Lite outputs, earliest             0.986             0.914             -72 ps
-typ     AHB-Lite outputs, latest               1.532             1.365             -167 ps, over
+typ     AHB-Lite outputs, earliest             0.986             0.956             -30 ps
+typ     AHB-Lite outputs, latest               1.532             1.542             +10 ps
 fast    mean insertion at clk, every register  0.712             0.706             -6 ps
 fast    code bus, earliest                     1.020             1.063             +43 ps
 fast    code bus, latest                       1.160             1.197             +37 ps
-fast    AHB-Lite outputs, earliest             0.647             0.592             -55 ps
-fast    AHB-Lite outputs, latest               0.952             0.844             -108 ps, over
+fast    AHB-Lite outputs, earliest             0.647             0.618             -29 ps
+fast    AHB-Lite outputs, latest               0.952             0.962             +10 ps
 ======  =====================================  ================  ================  ==============
 
 The block draws 54.29 mW with the workload at the typical corner, 0.9% more

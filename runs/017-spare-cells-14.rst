@@ -177,7 +177,8 @@ check-release-digests``, on the GDS and DEF of all seven configurations).
 Port clocking
 -------------
 
-``make spare-check-clocking`` fails on the fabric bridge's outputs::
+On the build of commit bc7eacf, ``make spare-check-clocking`` failed on the
+fabric bridge's outputs::
 
     compare_clocking: slow clk mean insertion: 1.602 ns in the base, 1.560 ns changed, -42 ps, ok
     compare_clocking: slow code* earliest: 2.462 ns in the base, 2.465 ns changed, +3 ps, ok
@@ -193,10 +194,60 @@ wire of 400 to 1,300 um to its port buffer under the tiles, so its clock to
 output follows its place and that wire's buffering. The window of these 34
 outputs is set by their extremes, which moved by up to 0.68 ns output by
 output in the three builds above, while release 1.3's happened to stay within
-42 ps. Three different builds missed it, so the target stays open (README).
-A fix would give the bridge's outputs a registered path of fixed length to
-the pins, which is an RTL and floorplan change that release 1.4 does not
-allow.
+42 ps. A registered path of fixed length to the pins would need an RTL and
+floorplan change, which release 1.4 does not allow.
+
+The fourth build (commit 48feec7) holds the window in the layout instead. A
+stage between detailed routing and the change stage (``5_3_window``,
+``flow/port_window.tcl``, only where a level's settings give
+``port_window``) times the 34 outputs as the hand-off's clocking report does
+(functional mode, nominal delays, no port drivers, the clock edge at its
+pin), on the flow's extraction at the slow and fast corners, against release
+1.1's bounds. Each port whose earliest arrival lies more than 40 ps below
+release 1.1's earliest bound, and the latest port where the group's latest
+edge lies more than 40 ps below release 1.1's, gets the chain of up to four
+cells (``sg13g2_buf_1`` and the three delay cells) whose delays, measured on
+that port one by one and taken back, bring it nearest that bound at both
+corners without taking its latest arrival past the latest bound plus 40 ps.
+The chains go beside the port's driver and are marked against repair; the
+changed nets are routed again and the top extracted anew::
+
+    port_window: as routed, slow corner: earliest 1.517 ns (window 1.627, -110 ps), latest 2.280 ns (window 2.558, -278 ps)
+    port_window: as routed, fast corner: earliest 0.592 ns (window 0.647, -55 ps), latest 0.844 ns (window 0.952, -108 ps)
+    port_window: ahb_hrdata[2], min arrival to rise by slow 110 ps (at least 70, latest at most +988); fast 55 ps (at least 15, latest at most +368): sg13g2_buf_1
+    port_window: ahb_hrdata[25], max arrival to rise by slow 278 ps (at least 238, latest at most +318); fast 108 ps (at least 68, latest at most +148): sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_1
+    port_window: after routing, slow corner: earliest 1.599 ns (window 1.627, -28 ps), latest 2.565 ns (window 2.558, +7 ps)
+    port_window: after routing, fast corner: earliest 0.618 ns (window 0.647, -29 ps), latest 0.962 ns (window 0.952, +10 ps)
+
+The stage's report times the functional mode without port drivers and
+derates, so its slack figures are not those of the other stages. Every
+stage before it gives the figures of the third build (global route +0.482 /
++0.100 ns, 7 edges of overflow), and the change stage then repaired hold at
+the fast corner as before. Sign-off with ``--record`` passed (31 checks;
+cell area 275,564 um2, 29 more than the third build, and every other
+recorded figure unchanged: 54.292 mW, setup +1.102 ns, hold +0.126 ns). On
+sign-off's parasitics the hand-off's clocking report of that build gives,
+against release 1.1 (integration notes, section Release 1.4):
+
+======  ==============================  ==============  ==============  ==============
+corner  figure                          release 1.1     release 1.4     change
+======  ==============================  ==============  ==============  ==============
+slow    mean insertion at clk           1.602           1.560           -42 ps
+slow    code bus, earliest / latest     2.462 / 2.810   2.465 / 2.869   +3 / +59 ps
+slow    AHB-Lite, earliest / latest     1.627 / 2.558   1.599 / 2.565   -28 / +7 ps
+typ     mean insertion at clk           1.030           1.010           -20 ps
+typ     code bus, earliest / latest     1.538 / 1.746   1.567 / 1.792   +29 / +46 ps
+typ     AHB-Lite, earliest / latest     0.986 / 1.532   0.956 / 1.542   -30 / +10 ps
+fast    mean insertion at clk           0.712           0.706           -6 ps
+fast    code bus, earliest / latest     1.020 / 1.160   1.063 / 1.197   +43 / +37 ps
+fast    AHB-Lite, earliest / latest     0.647 / 0.952   0.618 / 0.962   -29 / +10 ps
+======  ==============================  ==============  ==============  ==============
+
+The typical corner, which the layout steps do not time, lands within 30 ps
+as well. The AHB-Lite outputs have 20 ns of fabric period and an output
+budget of 10 ns, so the 0.29 ns added on ``ahb_hrdata[25]`` costs no slack
+that binds. The fresh-clone build (section Times) runs
+``make spare-check-clocking`` as the last of ``make signoff``.
 
 Also from the review of release 1.3
 -----------------------------------

@@ -71,3 +71,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017,txbf_tile-spare,sign-off,0.433,,0.053,,0,489821,release 1.4 tile: whole run PASS (30 checks); 11.654 mW
 017,txbf_top-spare,5_2_groute,0.482,0.000,0.100,7,,271897,top synthesized on release 1.3's tile view, placed on release 1.4's
 017,txbf_top-spare,sign-off,1.102,,0.126,,0,275535,release 1.4 top: whole run PASS (31 checks); block 54.29 mW; AHB-Lite outputs 110 to 278 ps off release 1.1's
+017,txbf_top-spare,5_3_window,,,,,,271937,output window stage (attempt 4): AHB-Lite outputs -28 / +7 ps against release 1.1 at slow on the flow's extraction; slack figures in the functional mode without port drivers
+017,txbf_top-spare,sign-off,1.102,,0.126,,0,275564,release 1.4 top with the output window stage (commit f66ca15): PASS (31 checks with the record); AHB-Lite outputs -30 to +10 ps against release 1.1

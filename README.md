@@ -18,8 +18,8 @@ hardened tiles (`txbf_tile`, four elements each) abutted in a row.
 ## Releases
 
 Release 1.4 is release 1.3 with spare cells in the base layers of both
-levels, for changes in metal alone; its top misses the port clocking target
-at the fabric bridge's outputs, so it is not signed off (below).
+levels, for changes in metal alone, with the same function, clock, pins,
+footprint and port clocking.
 Release 1.3 is a low-power build of release 1.1: the same function, clock,
 pins and footprint, with 28% less power on the workload, built anew from
 synthesis at both levels. Release 1.2 is a 150 MHz grade of release 1.1: the
@@ -31,8 +31,9 @@ functional ECO on release 1.0's routed top. All five are built by one
 and the low-power build from release 1.1's sources, and release 1.4 from
 release 1.3's. Every level of releases 1.0 to 1.3 gives **SIGNOFF PASS**,
 and every one of the project's own checks passes on their tops. Release
-1.4's levels give **SIGNOFF PASS** too, and every project check passes on its top but the port clocking of the fabric bridge's outputs. Nothing is listed in `signoff/pending`,
-since the missed target is a check of the project's own, not of sign-off.
+1.4's levels give **SIGNOFF PASS** too, and every project check passes on
+its top, the port clocking against release 1.1 included. Nothing is listed
+in `signoff/pending`.
 
 | level | configuration | signed off |
 | --- | --- | --- |
@@ -46,7 +47,7 @@ since the missed target is a check of the project's own, not of sign-off.
 | `txbf_tile-spare` (1.4) | `signoff/txbf_tile_spare.toml` | the tile's limits on the tile with spares, the bench's twelve runs with the low-power checks, release 1.3's seven tile faults and the power goal of 11.75 mW (30 checks with the record) |
 | `txbf_top-spare` (1.4) | `signoff/txbf_top_spare.toml` | the top's limits with release 1.4's tiles, the element mask's five faults, release 1.3's four feeder faults and the block's power goal of 54.62 mW (32 checks with the record) |
 
-### Release 1.4: spare cells in the base layers (figures of commit bc7eacf)
+### Release 1.4: spare cells in the base layers (figures of commits bc7eacf and f66ca15)
 
 Release 1.4 is release 1.3 with spare cells placed in the base layers of the
 tile and the top, so that a later change can be made in metal and vias alone
@@ -79,18 +80,27 @@ checks list the spares apart.
 | tile netlist with spares at the outline | 58.2% | 58% +-2 | 59.1% (spares 0.87%) |
 | clusters, tile / top | | 4 x 5 at least / the bands, column and strips | 20 / 29 |
 | farthest cell from a cluster's centre, tile / top | | <= 200 um | 198.6 / 191.2 um |
-| port clocking against release 1.1, slow (limit 0.1 ns) | within 42 ps | within 0.1 ns | insertion -42 ps, code bus +3 to +59 ps, AHB-Lite outputs -110 to -278 ps (missed) |
-| tile / top cell area | 484,151 / 262,830 um2 | | 489,821 / 275,535 um2 |
+| port clocking against release 1.1, every corner (limit 0.1 ns) | within 42 ps | within 0.1 ns | insertion -42 to -6 ps, code bus +3 to +59 ps, AHB-Lite outputs -30 to +10 ps |
+| tile / top cell area | 484,151 / 262,830 um2 | | 489,821 / 275,564 um2 |
 | hold buffers, tile / top | 300 / 1,300 | | 167 / 1,518 |
 
 ![Release 1.4: the top with its 29 spare clusters marked](doc/images/txbf_top_spare.png)
 
-The figures come from the build of commit bc7eacf signed off with
-`--record` (`runs/017-spare-cells-14.rst`, which also gives the attempts,
-the power by group and unit and the spare check). Every other target of the
-release holds, but the top misses the port clocking target at the fabric
-bridge's outputs, so release 1.4 is not signed off as a release (see Open).
-Its hand-off goes to `build/handoff-1.4`.
+The spare step moved the fabric bridge's output window, since each of its
+read data registers drives one long wire to its port buffer. A stage between
+detailed routing and the change stage (`flow/port_window.tcl`, only where a
+level's settings give `port_window`) times those outputs as the hand-off's
+clocking report does and puts buffers beside the drivers of the earliest and
+the latest port (one on `ahb_hrdata[2]`, three on `ahb_hrdata[25]`), which
+brings the window from -110 / -278 ps to -28 / +7 ps of release 1.1's at the
+slow corner (`make spare-check-clocking`).
+
+The tile's figures come from the build of commit bc7eacf and the top's from
+that of commit f66ca15, which adds the output window stage and leaves the
+tile as it was, each signed off with `--record` (`runs/017-spare-cells-14.rst`,
+which also gives the attempts, the power by group and unit, the spare check
+and the port clocking). Every target of the release holds. Its hand-off goes
+to `build/handoff-1.4`.
 
 ### Release 1.3: low-power build (figures of commit 3010b82)
 
@@ -397,16 +407,11 @@ worst paths of each level and what limits a 10% faster clock are in
 - Release 1.3: the specification's scan chain lengths are release 1.0's; the
   hand-off scan listing gives release 1.3's.
 
-- Release 1.4 is not signed off as a release: its top misses the port
-  clocking target at the fabric bridge's outputs (`make spare-check-clocking`
-  fails). At the slow corner the AHB-Lite outputs' clock to output spans 1.517
-  to 2.280 ns against release 1.1's 1.627 to 2.558 ns (-110 and -278 ps; -167
-  and -108 ps at the latest output at the typical and fast corners). The mean
-  insertion at `clk` (-42 ps) and the code bus (+3 to +59 ps) hold. Each read
-  data register drives one long wire to its port buffer under the tiles, so
-  the window's extremes follow the layout; three builds missed it
-  (`runs/017-spare-cells-14.rst`), and the item is not a sign-off check, so it
-  stands here and not in `signoff/pending`.
+- Release 1.4: the fabric bridge's output window is held by four buffers
+  that a stage of the flow puts ahead of two ports, not by the layout of the
+  bridge's outputs: each read data register still drives one long wire to
+  its port buffer, so a later layout change near them must time the window
+  again (`make spare-check-clocking`).
 - Release 1.4: `make signoff` from a fresh clone with an empty build folder
   was not run on this release; the figures come from the working build, in
   which releases 1.0 to 1.3 were rebuilt with the spare step in place and
