@@ -1601,7 +1601,12 @@ Spare cells (release 1.4)
 Release 1.4 is release 1.3 with spare cells in the base layers of both
 levels, so that a later change of function or timing can be made in metal and
 vias alone. Its function, registers, pins, outlines, tile and SRAM places and
-port clocking are release 1.3's. Both levels are built from release 1.3's
+power grid are release 1.3's, and its port clocking stays within 0.1 ns of
+release 1.1's at every corner as release 1.3's does. The fabric bridge's
+outputs keep that window through buffers ahead of the ports that would
+leave it, which a stage between detailed routing and the change stage puts
+in (``flow/port_window.tcl``; four ahead of two ports in the build of commit
+f66ca15). Both levels are built from release 1.3's
 patched sources, synthesis and constraints into ``build/txbf_tile_spare`` and
 ``build/txbf_top_spare``, with settings files that take release 1.3's and add
 a spare grid (``flow/txbf_tile_spare.cfg.tcl``,

@@ -5,7 +5,9 @@ Release 1.4 places spare cells in the base layers of release 1.3's tile and
 top, into ``build/txbf_tile_spare`` and ``build/txbf_top_spare``, from
 release 1.3's patched sources, synthesis and constraints (specification,
 section Spare cells). The figures below are those of the build of commit
-bc7eacf, signed off with ``--record``.
+bc7eacf, signed off with ``--record``, but for the top's output window
+(section Port clocking), which commit f66ca15 added; the fresh-clone build
+of that commit (section Times) gave the same figures.
 
 Grids and cost
 --------------
@@ -246,8 +248,8 @@ fast    AHB-Lite, earliest / latest     0.647 / 0.952   0.618 / 0.962   -29 / +1
 The typical corner, which the layout steps do not time, lands within 30 ps
 as well. The AHB-Lite outputs have 20 ns of fabric period and an output
 budget of 10 ns, so the 0.29 ns added on ``ahb_hrdata[25]`` costs no slack
-that binds. The fresh-clone build (section Times) runs
-``make spare-check-clocking`` as the last of ``make signoff``.
+that binds. The fresh-clone build (section Times) ran ``make spare-check-clocking`` as
+the last step of ``make signoff``, and it passed on the same figures.
 
 Also from the review of release 1.3
 -----------------------------------
@@ -271,3 +273,39 @@ early sign-off moved to ``make signoff``, which runs each of them already.
 CI then passed on commit 6293128 in 22 min 21 s at 4 threads, in a clean
 clone with an empty home folder, with one equivalence run of about four
 cores beside it on the 15-core machine.
+
+Times
+-----
+
+A fresh clone of commit f66ca15, with ``build/`` pointed at an empty cache
+folder, built and signed off all nine configurations with the release bars
+in one call, at 8 threads for the flow and two sign-off runs at a time on 7
+threads each::
+
+   make THREADS=8 all signoff SIGNOFF_FLAGS=--release
+
+   SIGNOFF PASS txbf_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS txbf_tile-lp: 29 passed; not applicable: lock, frozen, macros, rebuilt, levels
+   SIGNOFF PASS txbf_tile-spare: 29 passed; not applicable: lock, frozen, macros, rebuilt, levels
+   SIGNOFF PASS txbf_tile-150: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS txbf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS txbf_top-element_mask: 33 passed; not applicable: rebuilt
+   SIGNOFF PASS txbf_top-lp: 32 passed; not applicable: frozen, rebuilt
+   SIGNOFF PASS txbf_top-spare: 32 passed; not applicable: frozen, rebuilt
+   SIGNOFF PASS txbf_top-150: 32 passed; not applicable: frozen, rebuilt
+   check_spares: PASS   (tile and top, every rule)
+   check-release-digests: PASS  releases 1.0 to 1.3 rebuilt byte for byte
+   compare_clocking: PASS  mean insertion and clock to output within 100 ps of the base at every corner
+
+The first five runs started before the locked files were placed beside the
+clone, so their lock check had nothing to read; ``signoff run --only lock``
+on each of those five configurations in the same clone then passed, and the
+other four runs include it. Every run's record check passed, so the fresh
+clone rebuilt the recorded figures of every configuration within 2%; those
+of release 1.4 equal the working build's (tile 11.654 mW, +0.433 / +0.053
+ns; top 54.292 mW, +1.102 / +0.126 ns, 275,564 um2). The project's checks
+passed on every top, the spare check on both spare layouts, the equivalence
+of the placed netlists and the low-power build's faults, and the call ended
+with exit code 0 after 133 min 31 s. The flow to every GDS took about 21
+minutes; the sign-off runs took 11 to 30 minutes each.
+

@@ -102,6 +102,16 @@ which also gives the attempts, the power by group and unit, the spare check
 and the port clocking). Every target of the release holds. Its hand-off goes
 to `build/handoff-1.4`.
 
+A fresh clone of commit f66ca15 with an empty build folder ran
+`make THREADS=8 all signoff SIGNOFF_FLAGS=--release` in 133 min 31 s: all
+nine configurations gave **SIGNOFF PASS** with their recorded figures, and
+the project's checks on every top, the spare check on both spare layouts,
+the equivalence checks, the planted faults, the digests of releases 1.0 to
+1.3 and release 1.4's port clocking check passed (`runs/017-spare-cells-14.rst`,
+section Times). The locked files were placed beside that clone only after
+the first five runs had started, so their lock check was made by
+`signoff run --only lock` in the same clone, which passed on each.
+
 ### Release 1.3: low-power build (figures of commit 3010b82)
 
 The low-power build keeps release 1.1's function, element mask included,
@@ -412,11 +422,6 @@ worst paths of each level and what limits a 10% faster clock are in
   bridge's outputs: each read data register still drives one long wire to
   its port buffer, so a later layout change near them must time the window
   again (`make spare-check-clocking`).
-- Release 1.4: `make signoff` from a fresh clone with an empty build folder
-  was not run on this release; the figures come from the working build, in
-  which releases 1.0 to 1.3 were rebuilt with the spare step in place and
-  matched their digests. `signoff run --release` passed on both levels of release 1.4 on that build
-  (tile 30 checks, top 32).
 - Release 1.4: the flow's timer carries the tie cells' constant through the
   spare clock gates and reads the spare registers as unclocked; the spare
   step accepts exactly those clock pins. Sign-off's clock and constraint
@@ -485,7 +490,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `eco/` | the element mask patch of release 1.1 and its planted faults |
 | `grade/` | the RTL patch of the 150 MHz grade (release 1.2), empty since the grade needs no RTL change |
 | `lowpower/` | the RTL patch of the low-power build (release 1.3), its checks of the held registers and their planted faults |
-| `spare.mk`, `spare_checks.mk` | the build and checks of release 1.4, whose spare step is `flow/spares.tcl` with the cluster in `flow/spare_cluster.tcl` |
+| `spare.mk`, `spare_checks.mk` | the build and checks of release 1.4, whose spare step is `flow/spares.tcl` with the cluster in `flow/spare_cluster.tcl`, and whose top's output window stage is `flow/port_window.tcl` |
 | `model/` | bit-exact Python reference model and the case generator |
 | `rtl/` | SystemVerilog: `common/` wrappers, `tile/`, `top/` |
 | `tb/` | self-checking top-level testbench |
