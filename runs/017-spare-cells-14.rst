@@ -272,7 +272,9 @@ element mask's coverage and mutants, the planted faults and the grade top's
 early sign-off moved to ``make signoff``, which runs each of them already.
 CI then passed on commit 6293128 in 22 min 21 s at 4 threads, in a clean
 clone with an empty home folder, with one equivalence run of about four
-cores beside it on the 15-core machine.
+cores beside it on the 15-core machine. Timed again alone, with nothing else running on the
+machine, CI passed in a clean clone of commit c32022a with an empty home
+folder in 20 min 18 s at 4 threads (1,218 s), under the 25 minutes.
 
 Times
 -----

@@ -441,13 +441,12 @@ worst paths of each level and what limits a 10% faster clock are in
   after 40 minutes: its search found no relation between the designs'
   registers, and 16,532 registers were left unknown. The reasoning stands
   (bit 1 of tile 0's position is 0 already), but it is not a proof.
-- Release 1.4: CI alone on a quiet machine took 36 min 13 s at 4 threads with
-  release 1.4's steps added (commit 8c90c8f). The later releases' bench runs,
-  the element mask's coverage and mutants, the planted faults and the grade
-  top's early sign-off then moved to `make signoff`, which runs each of them;
-  CI then passed in 22 min 21 s at 4 threads (commit 6293128), with one
-  equivalence run of about four cores beside it, so under 25 minutes alone is
-  likely but was not timed on an otherwise idle machine.
+- Release 1.4: CI took 36 min 13 s at 4 threads alone with release 1.4's
+  steps added (commit 8c90c8f). The later releases' bench runs, the element
+  mask's coverage and mutants, the planted faults and the grade top's early
+  sign-off then moved to `make signoff`, which runs each of them; CI then
+  passed alone on an otherwise idle machine in 20 min 18 s at 4 threads, in
+  a clean clone of commit c32022a with an empty home folder.
 
 RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
 both outlines are frozen with it.
