@@ -112,6 +112,13 @@ section Times). The locked files were placed beside that clone only after
 the first five runs had started, so their lock check was made by
 `signoff run --only lock` in the same clone, which passed on each.
 
+CI (`.ci/run`, `make ci`) passed alone on an otherwise idle machine in
+20 min 18 s at 4 threads, in a clean clone of commit c32022a with an empty
+home folder. It took 36 min 13 s before the later releases' bench runs, the
+element mask's coverage and mutants, the planted faults and the grade top's
+early sign-off moved to `make signoff`, which runs each of them; the table
+under Using it says which steps run where.
+
 ### Release 1.3: low-power build (figures of commit 3010b82)
 
 The low-power build keeps release 1.1's function, element mask included,
@@ -441,12 +448,6 @@ worst paths of each level and what limits a 10% faster clock are in
   after 40 minutes: its search found no relation between the designs'
   registers, and 16,532 registers were left unknown. The reasoning stands
   (bit 1 of tile 0's position is 0 already), but it is not a proof.
-- Release 1.4: CI took 36 min 13 s at 4 threads alone with release 1.4's
-  steps added (commit 8c90c8f). The later releases' bench runs, the element
-  mask's coverage and mutants, the planted faults and the grade top's early
-  sign-off then moved to `make signoff`, which runs each of them; CI then
-  passed alone on an otherwise idle machine in 20 min 18 s at 4 threads, in
-  a clean clone of commit c32022a with an empty home folder.
 
 RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
 both outlines are frozen with it.
