@@ -446,8 +446,12 @@ worst paths of each level and what limits a 10% faster clock are in
   equivalence checker, run on the sign-off's flattened mutated top with only
   mutant 20 switched on against the same top with none, ended undecided
   after 40 minutes: its search found no relation between the designs'
-  registers, and 16,532 registers were left unknown. The reasoning stands
-  (bit 1 of tile 0's position is 0 already), but it is not a proof.
+  registers, and 16,532 registers were left unknown. A second run compared
+  the two copies from the reset instead (both resets held for two ticks of
+  both clocks, scan and test mode held off, 25 minutes at 8 threads) and
+  also ended undecided with no relation found. The reasoning stands (bit 1
+  of tile 0's position is 0 already, loaded every cycle from a tied pin),
+  but it is not a proof.
 
 RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
 both outlines are frozen with it.
