@@ -342,5 +342,6 @@ include grade_checks.mk
 include lowpower_checks.mk
 include lowpower_faults.mk
 include spare_checks.mk
+include overrun.mk
 include power.mk
 include estimate.mk
