@@ -258,14 +258,14 @@ Mutant 20 of the low-power top (bit 1 of tile 0's position held at 0) was
 taken to the equivalence checker: the sign-off's flattened mutated top with
 only mutant 20 on, against the same top with none on, with both clocks, scan
 held off and the scan outputs taken off. The run ended undecided after
-2,396 s of search (``INCONCLUSIVE: budget-exhausted, no-proof``): it found
-no relation between the two designs' registers and left 16,532 registers
-unknown. A second run, on the build of commit f66ca15, compared the two
-copies from the reset (``mode: reset``, ``rst_n`` and ``ahb_hresetn`` low for
-two ticks of ``clk`` and ``ahb_hclk``, ``scan_en`` and ``test_mode`` held at
-0; the golden as Yosys's word cells by ``gatesyn ref``, the mutant as gates)
-and ended the same way after its 1,500 s budget (``INCONCLUSIVE:
-budget-exhausted, no-proof``, 16,532 registers unknown). Mutant 20
+2,396 s of search: it found no relation between the two designs' registers
+and left 16,532 registers unknown. A second run, on the build of commit
+f66ca15, compared the two copies from the reset (``rst_n`` and
+``ahb_hresetn`` low for two ticks of ``clk`` and ``ahb_hclk``, ``scan_en``
+and ``test_mode`` held at 0; the unmutated copy as the word-level reference
+that synthesis writes, the mutant as gates) and ended the same way after its
+1,500 s budget, with 16,532 registers unknown. The settings and the checker's
+verdicts of both runs are in the tools notes (section Equivalence). Mutant 20
 therefore stays unproven.
 
 CI (``.ci/run``) was timed alone on a quiet machine, in a clean clone with an
