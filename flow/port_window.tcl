@@ -1,19 +1,4 @@
-# Clock to output window of a group of output ports, held by delay cells ahead of the ports
-#
-# A stage between detailed routing and the change stage, for a level whose settings give
-# port_window, a dict of
-#   ports    the output ports of the group, as patterns
-#   window   for each corner that the layout steps time, {earliest latest}: the group's
-#            earliest and latest clock to output that the level must keep, as the hand-off's
-#            clocking report times them (nominal delays, functional mode, no port drivers)
-#   aim      how far from each bound of the window an edge is brought, in ns
-#   cells    the cells that may be put ahead of a port
-# Each port whose earliest arrival lies below the window's earliest bound less the aim gets a
-# chain that brings it to that bound. The port that is latest at the first corner gets one that
-# brings the group's latest edge to the window's latest bound, where that edge lies below it
-# less the aim. No chain takes a port's latest arrival past the latest bound plus the aim. A
-# chain goes between the port's driver and the port, beside the driver, and is kept from later
-# repair; the changed nets are then routed again, and the level extracted anew and timed.
+# Port clock-to-output window
 
 source flow/settings.tcl
 
@@ -172,7 +157,9 @@ proc port_window_chain {delays needs kind} {
   return $best
 }
 
-# Plan and put in the chains; returns the cells put in
+# Plan and put in the chains, and return the cells put in. The settings give the ports, the
+# window {earliest latest} at each corner as the hand-off's clocking report times it, the aim
+# in ns from each bound, and the cells that may be put ahead of a port.
 proc align_port_window {settings} {
   set ports [dict get $settings ports]
   set window [dict get $settings window]
@@ -182,8 +169,8 @@ proc align_port_window {settings} {
   set arrivals [port_window_arrivals $ports]
   port_window_report $arrivals $window "as routed"
 
-  # Each port whose earliest arrival lies below the window's earliest bound less the aim is
-  # brought to that bound
+  # Bring each port whose earliest arrival lies below the window's earliest bound less the aim
+  # to that bound, keeping its latest arrival within the latest bound plus the aim
   set plan {}
   dict for {name corners} $arrivals {
     set needs {}

@@ -1,12 +1,4 @@
-# Spare cells in the base layers (release 1.4 on)
-#
-# Sourced by the detailed placement stage, after scan stitching and before the clock tree, only
-# where a level's settings define spare_grid: a list of regions {x0 y0 x1 y1 columns rows} in
-# microns of the die. Each region is cut into columns x rows cells, and a cluster of spares
-# stands at the centre of each. Rows are numbered from the first region's bottom row on through
-# the regions in order, columns within a region from the west. Every cluster holds the cells of
-# flow/spare_cluster.tcl, named spare_rRR_cCC_KIND_N, with its tie nets spare_rRR_cCC_lo_N and
-# spare_rRR_cCC_hi_N and its gated clock spare_rRR_cCC_gclk.
+# Spare cells in the base layers
 
 source flow/spare_cluster.tcl
 
@@ -15,7 +7,10 @@ if {![info exists spare_clock]} {
   set spare_clock clk
 }
 
-# Centres of the clusters: a list of {name x y} in microns
+# Centres of the clusters, a list of {name x y} in microns. The grid is a list of regions
+# {x0 y0 x1 y1 columns rows} in microns of the die, each cut into columns x rows cells with a
+# cluster at the centre of each. Rows count from the first region's bottom row on through the
+# regions, columns from the west.
 proc spare_centres {grid} {
   set centres {}
   set first_row 0
@@ -73,7 +68,9 @@ proc spare_check_free {block box name} {
   }
 }
 
-# Make, wire, place and mark every cluster of the grid
+# Make, wire, place and mark every cluster of the grid. The cells of a cluster are named
+# spare_rRR_cCC_KIND_N, its tie nets spare_rRR_cCC_lo_N and spare_rRR_cCC_hi_N and its gated
+# clock spare_rRR_cCC_gclk.
 proc spare_place {grid} {
   set db [ord::get_db]
   set block [ord::get_db_block]
