@@ -105,6 +105,16 @@ $(TOPOV)/final/change.json $(TOPOV)/final/change.txt &: $(TOPOV)/change_plan.jso
 	  --def $(TOPOV)/final/txbf_top.def --base-def $(OV_BASE)/txbf_top.def --out $(TOPOV)/final/change.json \
 	  --text $(TOPOV)/final/change.txt 2>&1 | tee $(TOPOV)/logs/overrun_listing.log
 
-doc/images/txbf_top_overrun.png: $(TOPOV)/final/txbf_top.gds $(TOPOV)/final/change.json flow/overrun_picture.py
+# The whole top with the change framed, and the change alone: used spares and touched nets marked
+doc/images/txbf_top_overrun.png doc/images/txbf_top_overrun_change.png &: $(TOPOV)/final/txbf_top.gds $(TOPOV)/final/change.json flow/overrun_picture.py
 	klayout -zz -r flow/overrun_picture.py -rd gds_file=$< -rd change=$(TOPOV)/final/change.json \
-	  -rd def_file=$(TOPOV)/final/txbf_top.def -rd out_file=$@ -rd width=1000
+	  -rd def_file=$(TOPOV)/final/txbf_top.def -rd out_file=doc/images/txbf_top_overrun.png -rd width=1000
+
+# Model tests of the patched copy, and its cases equal to what its generator writes
+.PHONY: overrun-model
+overrun-model: $(OV_SRC)/applied
+	cd $(OV_SRC) && python3 -B -m pytest -q -p no:cacheprovider model/test_model.py
+	rm -rf $(OV)/cases_committed
+	cp -r $(OV_SRC)/tests/cases $(OV)/cases_committed
+	cd $(OV_SRC) && python3 -B model/gen_cases.py
+	diff -r $(OV)/cases_committed $(OV_SRC)/tests/cases

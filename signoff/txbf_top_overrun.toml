@@ -139,6 +139,60 @@ build = "patch -d build/overrun_15/src -p1 < lowpower/faults/schedule_entry_late
 fails = "bench"
 
 # Faults of the overrun flag, each caught by the testbench
+[[fault]]
+name = "overrun_clear_lost"
+build = "patch -d build/overrun_15/src -p1 < eco/faults/overrun_clear_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "overrun_drain_ignored"
+build = "patch -d build/overrun_15/src -p1 < eco/faults/overrun_drain_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "overrun_drain_short"
+build = "patch -d build/overrun_15/src -p1 < eco/faults/overrun_drain_short.patch"
+fails = "bench"
+
+[[fault]]
+name = "overrun_late"
+build = "patch -d build/overrun_15/src -p1 < eco/faults/overrun_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "overrun_memory_reads"
+build = "patch -d build/overrun_15/src -p1 < eco/faults/overrun_memory_reads.patch"
+fails = "bench"
+
+[[fault]]
+name = "overrun_needs_enable"
+build = "patch -d build/overrun_15/src -p1 < eco/faults/overrun_needs_enable.patch"
+fails = "bench"
+
+[[fault]]
+name = "overrun_no_core_reset"
+build = "patch -d build/overrun_15/src -p1 < eco/faults/overrun_no_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "overrun_read_not_held"
+build = "patch -d build/overrun_15/src -p1 < eco/faults/overrun_read_not_held.patch"
+fails = "bench"
+
+[[fault]]
+name = "overrun_set_over_clear"
+build = "patch -d build/overrun_15/src -p1 < eco/faults/overrun_set_over_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "overrun_set_while_armed"
+build = "patch -d build/overrun_15/src -p1 < eco/faults/overrun_set_while_armed.patch"
+fails = "bench"
+
+[[fault]]
+name = "overrun_wrong_bit"
+build = "patch -d build/overrun_15/src -p1 < eco/faults/overrun_wrong_bit.patch"
+fails = "bench"
 
 # Power of the block on the workload run at the typical corner, each tile counted at its own
 # run's power, at most 1.5% over release 1.3's 53.82 mW, as for release 1.4
