@@ -343,5 +343,6 @@ include lowpower_checks.mk
 include lowpower_faults.mk
 include spare_checks.mk
 include overrun.mk
+include overrun_checks.mk
 include power.mk
 include estimate.mk

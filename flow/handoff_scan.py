@@ -6,6 +6,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from change_listing import ListingError, read_listing  # noqa: E402
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[(){},;.=\[\]:#]|\S")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 # Spare registers of the base layers, tied off and on no chain
@@ -205,7 +208,9 @@ class Netlist:
         return None
 
 
-def walk_chains(netlist, scan_ins, scan_outs, block_chains):
+def walk_chains(netlist, scan_ins, scan_outs, block_chains, change=None):
+    # The registers of a change are spares that their listed chain takes as function registers
+    change = change or {}
     module = netlist.module
     outputs = {}
     for name in scan_outs:
@@ -230,8 +235,10 @@ def walk_chains(netlist, scan_ins, scan_outs, block_chains):
                 scan_out = target
                 break
             if kind == "flop":
-                if SPARE.match(target):
+                if SPARE.match(target) and target not in change:
                     fail(f"spare register {target} is on the chain from {scan_in}")
+                if change.get(target, scan_in) != scan_in:
+                    fail(f"{target} of the change is on the chain from {scan_in}, not on {change[target]}")
                 if target in used:
                     fail(f"{target} is on two chains")
                 used.add(target)
@@ -256,8 +263,11 @@ def walk_chains(netlist, scan_ins, scan_outs, block_chains):
             f"{', inverting' if inverted else ''}")
         chains.append(chain)
 
+    absent = sorted(name for name in change if name not in used)
+    if absent:
+        fail(f"registers of the change on no chain of {module.name}: {', '.join(absent)}")
     scan_flops = [name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)]
-    spares = sorted(name for name in scan_flops if SPARE.match(name))
+    spares = sorted(name for name in scan_flops if SPARE.match(name) and name not in change)
     total = len(scan_flops) - len(spares)
     if len(used) != total:
         fail(f"{total - len(used)} of the {total} scan flops of {module.name} are on no chain")
@@ -276,7 +286,9 @@ def scan_ports(module, names):
     return found
 
 
-def compare_report(chains, report, label):
+def compare_report(chains, report, label, grown=None):
+    # A change that stitches registers into a chain grows it beyond the stitching report
+    grown = grown or {}
     if not report.is_file():
         fail(f"missing scan report {report}")
     expected = {}
@@ -289,12 +301,14 @@ def compare_report(chains, report, label):
     for chain in chains:
         if chain["in"] not in expected:
             continue
-        found = (chain["out"], chain["clock"], len(chain["flops"]))
+        found = (chain["out"], chain["clock"], len(chain["flops"]) - grown.get(chain["in"], 0))
         if found != expected.pop(chain["in"]):
             fail(f"{label} chain {chain['in']} is {found} in the netlist and otherwise in {report}")
     if expected:
         fail(f"{report} names chains that the netlist lacks: {', '.join(expected)}")
     say(f"{label} chains agree with the stitching report {report}")
+    for scan_in, count in grown.items():
+        say(f"{label} chain {scan_in} holds {count} more flops, the registers of the change")
 
 
 def mode_settings(item):
@@ -337,7 +351,21 @@ def main():
     parser.add_argument("--block-scan-report", type=Path)
     parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE, the written constraints of a mode")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--change", type=Path, help="change listing, whose registers its chain takes as function registers")
     options = parser.parse_args()
+
+    # Spare registers that a metal-only change stitched into a chain of the top
+    change = {}
+    if options.change:
+        try:
+            listing = read_listing(options.change)
+        except ListingError as error:
+            fail(str(error))
+        if listing["design"] != options.top:
+            fail(f"the change listing {options.change} is of {listing['design']}, not {options.top}")
+        change = {name: listing["scan"]["chain"] for name in listing["scan"]["registers"]}
+        functions = {spare["instance"]: spare["function"] for spare in listing["spares"]}
+        say(f"change listing {options.change}: {len(change)} registers on the chain from {listing['scan']['chain']}")
 
     # Chains inside the block, keyed by the block pin that starts each
     blocks = {}
@@ -357,13 +385,14 @@ def main():
     say(f"{options.top}: {len(module.instances)} instances read from {options.netlist}")
     netlist = Netlist(module, blocks)
     chains, spares = walk_chains(netlist, scan_ports(module, options.scan_in.split(",")),
-                                 scan_ports(module, options.scan_out.split(",")), block_chains)
+                                 scan_ports(module, options.scan_out.split(",")), block_chains, change)
     if options.block:
         for instance, (cell, _) in module.instances.items():
             if cell == options.block:
                 spares += [f"{instance}/{name}" for name in block_spares]
     if options.scan_report:
-        compare_report(chains, options.scan_report, options.top)
+        grown = {listing["scan"]["chain"]: len(change)} if change else {}
+        compare_report(chains, options.scan_report, options.top, grown)
 
     # Listing: modes, then a table of chains, then each chain from scan input to scan output
     lines = [f"# {options.top} scan chains, traced from {options.netlist}"]
@@ -386,6 +415,11 @@ def main():
         lines.append(f"chain {number}: {chain['in']} to {chain['out']} on {chain['clock']}, "
                      f"{len(chain['flops'])} flops")
         lines += [f"{position}\t{flop}" for position, flop in enumerate(chain["flops"], 1)]
+
+    # Registers of the change, on their chain as function registers
+    if change:
+        lines += ["", f"registers of the change on chain {listing['scan']['chain']}: {len(change)}"]
+        lines += [f"change\t{name}\t{functions[name]}" for name in listing["scan"]["registers"]]
 
     # Spare registers, whose scan pins are tied off
     if spares:

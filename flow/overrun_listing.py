@@ -110,8 +110,8 @@ def main():
             lines.append(f"    {pin:8} {net or '-'}")
     lines += ["", "Pins moved"]
     lines += [f"  {move['instance']}/{move['pin']}: {move['from']} -> {move['to']}" for move in plan["moves"]]
-    lines += ["", f"Scan: {' -> '.join(plan['scan']['registers'])} between {plan['scan']['after']} and "
-              f"{plan['scan']['before']}", "", f"Nets touched and rerouted ({len(touched)})"]
+    lines += ["", f"Scan: {' -> '.join(plan['scan']['registers'])} on the chain from {plan['scan']['chain']}, between "
+              f"{plan['scan']['after']} and {plan['scan']['before']}", "", f"Nets touched and rerouted ({len(touched)})"]
     lines += [f"  {name}" for name in touched]
     Path(options.text).write_text("\n".join(lines) + "\n")
     say(f"{len(plan['spares'])} spares, {len(touched)} nets touched; wrote {options.out} and {options.text}")

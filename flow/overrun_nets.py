@@ -169,8 +169,7 @@ def equal_bits(values, constant):
 
 
 # Functions of the signals that the change needs, over the release's register outputs
-def targets(design):
-    v = lambda name: design.values[name] if name in design.values else fail(f"no net {name}")
+def targets(v):
     state = [v(f"u_sequencer.state_q[{bit}]") for bit in range(3)]
     address = [v(f"u_access.address_q[{bit}]") for bit in range(14)]
     access_state = [v(f"u_access.state_q[{bit}]") for bit in range(3)]
@@ -203,6 +202,105 @@ def targets(design):
     }, read_bit
 
 
+# The register outputs and inputs that each function reads
+STATE = [f"u_sequencer.state_q[{bit}]" for bit in range(3)]
+RESET = ["test_mode", "rst_n", "u_core_reset_sync.second_q", "u_control_reset_sync.second_q"]
+INDEX = [f"u_access.address_q[{bit}]" for bit in range(6)]
+SOURCES = {
+    "state_0": STATE[:1],
+    "state_1": STATE[1:2],
+    "idle_or_setup": STATE,
+    "firing": STATE,
+    "pulse_n": ["u_sequencer.fire_q", "u_sequencer.fire_previous_q"],
+    "reset": RESET,
+    "keep": RESET + [f"u_access.state_q[{bit}]" for bit in range(3)] +
+            [f"u_access.address_q[{bit}]" for bit in range(14)] + ["u_access.write_q"],
+    "status_select": INDEX,
+    "scan_en": ["scan_en"],
+}
+READ_SOURCES = INDEX + ["u_registers.fire_length[4]", "u_registers.element_mask[4]"] + \
+    [f"u_registers.g_beam[{beam}].base_q[4]" for beam in range(4)] + \
+    [f"u_registers.g_level[{level}].level_q[4]" for level in range(5)]
+MOST_INPUTS = 26
+
+
+# Sources of a net's cone: inputs, register and macro outputs
+def cone_sources(design, net, found=None):
+    found = set() if found is None else found
+    stack, seen = [net], set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in design.assigns:
+            stack.append(design.assigns[net])
+            continue
+        driver = design.driver.get(net)
+        cell = design.cells.get(design.instances[driver[0]]["cell"]) if driver else None
+        if cell is None or cell["sequential"]:
+            found.add(net)
+            continue
+        stack += [design.instances[driver[0]]["pins"][pin] for pin in cell["inputs"]
+                  if pin in design.instances[driver[0]]["pins"]]
+    return found
+
+
+# Every input pattern of the given sources, one bit a pattern
+def exhaustive(sources):
+    width = 1 << len(sources)
+    values = {}
+    for index, source in enumerate(sources):
+        block = 1 << index
+        unit = ((1 << block) - 1) << block
+        repeat = unit
+        length = 2 * block
+        while length < width:
+            repeat |= repeat << length
+            length *= 2
+        values[source] = repeat & ((1 << width) - 1)
+    return values
+
+
+def evaluate(design, net, values):
+    if net in values:
+        return values[net]
+    if net in design.assigns:
+        result = evaluate(design, design.assigns[net], values)
+    else:
+        name, pin = design.driver[net]
+        instance = design.instances[name]
+        cell = design.cells[instance["cell"]]
+        key = (instance["cell"], pin)
+        if key not in design.functions:
+            design.functions[key] = compile_function(cell["outputs"][pin], cell["inputs"])
+        inputs = {input_pin: evaluate(design, instance["pins"][input_pin], values) if input_pin in instance["pins"]
+                  else 0 for input_pin in cell["inputs"]}
+        result = design.functions[key](inputs)
+    values[net] = result
+    return result
+
+
+# Prove over every input pattern of the cone that nets compute what check() asks of them
+def prove(design, nets, sources, check):
+    global MASK
+    inputs = set(sources)
+    for net in nets:
+        cone_sources(design, net, inputs)
+    if len(inputs) > MOST_INPUTS:
+        return False
+    saved = MASK
+    MASK = (1 << (1 << len(inputs))) - 1
+    try:
+        values = exhaustive(sorted(inputs))
+        given = dict(values)
+        getter = lambda name: given.get(name, 0)
+        results = [evaluate(design, net, values) for net in nets]
+        return check(getter, results)
+    finally:
+        MASK = saved
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -231,7 +329,19 @@ def read_point(design, read_bit, flag):
                     continue
                 inputs = {p: design.values[instance["pins"][p]] for p in cell["inputs"]}
                 inputs[pin] &= invert(flag)
-                if compute(inputs) == (invert(read_bit | flag) | qualifier) & MASK:
+                if compute(inputs) != (invert(read_bit | flag) | qualifier) & MASK:
+                    continue
+
+                # Prove both on every input pattern, the flag's term free
+                def check(v, results, pin=pin, qualifier_pin=qualifier_pin, compute=compute, cell=cell):
+                    inputs = dict(zip(cell["inputs"], results))
+                    bit = targets(v)[1]
+                    term = v("overrun flag") & equal_bits([v(f"u_access.address_q[{b}]") for b in range(6)], 16)
+                    before = compute(inputs)
+                    inputs[pin] &= invert(term)
+                    return (before == (invert(bit) | inputs[qualifier_pin]) & MASK and
+                            compute(inputs) == (invert(bit | term) | inputs[qualifier_pin]) & MASK)
+                if prove(design, [instance["pins"][p] for p in cell["inputs"]], READ_SOURCES + ["overrun flag"], check):
                     found.append((name, pin, net, output, instance["pins"][qualifier_pin]))
     return found
 
@@ -258,7 +368,7 @@ def main():
         fail(f"cells without a Liberty function: {unknown[:5]}")
     say(f"{len(instances)} instances, {PATTERNS} random patterns")
     design.simulate(1)
-    wanted, read_bit = targets(design)
+    wanted, read_bit = targets(lambda name: design.values[name] if name in design.values else fail(f"no net {name}"))
 
     # Find every net of each function
     by_value = {}
@@ -269,10 +379,15 @@ def main():
         if value in by_value and (net in design.driver or net in design.inputs):
             for name in by_value[value]:
                 found[name].append(net)
+    # Keep the nets that agree on every input pattern of their cone, since random patterns miss
+    # a function that differs in a rare case, such as a clear on one register's write
     for name, nets in found.items():
-        if not nets:
+        proven = [net for net in nets if prove(design, [net], SOURCES[name],
+                                               lambda v, results, name=name: results[0] == targets(v)[0][name])]
+        if not proven:
             fail(f"no net computes {name}")
-        say(f"{name}: {len(nets)} nets")
+        say(f"{name}: {len(nets)} nets agree on random patterns, {len(proven)} proven on every pattern")
+        found[name] = proven
 
     # Find where the register read data's bit 4 is chosen
     flag = design.generator.getrandbits(PATTERNS) & wanted["status_select"]
@@ -367,7 +482,26 @@ def main():
         fail("no scan link between two core registers")
     links.sort()
     _, after, after_net, before = links[0]
-    say(f"scan: the new registers go between {before} and {after}, {links[0][0]:.1f} um from the cluster")
+
+    # The chain's scan input port, back along the scan data inputs
+    chain, register = None, before
+    for _ in range(len(instances)):
+        net = design.instances[register]["pins"].get("SCD")
+        while net in design.driver and not design.instances[design.driver[net][0]]["cell"].startswith("sg13g2_sdfrbpq"):
+            driver = design.instances[design.driver[net][0]]
+            if not driver["cell"].startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                fail(f"the chain through {before} passes a {driver['cell']}")
+            net = driver["pins"]["A"]
+        if net in design.inputs:
+            chain = net
+            break
+        if net not in design.driver:
+            fail(f"the chain through {before} starts at no port")
+        register = design.driver[net][0]
+    if chain is None:
+        fail(f"the chain through {before} is a loop")
+    say(f"scan: the new registers go between {before} and {after} on the chain from {chain}, "
+        f"{links[0][0]:.1f} um from the cluster")
 
     # Connections of every used spare, each pin given
     s = lambda name: chosen[name]["net"]
@@ -420,7 +554,7 @@ def main():
         "read_point": {"instance": read_gate, "pin": read_pin, "net": read_net, "qualifier": qualifier},
         "spares": spares,
         "moves": moves,
-        "scan": {"after": before, "before": after, "registers": [pulse, flag_register]},
+        "scan": {"chain": chain, "after": before, "before": after, "registers": [pulse, flag_register]},
         "new_nets": sorted({net for _, pins in plan for net in pins.values() if net and net.startswith("overrun_")}),
         "nets": sorted(touched),
     }

@@ -257,8 +257,33 @@ proc scan_successors {net out_buffer} {
 }
 
 # Scan chains: walk each from its input port and buffer through scan flops to its output port.
-# Spare registers (spare_r*) have scan pins but belong on no chain.
+# Spare registers (spare_r*) have scan pins but belong on no chain, except those that a
+# metal-only change stitched into the chain that its listing (CHECK_CHANGE) names.
 if {$stage ne "2_floorplan"} {
+  set change_registers {}
+  set change_chain ""
+  if {[info exists ::env(CHECK_CHANGE)] && $::env(CHECK_CHANGE) ne ""} {
+    # Read the listing's scan section as text, since the reader has no JSON package
+    set listing ""
+    if {![catch {open $::env(CHECK_CHANGE)} channel]} {
+      set listing [read $channel]
+      close $channel
+    }
+    if {[regexp {"scan"\s*:\s*\{([^{}]*)\}} $listing -> scan_part]} {
+      regexp {"chain"\s*:\s*"([^"]+)"} $scan_part -> change_chain
+      if {[regexp {"registers"\s*:\s*\[([^]]*)\]} $scan_part -> names]} {
+        foreach {-> name} [regexp -all -inline {"([^"]+)"} $names] {
+          lappend change_registers $name
+        }
+      }
+    }
+    if {$change_chain ne "" && [llength $change_registers] > 0} {
+      puts "check: change listing $::env(CHECK_CHANGE), registers $change_registers on $change_chain"
+    } else {
+      result 0 "change listing $::env(CHECK_CHANGE) can't be read or names no chain and registers"
+    }
+  }
+  set change_found {}
   set chains 0
   set on_chain 0
   set spares_on_chain {}
@@ -281,7 +306,9 @@ if {$stage ne "2_floorplan"} {
         }
         set flop [lindex $flops 0]
         incr length
-        if {[string match spare_r* [$flop getName]]} {
+        if {[$flop getName] in $change_registers} {
+          dict lappend change_found [$flop getName] $input
+        } elseif {[string match spare_r* [$flop getName]]} {
           lappend spares [$flop getName]
         }
         set net [[$flop findITerm Q] getNet]
@@ -299,7 +326,7 @@ if {$stage ne "2_floorplan"} {
   set spare_flops 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
-      if {[string match spare_r* [$inst getName]]} {
+      if {[string match spare_r* [$inst getName]] && [$inst getName] ni $change_registers} {
         incr spare_flops
       } else {
         incr scan_flops
@@ -311,6 +338,19 @@ if {$stage ne "2_floorplan"} {
   if {$spare_flops > 0} {
     result [expr {[llength $spares_on_chain] == 0}] \
       "$spare_flops spare registers, [llength $spares_on_chain] of them on a chain[expr {[llength $spares_on_chain] ? ": [lrange $spares_on_chain 0 4]" : ""}]"
+  }
+  if {[llength $change_registers] > 0} {
+    set placed {}
+    foreach name $change_registers {
+      if {[dict exists $change_found $name]} {
+        lappend placed "$name on [join [dict get $change_found $name] {, }]"
+      } else {
+        lappend placed "$name on no chain"
+      }
+    }
+    set expected [lmap name $change_registers { string cat "$name on $change_chain" }]
+    result [expr {$placed eq $expected}] \
+      "[llength $change_registers] registers of the change on the chain from $change_chain (found: [join $placed {; }])"
   }
 }
 

@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from change_listing import ListingError, plain, read_listing
+
 SPARE_PREFIX = "spare_r"
 FILLER = re.compile(r"^sg13g2_(fill|decap)_\d+$")
 SWAPPED = {"E", "W", "FE", "FW"}
@@ -328,7 +330,8 @@ def read_def(path):
     if len(nets) != declared:
         raise ReadError(f"{path}: NETS declares {declared} but holds {len(nets)}")
     say(f"  {len(components)} components, {len(ports)} ports, {len(nets)} nets, {scale:.0f} units a micron")
-    return {"components": components, "ports": ports, "nets": nets}
+    design = re.search(r"^[ \t]*DESIGN (\S+) ;", text, re.M)
+    return {"components": components, "ports": ports, "nets": nets, "design": design.group(1) if design else None}
 
 
 def cell_box(component, cells):
@@ -346,6 +349,40 @@ def direction(instance, pin, layout, cells):
     if component is None or component["cell"] not in cells:
         return None
     return cells[component["cell"]]["pins"].get(pin)
+
+
+def read_change(path, layout):
+    """The used spares of a change listing, by instance, for the layout's design."""
+    try:
+        listing = read_listing(path)
+    except ListingError as error:
+        raise ReadError(str(error))
+    if listing["design"] != layout["design"]:
+        raise ReadError(f"the change listing {path} is of {listing['design']}, the layout of {layout['design']}")
+    return listing, {spare["instance"]: spare for spare in listing["spares"]}
+
+
+def listing_faults(listed, layout, cells, pin_net):
+    """Used spares whose cell, or the net of a signal pin, differs from the change listing."""
+    faults = []
+    for instance, spare in sorted(listed.items()):
+        component = layout["components"].get(instance)
+        if component is None:
+            faults.append(f"{instance} of the change listing is missing")
+            continue
+        if component["cell"] != spare["cell"]:
+            faults.append(f"{instance} is {component['cell']}, the change listing gives {spare['cell']}")
+            continue
+        signal = {pin for pin, kind in cells[component["cell"]]["pins"].items() if kind in ("INPUT", "OUTPUT")}
+        if set(spare["pins"]) != signal:
+            faults.append(f"{instance} has the pins {' '.join(sorted(signal))}, the change listing gives "
+                          f"{' '.join(sorted(spare['pins']))}")
+        for pin in sorted(signal & set(spare["pins"])):
+            net = pin_net.get((instance, pin))
+            if plain(net) != plain(spare["pins"][pin]):
+                faults.append(f"{instance} {pin} is on {f'net {net}' if net else 'no net'}, the change listing "
+                              f"gives {spare['pins'][pin] or 'none'}")
+    return faults
 
 
 def shown(items):
@@ -409,6 +446,16 @@ def check(options, report):
     def drivers(net):
         return [pin for pin in nets[net] if direction(*pin, layout, cells) in ("OUTPUT", "INOUT")]
 
+    # Spares that a metal-only change used. The rules below skip them, and a tie net or gated
+    # clock may hold a pin that the listing puts there.
+    listed = {}
+    if options.change:
+        listing, listed = read_change(options.change, layout)
+        report.line(f"change listing {options.change}: {len(listed)} used spares")
+
+    def listed_on(pin, net):
+        return plain(listed.get(pin[0], {}).get("pins", {}).get(pin[1])) == plain(net)
+
     # Placed spares
     say("checking the placed spares")
     failures = []
@@ -444,7 +491,7 @@ def check(options, report):
             tie_cell = cluster[polarity][0]
             own = set(data["pins"][polarity])
             for instance, pin in data["pins"][polarity]:
-                if instance not in components:
+                if instance not in components or instance in listed:
                     continue
                 net = pin_net.get((instance, pin))
                 problem = None
@@ -453,7 +500,8 @@ def check(options, report):
                 else:
                     sources = drivers(net)
                     expected = [source for source in sources if tie_outputs.get(source) == (name, polarity)]
-                    others = [other for other in nets[net] if other not in own and other not in expected]
+                    others = [other for other in nets[net] if other not in own and other not in expected
+                              and not listed_on(other, net)]
                     if len(sources) != 1 or len(expected) != 1:
                         found = ", ".join(" ".join(source) for source in sources) or "nothing"
                         problem = f"is on net {net}, driven by {found}, not by one {tie_cell} of {name}"
@@ -476,7 +524,7 @@ def check(options, report):
     tie_cells = {cluster["lo"][0], cluster["hi"][0]}
     gate_nets = []
     for instance, (name, cell, kind) in sorted(spares.items()):
-        if instance not in components or kind.startswith("tie"):
+        if instance not in components or kind.startswith("tie") or instance in listed:
             continue
         for pin, pin_direction in cells[cell]["pins"].items():
             if pin_direction != "OUTPUT" or (kind == "clkgate" and pin == cluster["gate_output"]):
@@ -497,13 +545,15 @@ def check(options, report):
         if gclk is None:
             failures.append(f"{gate} {cluster['gate_output']} is on no net")
         else:
-            extra = set(nets[gclk]) - expected
+            extra = {pin for pin in set(nets[gclk]) - expected if not listed_on(pin, gclk)}
             if extra:
                 failures.append(f"gated clock {gclk} of {name} also reaches "
                                 f"{', '.join(' '.join(pin) for pin in sorted(extra))}")
+                if gate not in listed:
+                    bad_pins.add((gate, cluster["gate_output"]))
         for register in registers:
             net = pin_net.get((register, cluster["register_clock"]))
-            if register in components and (gclk is None or net != gclk):
+            if register in components and register not in listed and (gclk is None or net != gclk):
                 failures.append(f"{register} {cluster['register_clock']} is on {net or 'no net'}, not on {gate}'s "
                                 f"{cluster['gate_output']}")
                 bad_pins.add((register, cluster["register_clock"]))
@@ -526,7 +576,8 @@ def check(options, report):
 
     # Scan chains follow from the tied scan inputs and the unloaded outputs
     failures = []
-    registers = [instance for instance, (_, _, kind) in spares.items() if kind == "reg" and instance in components]
+    registers = [instance for instance, (_, _, kind) in spares.items()
+                 if kind == "reg" and instance in components and instance not in listed]
     scan_pins = list(SCAN_PINS)
     register_outputs = [pin for kind, cell, _, _, _ in cluster["kinds"] if kind == "reg"
                         for pin, pin_direction in cells[cell]["pins"].items() if pin_direction == "OUTPUT"]
@@ -542,6 +593,55 @@ def check(options, report):
     report.result("scan", failures, f"none of {len(registers)} spare registers is in a chain, since "
                   f"{' and '.join(scan_pins)} are tied and {' '.join(register_outputs)} has no load "
                   f"(from the ties and outputs checks)")
+
+    # Used spares against the change listing
+    if options.change:
+        say("checking the used spares against the change listing")
+        failures = []
+        roles = {"reg": "register", "clkgate": "clock_gate"}
+        for instance, spare in sorted(listed.items()):
+            if instance not in spares or spares[instance][2].startswith("tie"):
+                failures.append(f"{instance} of the change listing is a tie cell or no planned spare")
+                continue
+            name, cell, kind = spares[instance]
+            if spare["role"] != roles.get(kind, "logic") or spare["cell"] != cell:
+                failures.append(f"{instance} is a planned {cell}, listed as the {spare['role']} {spare['cell']}")
+        failures += listing_faults(listed, layout, cells, pin_net)
+
+        # A pin moved off its net of release 1.4 touches both nets
+        before = {}
+        for name, data in clusters.items():
+            for instance, polarity, loads in data["ties"]:
+                for pin in loads:
+                    before[pin] = pin_net.get((instance, cluster[polarity][1]))
+            gate = f"{name}_clkgate_0"
+            before[(gate, cluster["gate_output"])] = pin_net.get((gate, cluster["gate_output"]))
+            for instance in data["cells"]:
+                if instance.startswith(f"{name}_reg_"):
+                    before[(instance, cluster["register_clock"])] = before[(gate, cluster["gate_output"])]
+        touched = {plain(net) for net in listing["nets"]}
+        for instance, spare in sorted(listed.items()):
+            for pin, net in sorted(spare["pins"].items()):
+                if (instance, pin) in before:
+                    old = before[(instance, pin)]
+                elif direction(instance, pin, layout, cells) == "OUTPUT":
+                    old = None
+                else:
+                    continue
+                if plain(net) == plain(old):
+                    continue
+                if old and plain(old) not in touched:
+                    failures.append(f"{instance} {pin} leaves net {old}, which the listing's nets omit")
+                if net and plain(net) not in touched:
+                    failures.append(f"{instance} {pin} joins net {net}, which the listing's nets omit")
+
+        # Spares that break the rules above and are not listed
+        for instance in sorted({instance for instance, _ in bad_pins}):
+            pins = " ".join(pin for other, pin in sorted(bad_pins) if other == instance)
+            failures.append(f"{instance} is used ({pins}), but the change listing omits it")
+        report.result("change", failures, f"{len(listed)} used spares connected pin by pin as the change listing "
+                      f"gives, each pin moved off its net of release 1.4 with both nets among the {len(touched)} "
+                      f"touched nets, no other spare used")
 
     # Spares unchanged since the spare step
     failures = []
@@ -661,6 +761,8 @@ def check(options, report):
     report.line(f"most tie loads     {most}")
     report.line(f"cells checked      {checked}")
     report.line(f"worst distance     {distance:.1f} um" if instance else "worst distance     none")
+    if options.change:
+        report.line(f"used spares        {len(listed)}")
 
 
 def main():
@@ -672,6 +774,7 @@ def main():
     parser.add_argument("--lef", type=Path, required=True)
     parser.add_argument("--distance", type=float, default=200.0)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--change", type=Path, help="change listing: its spares are used as listed, the others unused")
     options = parser.parse_args()
 
     report = Report()

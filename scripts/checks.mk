@@ -30,6 +30,9 @@ TILE_SPEF ?= $(call stage_spef,txbf_tile,$(TILE_STAGE))
 TOP_SPEF ?= $(call stage_spef,txbf_top,$(TOP_STAGE))
 TILE_VIEW ?= $(TILE)/views/txbf_tile_{role}.lib
 TILE_LEF ?= $(TILE)/views/txbf_tile.lef
+# Change listing of a metal-only change, whose spares the top's checks count as function cells
+CHECK_CHANGE ?=
+change_option = $(if $(CHECK_CHANGE), --change $(CHECK_CHANGE))
 # Clocks are ideal until the tree is built, and estimated parasitics miss some nets
 CHECK_CLOCKS ?= $(if $(filter 2_% 3_% 4_%,$(TOP_STAGE) $(TILE_STAGE)),ideal,propagated)
 ANNOTATION = $(if $(filter $(CHECKS)/estimated/%,$(1)),,--full-annotation)
@@ -78,7 +81,7 @@ scan_tile = python3 -B scripts/scan_shift.py --top txbf_tile --netlist $(1) --sc
   --models $(CELL_MODELS) --work $(2) --simulator $(SIMULATOR)
 scan_top = SIM_DEFINES=FUNCTIONAL python3 -B scripts/scan_shift.py --top txbf_top --netlist $(TOP_NETLIST) \
   --scan-report $(SCAN_REPORT_TOP) --block txbf_tile --block-netlist $(TILE_NETLIST) \
-  --block-scan-report $(SCAN_REPORT_TILE) --models $(CELL_MODELS) $(SRAM_MODELS) --work $(1) --simulator $(SIMULATOR)
+  --block-scan-report $(SCAN_REPORT_TILE) --models $(CELL_MODELS) $(SRAM_MODELS) --work $(1) --simulator $(SIMULATOR)$(change_option)
 
 check-scan: $(CELL_MODELS)
 	$(call scan_tile,$(TILE_NETLIST),$(CHECKS)/scan_txbf_tile)
@@ -113,7 +116,7 @@ check-reset-x-bad:
 flat_timing = python3 -B scripts/flat_timing.py --timer "$(TIMER)" --threads $(CHECK_THREADS) --top txbf_top \
   --block txbf_tile --clocks $(CHECK_CLOCKS) --sdc $(TOP_SDC) --top-netlist $(TOP_NETLIST) \
   --top-spef "$(TOP_SPEF)" --block-netlist $(TILE_NETLIST) --block-spef "$(TILE_SPEF)" \
-  $(call ANNOTATION,$(TOP_SPEF) $(TILE_SPEF))
+  $(call ANNOTATION,$(TOP_SPEF) $(TILE_SPEF))$(change_option)
 
 check-flat-timing: $(estimated_spefs)
 	$(flat_timing) --block-lib "$(TILE_VIEW)" --work $(CHECKS)/flat_timing

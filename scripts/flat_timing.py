@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 import corners
+from change_listing import ListingError, read_listing, registers as change_registers
 
 # A view's boundary arc may differ from the routed block by the specification's 60 ps, and a
 # path meets one such arc for each block that it starts or ends in. Flat and hierarchical
@@ -86,10 +87,15 @@ def groups(rows):
     return found
 
 
-def spare_register(pin):
-    # Spare registers (spare_r*) sit behind a clock gate that is never enabled
+def instance_of(pin):
+    return "/".join(pin.split("/")[:-1])
+
+
+def spare_register(pin, used=()):
+    # Spare registers (spare_r*) sit behind a clock gate that is never enabled, unless a change
+    # has used them
     parts = pin.split("/")
-    return len(parts) > 1 and parts[-2].startswith("spare_r")
+    return len(parts) > 1 and parts[-2].startswith("spare_r") and instance_of(pin) not in used
 
 
 def arcs_met(flat_path, instances):
@@ -116,8 +122,21 @@ def main():
                         help="fail where a driver lacks parasitics, as with extracted ones")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--change", type=Path, help="change listing, whose registers count as function registers")
     options = parser.parse_args()
     options.work.mkdir(parents=True, exist_ok=True)
+
+    # Registers that a metal-only change made of spares
+    used = []
+    if options.change:
+        try:
+            listing = read_listing(options.change)
+        except ListingError as error:
+            fail(str(error))
+        if listing["design"] != options.top:
+            fail(f"the change listing {options.change} is of {listing['design']}, not {options.top}")
+        used = change_registers(listing)
+        say(f"change listing {options.change}: {len(used)} spare registers count as function registers")
 
     failures = []
     for corner in options.corners.split():
@@ -159,11 +178,28 @@ def main():
         # Clock insertion and skew over every register of the core domain. Both come from the
         # late arrivals, so that the spread of the derates between early and late is no skew.
         registers = [row for row in flat_rows if row[0] == "register"]
-        spares = [row for row in registers if spare_register(row[2])]
-        registers = [row for row in registers if not spare_register(row[2])]
+        spares = [row for row in registers if spare_register(row[2], used)]
+        registers = [row for row in registers if not spare_register(row[2], used)]
         ports = {row[1]: float(row[2]) for row in flat_rows if row[0] == "clock_port"}
         if not registers or set(ports) != set(instances):
             fail(f"the flat report at {corner} lacks the clock arrival times")
+
+        # Arrival at each register of the change. Its clock passes the opened spare gate, whose
+        # delay adds to the leaf that the gate hangs on.
+        if used:
+            arrival_of = {instance_of(row[2]): float(row[3]) for row in registers}
+            for name in used:
+                arrival = arrival_of.get(name)
+                if arrival is None:
+                    failures.append(f"{name} of the change is no register of {options.clock} at {corner}")
+                    say(f"{corner} {options.clock}: {name} of the change is no register of {options.clock}")
+                elif not math.isfinite(arrival):
+                    failures.append(f"no clock edge reaches {name} of the change at {corner}")
+                    say(f"{corner} {options.clock}: no clock edge reaches {name} of the change")
+                else:
+                    say(f"{corner} {options.clock}: {name} of the change, arrival {arrival:.3f} ns")
+            unclocked = {name for name in used if not math.isfinite(arrival_of.get(name, 0.0))}
+            registers = [row for row in registers if instance_of(row[2]) not in unclocked]
         late = [float(row[3]) for row in registers]
         insertion = max(late)
         skew = max(late) - min(late)

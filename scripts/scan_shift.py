@@ -8,6 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from change_listing import ListingError, read_listing
+
 PATTERN_BITS = 64
 SHIFT_PERIOD_NS = 40
 CHAIN_LINE = re.compile(r"^scan: chain (\S+) to (\S+) on (\S+), (\d+) flops$")
@@ -56,10 +58,14 @@ def read_ports(body):
     return ports
 
 
-def scan_flops(body):
-    """Scan flops of the function, and the spare registers (spare_r*), which are on no chain."""
+def scan_flops(body, used=()):
+    """Scan flops of the function, and the spare registers (spare_r*), which are on no chain
+    unless a change used them."""
     names = re.findall(r"^\s*sg13g2_sdf\w+\s+(\S+)", body, re.M)
-    spares = sum(1 for name in names if name.startswith("spare_r"))
+    absent = sorted(set(used) - set(names))
+    if absent:
+        fail(f"registers of the change that are no scan flops: {', '.join(absent)}")
+    spares = sum(1 for name in names if name.startswith("spare_r") and name not in used)
     return len(names) - spares, spares
 
 
@@ -134,6 +140,7 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--change", type=Path, help="change listing, whose registers lengthen their chain")
     options = parser.parse_args()
 
     for model in options.models:
@@ -143,7 +150,24 @@ def main():
     # Chains and their lengths from the flow's scan report
     body = module_text(options.netlist, options.top)
     chains = read_chains(options.scan_report)
-    flops, spares = scan_flops(body)
+
+    # A metal-only change stitches spare registers into one chain, which grows by their number
+    used = []
+    if options.change:
+        try:
+            listing = read_listing(options.change)
+        except ListingError as error:
+            fail(str(error))
+        if listing["design"] != options.top:
+            fail(f"the change listing {options.change} is of {listing['design']}, not {options.top}")
+        used = listing["scan"]["registers"]
+        grown = [chain for chain in chains if chain["in"] == listing["scan"]["chain"]]
+        if not grown:
+            fail(f"the scan report {options.scan_report} has no chain {listing['scan']['chain']}")
+        say(f"change listing {options.change}: {len(used)} registers lengthen {grown[0]['in']} "
+            f"from {grown[0]['length']} to {grown[0]['length'] + len(used)} flops")
+        grown[0]["length"] += len(used)
+    flops, spares = scan_flops(body, used)
     on_chain = sum(chain["length"] for chain in chains)
     say(f"{options.top}: {len(chains)} chains, {on_chain} flops on them, {flops} scan flops in {options.netlist}"
         + (f", and {spares} spare registers apart" if spares else ""))
