@@ -23,7 +23,8 @@ OV_TYP_LIB := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: overrun overrun-src overrun-synth overrun-layout
 
-overrun: $(TOPOV)/final/txbf_top.gds $(TOPOV)/final/change.json doc/images/txbf_top_overrun.png
+overrun: $(TOPOV)/final/txbf_top.gds $(TOPOV)/final/change.json $(TOPOV)/final/overrun_paths_corners.rpt \
+  doc/images/txbf_top_overrun.png
 
 # Patched copy: release 1.4's sources, then the overrun patch on rtl/, model/, tb/ and tests/
 overrun-src: $(OV_SRC)/applied
@@ -97,6 +98,10 @@ $(TOPOV)/final/txbf_top.gds: $(TOPOV)/final/txbf_top.def flow/gds.py $(txbf_top_
 	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(txbf_top_spare_LEFS)" \
 	  -rd cell_gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(txbf_top_spare_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd def_file=$< -rd out_file=$@ 2>&1 | tee $(TOPOV)/logs/7_gds.log
+
+# Setup and hold of the new paths, the scan paths into the new registers included, by corner and mode
+$(TOPOV)/final/overrun_paths_corners.rpt: $(OV_FILES) flow/overrun_paths.tcl
+	$(OV_ENV) $(PNR_RUN) flow/overrun_paths.tcl 2>&1 | tee $(TOPOV)/logs/overrun_paths.log
 
 # The change listing, held to the final layout
 $(TOPOV)/final/change.json $(TOPOV)/final/change.txt &: $(TOPOV)/change_plan.json $(TOPOV)/overrun_connect.nets \
