@@ -51,7 +51,7 @@ gatesyn ref --top "$module" "${lib_options[@]}" "${blackboxes[@]}" "${remove_opt
 # Copy the netlist without the scan outputs
 echo "equiv: netlist $netlist"
 python3 - "$netlist" "$work/in/net.v" "${scan_ports[@]}" <<'PY'
-import re, sys
+import os, re, sys
 source, target, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
 text = open(source).read()
 for port in ports:
@@ -60,6 +60,21 @@ for port in ports:
     if count != 1:
         sys.exit(f"equiv: port {port} not found in {source}")
     text = re.sub(r'\boutput(\s*\[[^\]]*\])?\s+%s\s*;' % port, lambda m: f"wire{m.group(1) or ''} {port};", text, count=1)
+open(target, 'w').write(text)
+
+# Take each opened spare clock gate as the buffer that its enable, tied high, makes it once its
+# latch has loaded in the clock's first low phase. eqcheck left the registers behind such a gate
+# undecided, and proved the same netlist with them on the gate's clock input.
+for gate in os.environ.get("EQUIV_OPEN_GATES", "").split():
+    match = re.search(r'^\s*sg13g2_slgcp_1\s+%s\s*\((.*?)\);' % re.escape(gate), text, re.M | re.S)
+    if not match:
+        sys.exit(f"equiv: no clock gate {gate} in {source}")
+    pins = dict(re.findall(r'\.(\w+)\(\s*([^()]*?)\s*\)', match.group(1)))
+    if not re.search(r'^\s*sg13g2_tiehi\s+\S+\s*\(\s*\.L_HI\(%s\)\s*\);' % re.escape(pins.get("GATE", "?")), text, re.M):
+        sys.exit(f"equiv: the enable of {gate} is not on a tie-high net")
+    loads = len(re.findall(r'\.CLK\(%s\)' % re.escape(pins["GCLK"]), text))
+    text = re.sub(r'\.CLK\(%s\)' % re.escape(pins["GCLK"]), f'.CLK({pins["CLK"]})', text)
+    print(f"equiv: opened clock gate {gate} taken as a buffer, {loads} registers moved to {pins['CLK']}")
 open(target, 'w').write(text)
 
 # Name the spare cells, which have no counterpart in the reference
