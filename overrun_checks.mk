@@ -145,17 +145,45 @@ overrun-signoff-checks:
 	$(MAKE) overrun-checks overrun-check-floorplan overrun-spare-check overrun-reset-x overrun-check-goal \
 	  overrun-check-masks overrun-equiv overrun-handoff overrun-check-pins
 	$(MAKE) overrun-check-clocking
-	$(MAKE) overrun-checks-bad overrun-check-goal-bad masks-check-bad
+	$(MAKE) overrun-checks-bad overrun-check-goal-bad masks-check-bad overrun-equiv-bad
 
-# The changed netlist against the patched RTL, and release 1.4's placed top against it, which
-# lacks the flag and fails
-overrun-equiv: $(TOPOV)/final/txbf_top.v $(TOPOV)/synth/txbf_top.v
-	EQUIV_TILE_VIEWS=$(TILESP)/views THREADS=$(THREADS) $(EQUIV_RUN) txbf_top_overrun $< $(OV_DESIGN)
+# The changed netlist against the patched RTL, with release 1.1's element mask and mask copy as
+# for release 1.4's proof, and the opened spare clock gates of the listing taken as buffers
+OV_MASK_REF := $(OV)/mask_ref
+OV_OPEN_GATES = $(shell python3 -c 'import json, sys; print(" ".join(s["instance"] for s in json.load(open(sys.argv[1]))["spares"] \
+  if s["role"] == "clock_gate"))' $(OV_CHANGE))
+
+$(OV_MASK_REF)/txbf_top_overrun.json: $(OV_SRC)/applied $(ECO_DESIGN) $(OV_DESIGN)
+	rm -rf $(OV_MASK_REF)
+	mkdir -p $(OV_MASK_REF)
+	cp -r $(OV_SRC)/rtl $(OV_MASK_REF)/
+	for file in $(LP_MASK_FILES); do cp $(ECO_SRC)/$$file $(OV_MASK_REF)/$$file; done
+	python3 -B -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print("".join(part for part in re.split(r"(?m)^(?=--- a/)", text) if any(part.startswith("--- a/" + f) for f in sys.argv[2:])), end="")' \
+	  $(OV_PATCH) $(LP_MASK_FILES) | patch -d $(OV_MASK_REF) -p1 --no-backup-if-mismatch --forward
+	python3 -B -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [f.replace(sys.argv[2], sys.argv[3], 1) for f in d["files"] if not f.startswith("lowpower/")]; \
+	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(OV_DESIGN) $(OV_SRC)/ $(OV_MASK_REF)/ $@
+
+overrun-equiv: $(TOPOV)/final/txbf_top.v $(TOPOV)/synth/txbf_top.v $(OV_MASK_REF)/txbf_top_overrun.json $(OV_CHANGE)
+	EQUIV_OPEN_GATES='$(OV_OPEN_GATES)' EQUIV_TILE_VIEWS=$(TILESP)/views THREADS=$(THREADS) \
+	  $(EQUIV_RUN) txbf_top_overrun $< $(OV_MASK_REF)/txbf_top_overrun.json
 
 # Four-state reset simulation of the patched RTL and of the changed netlist
 overrun-reset-x: $(OV_SRC)/applied $(TOPOV)/final/txbf_top.v
 	$(MAKE) check-reset-x CHECKS=$(OV_CHECKS) RESET_X_DESIGN=$(OV_DESIGN) TOP_NETLIST=$(TOPOV)/final/txbf_top.v \
 	  TILE_NETLIST=$(TILESP)/final/txbf_tile.v
+
+# Release 1.4's final top, which lacks the flag, against the same reference, and an unused spare
+# gate, whose enable is tied low, taken as opened
+overrun-equiv-bad: $(OV_MASK_REF)/txbf_top_overrun.json $(TOPSP)/final/txbf_top.v $(TOPOV)/final/txbf_top.v
+	mkdir -p $(OV_BAD)
+	$(call expect_failure,EQUIV_WORK=$(realpath $(BUILD))/txbf_top_overrun/equiv_bad EQUIV_TILE_VIEWS=$(TILESP)/views \
+	  THREADS=$(THREADS) $(EQUIV_RUN) txbf_top_overrun $(TOPSP)/final/txbf_top.v $(OV_MASK_REF)/txbf_top_overrun.json, \
+	  $(OV_BAD)/equiv_release_1.4,equiv: FAIL)
+	$(call expect_failure,EQUIV_OPEN_GATES=spare_r00_c00_clkgate_0 EQUIV_WORK=$(realpath $(BUILD))/txbf_top_overrun/equiv_bad \
+	  EQUIV_TILE_VIEWS=$(TILESP)/views THREADS=$(THREADS) $(EQUIV_RUN) txbf_top_overrun $(TOPOV)/final/txbf_top.v \
+	  $(OV_MASK_REF)/txbf_top_overrun.json,$(OV_BAD)/equiv_closed_gate,is not on a tie-high net)
 
 # The rerouted nets' goal of the sign-off configuration equals the listing's touched nets
 overrun-check-goal: $(OV_CHANGE)
