@@ -66,12 +66,11 @@
       "+test=pingpong +cases=build/overrun_15/src/tests/cases",
       "+test=config_while_armed +cases=build/overrun_15/src/tests/cases",
       "+test=ahb_access +cases=build/overrun_15/src/tests/cases",
-      "+test=sequencer +cases=build/overrun_15/src/tests/cases",
+      "+test=sequencer,overrun +cases=build/overrun_15/src/tests/cases",
       "+test=fire_access +cases=build/overrun_15/src/tests/cases",
       "+test=reset_core +cases=build/overrun_15/src/tests/cases",
       "+test=reset_fabric +cases=build/overrun_15/src/tests/cases",
-      "+test=element_mask +cases=build/overrun_15/src/tests/cases",
-      "+test=overrun +cases=build/overrun_15/src/tests/cases"
+      "+test=element_mask +cases=build/overrun_15/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -774,11 +774,79 @@ diff -ruN a/tb/txbf_tb.sv b/tb/txbf_tb.sv
    // Watchdog
    real watchdog_us = 1500.0;
  
-@@ -1945,6 +2371,7 @@
-       "reset_core": test_reset_core();
-       "reset_fabric": test_reset_fabric();
-       "element_mask": test_element_mask();
-+      "overrun": test_overrun();
-       default: play_case(test_name);
-     endcase
+@@ -1922,33 +2348,55 @@
+   endtask
+ 
+   // Main sequence
++  string remaining;
++  string current;
++  int comma;
++
+   initial begin
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("cases=%s", case_directory));
+     $display("test %s, core clock %0.3f ns, fabric clock %0.1f ns", test_name, period_ns, FABRIC_PERIOD);
+ 
+-    // power-on reset of both domains
+-    #1;
+-    assert_core_reset();
+-    assert_fabric_reset();
+-    core_cycles(2);
+-    code_checks = 1'b1;
+-    core_cycles(8);
+-    release_fabric_reset();
+-    #(0.21 * period_ns);
+-    release_core_reset();
++    // One run may name several tests, separated by commas, each after a power-on reset of
++    // both domains. Sign-off takes twelve runs at most.
++    remaining = test_name;
++    while (remaining.len() > 0) begin
++      comma = remaining.len();
++      for (int i = 0; i < remaining.len(); i++) begin
++        if (remaining[i] == ",") begin
++          comma = i;
++          break;
++        end
++      end
++      current = remaining.substr(0, comma - 1);
++      remaining = comma < remaining.len() ? remaining.substr(comma + 1, remaining.len() - 1) : "";
++      if (current != test_name)
++        $display("[cycle %0d] test %s", cycle, current);
+ 
+-    case (test_name)
+-      "ahb_access": test_ahb_access();
+-      "sequencer": test_sequencer();
+-      "fire_access": test_fire_access();
+-      "reset_core": test_reset_core();
+-      "reset_fabric": test_reset_fabric();
+-      "element_mask": test_element_mask();
+-      default: play_case(test_name);
+-    endcase
++      // power-on reset of both domains
++      #1;
++      assert_core_reset();
++      assert_fabric_reset();
++      core_cycles(2);
++      code_checks = 1'b1;
++      core_cycles(8);
++      release_fabric_reset();
++      #(0.21 * period_ns);
++      release_core_reset();
+ 
+-    core_cycles(40);
++      case (current)
++        "ahb_access": test_ahb_access();
++        "sequencer": test_sequencer();
++        "fire_access": test_fire_access();
++        "reset_core": test_reset_core();
++        "reset_fabric": test_reset_fabric();
++        "element_mask": test_element_mask();
++        "overrun": test_overrun();
++        default: play_case(current);
++      endcase
++
++      core_cycles(40);
++    end
+     finish_run();
+   end
  
