@@ -127,6 +127,23 @@ txbf_top-lp,setup_slack_ns,0.715271
 txbf_top-lp,synth_cells,6662
 txbf_top-lp,timed_endpoints,14868
 txbf_top-lp,wire_length_um,1.08025e+06
+txbf_top-overrun,bench_codes_per_cycle,16
+txbf_top-overrun,bench_cycles,24406
+txbf_top-overrun,bench_latency_cycles,17
+txbf_top-overrun,cell_area_um2,275564
+txbf_top-overrun,core_area_um2,4.48345e+06
+txbf_top-overrun,die_area_um2,4.58716e+06
+txbf_top-overrun,excepted_endpoints,2283
+txbf_top-overrun,exceptions,13
+txbf_top-overrun,hold_slack_ns,0.125944
+txbf_top-overrun,max_delays_ns,112.54
+txbf_top-overrun,multicycles,3
+txbf_top-overrun,period_ns,7.27
+txbf_top-overrun,power_mw,54.3085
+txbf_top-overrun,setup_slack_ns,1.02778
+txbf_top-overrun,synth_cells,6651
+txbf_top-overrun,timed_endpoints,14876
+txbf_top-overrun,wire_length_um,1.10932e+06
 txbf_top-spare,bench_codes_per_cycle,16
 txbf_top-spare,bench_cycles,24406
 txbf_top-spare,bench_latency_cycles,17
