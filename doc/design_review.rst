@@ -475,3 +475,79 @@ Found while building release 1.4:
   latest port, timed as the hand-off's clocking report times them, which
   brings the window within 30 ps of release 1.1's at every corner
   (``make spare-check-clocking``, in ``make signoff``).
+
+Metal-only change review (release 1.5)
+--------------------------------------
+
+The plan of the overrun flag got the same review before the change was made.
+The review was given the requirements, the block's plan, the spare cell plan,
+the metal-only change plan, the released top's RTL, interface,
+specification, integration notes, spare scripts and sign-off configurations,
+run record 017, the sign-off command's notes and the kit's Liberty. It worked
+a pulse during a fire, a ``STATUS`` clear and read, both resets, scan shift,
+the equivalence proof, the frozen check, the new paths' timing and the spares
+near the logic through the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The locked bench's ``sequencer`` run pulses during a fire and then
+       checks ``STATUS`` with bits 7:4 at 0 under a full mask. With the flag
+       bit 4 reads 1, so the twelve runs cannot pass unchanged.
+     - major
+     - The change's patch sets the bench's bit 4 expectations of ``STATUS``
+       to the flag's value and loosens no mask or check.
+     - the bench of ``txbf_top-overrun`` (all thirteen runs), and the bench
+       hunks of ``eco/overrun.patch``
+   * - M2
+     - The only ``STATUS`` select decodes the register index (address bits
+       5:0 = 16), which is also 16 for a template read at ``0x0040`` and a
+       table read at ``0x2040``. Tapped behind the access unit's choice, the
+       flag would replace bit 4 of those words; tapped behind the response
+       register, the word would reload after the read.
+     - major
+     - The flag joins the register read data's bit 4 inside the register
+       branch, qualified as that branch is, ahead of the choice between
+       register and memory data. The response register takes both fields in
+       one cycle and holds them.
+     - the ``overrun`` run's reads at ``0x0040`` and ``0x2040`` with bit 4
+       set while the flag is set, and its ``STATUS`` read that races a pulse
+   * - M3
+     - Opened, a spare clock gate adds 0.18 to 0.26 ns at slow on a leaf
+       chosen for room, near the 0.6 ns core skew limit. Flat timing leaves
+       every spare register out of insertion and skew, and the scan listing,
+       the floorplan check and scan shift fail on spares on a chain.
+     - major
+     - The project's checks read the change listing, so a used spare counts
+       as a function register. The new registers' arrival is measured, with
+       a move of the gate's clock pin to an earlier leaf in reserve.
+     - flat timing, the floorplan check, the hand-off scan listing and scan
+       shift on the changed top with the listing, and their bad listings
+   * - M4
+     - With ``ENABLE`` cleared during a fire the fire goes on, so "a pulse
+       during a fire" and "a pulse while disabled" overlapped, and the drain
+       gap of 27 cycles ends with cycles of setup.
+     - major
+     - The window is the sequencer's FIRING and DRAIN states, whatever
+       ``ENABLE`` is, with its first and last cycle in Interface, section
+       Overrun.
+     - the ``overrun`` run's pulses in the first and last cycle of the window,
+       the first cycle after it, and during a fire with ``ENABLE`` cleared
+   * - M5
+     - Incremental routing moves wires that the change does not touch, clock
+       trunks included, which could shift the port clocking that release
+       1.4 holds within 10 ps.
+     - major
+     - Every other net is held as special wiring from the DEF while the
+       touched nets are routed, and their wiring is spliced into the changed
+       DEF.
+     - the frozen check's ``nets_rerouted`` goal equal to the listing's
+       touched nets, the listing's own comparison of every net's wiring with
+       release 1.4's, and ``make overrun-check-clocking``

@@ -206,12 +206,13 @@ Registers
      - bits 13:0, pulser level L[i] in two's complement (i = 0 to 4)
    * - ``0x3040``
      - ``STATUS``
-     - R, write clears ``MISSED``
+     - R, write clears ``MISSED`` and ``OVERRUN``
      - 0
      - bit 0 ``ARMED``; bit 1 ``FIRING``; bit 2 ``BUSY`` (setup or drain);
-       bit 3 ``TABLE``, the active table; bits 9:8 ``EVENT``, the event that
-       the next fire plays; bits 31:16 ``MISSED``, fire pulses ignored,
-       saturating at 65535
+       bit 3 ``TABLE``, the active table; bit 4 ``OVERRUN``, a pulse came
+       during a fire or its drain (see Overrun), present from release 1.5 on;
+       bits 9:8 ``EVENT``, the event that the next fire plays; bits 31:16
+       ``MISSED``, fire pulses ignored, saturating at 65535
    * - ``0x3044``
      - ``ELEMENT_MASK``
      - RW
@@ -236,7 +237,8 @@ while ``ARMED`` is set starts a fire. A pulse is a core cycle in which
 ``fire`` is high after a cycle in which it was low. The ``fire`` input register
 resets high, so a trigger held high through a reset is not a pulse. A pulse while the block is
 not armed, including while it is disabled, in setup or firing, is ignored and
-counted in ``MISSED``.
+counted in ``MISSED``. A pulse during a fire or its drain also sets
+``OVERRUN`` (see Overrun).
 
 If a pulse is in core cycle c, the code of sample t of the fire is on
 ``code`` in cycle c + 17 + t, for every element. The fire plays
@@ -256,6 +258,70 @@ Setting it again (from 0 to 1) starts at event 0. Writing 1 while it is
 already set restarts setup for the same event. When ``EVENTS`` is lowered
 below the current event, the current event is still played once and the
 sequencer then returns to event 0.
+
+Overrun
+~~~~~~~
+
+``MISSED`` counts every ignored pulse, including those that come while the
+block is disabled or in setup, which are normal at start-up and after a table
+swap. ``OVERRUN`` lets you tell an overrun, a trigger period shorter than the
+fire, from these, because only a pulse during a fire or its drain sets it. It
+is present from release 1.5 on, and bit 4 of ``STATUS`` reads 0 in earlier
+releases.
+
+The sequencer sees a pulse one cycle late, through the ``fire`` input
+register. A pulse that it sees in its firing or drain state sets
+``OVERRUN``, whatever ``ENABLE`` is, since a fire and its drain run to the end
+after ``ENABLE`` is cleared. With the fire's own pulse in core cycle c, and n
+the value of ``FIRE_LENGTH`` that setup copied for that fire (the fire plays
+n + 1 samples):
+
+.. list-table::
+   :header-rows: 1
+
+   * - next pulse in cycle
+     - sequencer state that sees it
+     - ``MISSED``
+     - ``OVERRUN``
+   * - c + 1 to c + n + 2
+     - firing
+     - counted
+     - set
+   * - c + n + 3 to c + n + 23
+     - drain
+     - counted
+     - set
+   * - c + n + 24 until the block is armed again
+     - setup, or idle if ``ENABLE`` is clear
+     - counted
+     - unchanged
+
+The window is therefore c + 1 to c + n + 23. Because ``fire`` must be low for
+a cycle between two pulses, the earliest pulse in it is in cycle c + 2. Note
+that the drain gap (see Firing) ends in setup, so a pulse in its last cycles
+does not set ``OVERRUN``. Neither does a pulse while the block is idle, in
+setup or armed.
+
+A pulse in cycle p that sets ``OVERRUN`` is counted in ``MISSED`` at the same
+clock edge, and both fields show it from core cycle p + 3 on. A pulse in the
+window still sets ``OVERRUN`` when ``MISSED`` has saturated at 65535. The flag
+then holds until a write to ``STATUS`` or a core reset.
+
+You clear ``OVERRUN`` together with ``MISSED`` by writing ``STATUS``, with any
+data. The write does not restart setup. Like every register write, it takes
+effect at the end of one core cycle w. A pulse in cycle w - 2 or earlier is
+cleared from both fields. A pulse in cycle w - 1 or later is counted after the
+clear and, if it is in a window, sets ``OVERRUN`` again. The two fields
+therefore never disagree about a pulse.
+
+A read of ``STATUS`` takes all its fields from one core cycle and holds that
+word while the response crosses to ``ahb_hclk``. A read that shows
+``OVERRUN`` set therefore also counts in ``MISSED`` the pulse that set it,
+even when a pulse arrives while the read is in flight.
+
+Only a read of ``STATUS`` returns ``OVERRUN``. Template and table words at
+addresses with the same low bits (``0x0040``, ``0x2040``) read back with
+their own bit 4, whatever the flag is.
 
 Writes while armed or in setup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,24 +421,27 @@ memories.
 
 A core reset (``rst_n`` low) clears every register to its reset value, stops a
 fire, and sets every element's code to 2. It also clears the setup's copy of
-``ELEMENT_MASK``, so no element is masked after it. The slave sees the core
-reset through a two-flop synchronizer. A transfer that waits for the core domain
-when ``rst_n`` falls ends with ERROR within three fabric cycles, and every
-transfer while the core domain is in reset gets ERROR. Once ``rst_n`` has
-been high for four fabric cycles, transfers are served again. The core
-control logic is released through two synchronizer stages of two edges each.
+``ELEMENT_MASK``, so no element is masked after it, and clears ``OVERRUN``
+with ``MISSED``. The slave sees the core reset through a two-flop
+synchronizer. A transfer that waits for the core domain when ``rst_n`` falls
+ends with ERROR within three fabric cycles, and every transfer while the core
+domain is in reset gets ERROR. Once ``rst_n`` has been high for four fabric
+cycles, transfers are served again. The core control logic is released through
+two synchronizer stages of two edges each.
 A ``fire`` pulse is first seen when it is sampled at the sixth ``clk`` edge
 after ``rst_n`` rises, and is then counted in ``MISSED`` because the block is
-not armed. A pulse sampled at an earlier edge is ignored and not counted. A core reset during
-a memory write either completes the write or never starts it. It never writes
-another word.
+not armed. Such a pulse finds the block idle, so it leaves ``OVERRUN`` clear.
+A pulse sampled at an earlier edge is ignored and not counted. A core reset
+during a memory write either completes the write or never starts it. It never
+writes another word.
 
 A fabric reset (``ahb_hresetn`` low) resets the AHB-Lite slave and ends the
 transfer in progress. A transfer that the core domain had already taken is
 completed there once but never acknowledged, and the next transfer waits until
 it is done. The core domain keeps its registers, ``ELEMENT_MASK`` and its copy
-included, and keeps firing. The first transfer after ``ahb_hresetn`` rises,
-in the very first cycle, is served.
+included, and keeps firing. ``MISSED`` and ``OVERRUN`` keep their values, and
+pulses go on counting and setting them as usual. The first transfer after
+``ahb_hresetn`` rises, in the very first cycle, is served.
 
 Scan
 ----

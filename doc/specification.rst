@@ -1606,7 +1606,14 @@ release 1.1's at every corner as release 1.3's does. The fabric bridge's
 outputs keep that window through buffers ahead of the ports that would
 leave it, which a stage between detailed routing and the change stage puts
 in (``flow/port_window.tcl``; four ahead of two ports in the build of commit
-f66ca15). Both levels are built from release 1.3's
+f66ca15). The stage times the outputs as the hand-off's clocking report does
+(functional mode, nominal delays, no port drivers). Each port whose earliest
+clock-to-output lies more than 40 ps below release 1.1's earliest bound gets a
+chain of up to four buffer and delay cells beside its driver that brings it to
+that bound, and the group's latest port gets one where the latest edge lies
+more than 40 ps below the latest bound. No chain takes a port past the latest
+bound by more than 40 ps. The chains are kept from later repair, and the
+changed nets are routed again. Both levels are built from release 1.3's
 patched sources, synthesis and constraints into ``build/txbf_tile_spare`` and
 ``build/txbf_top_spare``, with settings files that take release 1.3's and add
 a spare grid (``flow/txbf_tile_spare.cfg.tcl``,
@@ -1781,3 +1788,249 @@ goals of 11.75 and 54.62 mW and the planted faults of release 1.3 (the top
 also the element mask's five). ``make signoff`` builds and signs off releases
 1.0 to 1.4, and writes release 1.4's hand-off, with a spare listing of each
 level, into ``build/handoff-1.4``.
+
+Overrun flag as a metal-only change (release 1.5)
+-------------------------------------------------
+
+Release 1.5 is release 1.4 with one new status bit at the top, ``OVERRUN``
+at bit 4 of ``STATUS``, made in metal and vias alone from release 1.4's spare
+cells. It is the first change that uses the spares. Every cell of release
+1.4's final top, fill cells included, keeps its place, kind and size, and only
+the metal and via layers from Metal1 and Via1 up change. The tiles and their
+views, the tile outline, the LEF and the pin lists are release 1.4's. The
+flag's rules and cycles are given in Interface, section Overrun. Every other
+bit at every port is release 1.4's in every cycle, and the latency stays 17
+cycles.
+
+Function
+~~~~~~~~
+
+``MISSED`` also counts the pulses while the block is disabled or in setup,
+which are normal at start-up and after a table swap, so its count alone does
+not show an overrun. ``OVERRUN`` is set by a pulse that the sequencer sees in
+its FIRING or DRAIN state, whatever ``ENABLE`` is, and cleared by a
+``STATUS`` write or a core reset (Design review, case M4). The RTL adds two
+registers to the sequencer:
+
+- ``overrun_pulse_q`` loads the edge detect's ``fire_pulse`` while the state
+  is FIRING or DRAIN. It stands beside ``missed_pulse_q``, so the flag is set
+  at the edge at which ``MISSED`` counts the same pulse.
+- ``overrun`` is set by ``overrun_pulse_q`` and cleared by the core reset or
+  by ``missed_clear``, the ``STATUS`` write strobe. The clear wins over the
+  set, as it does for ``MISSED``.
+
+The flag enters the register block's read multiplexer at bit 4 of
+``STATUS``, where register data is chosen, ahead of the access unit's choice
+between register and memory data. Template and table reads at ``0x0040`` and
+``0x2040``, whose register index is also 16, therefore return their memory
+word, and the access unit's response register takes both fields of a
+``STATUS`` read in one cycle and holds them (case M2). Both registers take the
+control reset through their data input, as the sequencer's other registers
+do.
+
+Change stage
+~~~~~~~~~~~~
+
+The changes to the RTL, the model, the testbench with its new run, the cases
+and the planted faults are one patch, ``eco/overrun.patch``, which make
+applies to a copy of release 1.3's patched sources, the RTL of release 1.4.
+Release 1.4's sources, settings and scripts stay as they are, so make still
+rebuilds its database. Synthesis of the patched RTL with the flow's settings
+gives the reference netlist for equivalence and nothing else. The layout is
+release 1.4's final routed top, changed by a scripted stage:
+
+1. Read release 1.4's final top and find the nets by the registers and pins
+   that drive them: the two ``fire`` input registers, the sequencer's state
+   register, the ``STATUS`` write strobe, and bit 4 of the register block's
+   read data where register data is chosen.
+2. Pick the spares from the nearest cluster that has free cells of every kind
+   needed: its two registers, its clock gate, and the logic gates of the two
+   next-state functions and of the read-back term. The feeder column's
+   clusters lie about 148 um apart.
+3. Take each used input off its tie net and connect it. Open the cluster's
+   clock gate in metal, and join its test enable to the ``scan_en`` net of the
+   design's other clock gates, so that the new registers shift in scan mode.
+   The registers' reset inputs stay on the tie-high net, because the reset
+   comes through the data input as in the RTL.
+4. Stitch the two registers into the nearest core-clock chain by rewiring two
+   scan data inputs. The top keeps its six chains.
+5. Measure the new registers' clock arrival. The opened gate adds its own
+   delay, about 0.2 ns at the slow corner, on a leaf that release 1.4 chose
+   for room and not for arrival. If the registers fall outside the core skew
+   limit of 0.6 ns or the top's insertion limit, the gate's clock pin moves to
+   an earlier leaf net, which is a change in metal (case M3).
+6. Meet hold on the new paths, the scan path into the new registers included,
+   with spare buffers, inverter pairs or a longer route, since a hold buffer
+   would be a new cell. An antenna on a new net is fixed by a change of layer
+   in routing, since a diode would be a new cell.
+7. Route the touched nets alone. The router moves neighbouring wires and
+   clock trunks of any wire type, fixed ones included, so every net that the
+   change does not touch is held: a session from the changed DEF makes each
+   such net special, with its wires and vias as special wiring, routes the
+   touched nets globally and in detail, and gives the held nets back. Only
+   the touched nets' wiring is then spliced into the changed DEF, which
+   gives the final views, the extraction and the GDS (case M5). The listing
+   script compares every net's pins and wiring with release 1.4's and fails
+   unless exactly the touched nets differ.
+8. Write the change listing: each spare used with its new connections, and
+   every net touched.
+
+In the build of release 1.5 the stage (``flow/overrun_nets.py``,
+``flow/overrun_connect.tcl``, ``flow/overrun_route.tcl``,
+``flow/overrun_splice.py``, ``flow/overrun_final.tcl``) finds each net by
+simulating release 1.4's final netlist from its register outputs and inputs
+and then proving the candidate on every input pattern of its cone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - net, driver
+   * - state bit 0 and bit 1
+     - ``u_sequencer.state_q[0]``, ``u_sequencer.state_q[1]``
+   * - state IDLE or SETUP
+     - ``_01659_``, ``_05397_``
+   * - state FIRING
+     - ``_01666_``, ``_05404_``
+   * - no fire pulse (``!(fire_q & !fire_previous_q)``)
+     - ``_01706_``, ``_05444_``
+   * - control reset asserted
+     - ``net5664``, ``fanout5666``
+   * - control reset released and no ``STATUS`` write
+     - ``_02597_``, ``_06337_``
+   * - register index 16
+     - ``_02105_``, ``_05845_``
+   * - register read data bit 4, inverted, where register data is chosen
+     - pin A1 of ``_05970_`` (``sg13g2_a21o_1``, qualified on B1)
+   * - ``scan_en``, on a net of other clock gates' test enables
+     - ``net3038``, ``rebuffer3038``
+
+It takes eleven spares of cluster ``spare_r07_c00`` in the feeder column,
+34 um from the centre of those drivers: ``reg_0`` holds ``overrun_pulse_q``
+and ``reg_1`` holds ``overrun``, behind the cluster's clock gate, whose
+enable moves to the cluster's tie-high net and whose test enable to
+``net3038``. The gate keeps its clock pin on ``clknet_leaf_80_clk``, where
+release 1.4 hung it. ``nor2_0`` and ``mux2_0`` decode FIRING or DRAIN from
+the state, ``nor2_1`` and ``and2_0`` give the pulse register's next state,
+``o21ai_0`` and ``inv_0`` the flag's, and ``inv_1`` with ``a21oi_0`` puts the
+flag's term, qualified by the register index, into input A1 of ``_05970_``.
+The two registers are stitched into the chain from ``scan_in[3]`` between
+``u_sequencer.event_index[0]`` and ``u_registers.events[1]``, so that chain
+is two registers longer. The change touches 27 nets: 10 new ones, the 9 nets
+above less ``scan_en``'s and the read point's, which gain a load, the chain's
+net, the read point's net, and the cluster's five tie-low and one tie-high
+nets, whose loads change. No spare buffer or inverter pair was needed for
+hold: the worst new path has +0.168 ns of hold at the fast corner and
++1.026 ns of setup at the slow corner, in the flow's extraction
+(``build/txbf_top_overrun/final/overrun_paths_corners.rpt``).
+
+The project's checks that list the spares apart read the change listing: flat
+timing's insertion and skew, the floorplan check's chain count, the hand-off
+scan listing and the scan shift simulation. A used spare then counts as a
+function register, and every unused spare keeps release 1.4's rule (case M3).
+The new registers' arrival and the chain's length are given in run record
+018.
+
+The two registers now take every core clock edge behind the opened gate.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+   * - function
+     - release 1.4's at every port in every cycle, plus ``OVERRUN``, with a
+       latency of 17 cycles
+   * - base layers
+     - release 1.4's final top, with no cell added, removed, moved or resized
+   * - mask layers that change
+     - metal and via layers only, from Metal1 and Via1 up, with no change to
+       a supply shape
+   * - core clock
+     - 7.27 ns, with setup slack at least 0 at the slow corner with 220 ps of
+       uncertainty and hold slack at least 0 at the fast corner with 50 ps,
+       the new paths and the new scan path included
+   * - block power, workload
+     - at most 54.62 mW
+   * - scan
+     - the same 6 chains at the top, with the new registers stitched in
+   * - clocking at the ports
+     - within 0.1 ns of release 1.1's at every corner
+   * - footprint
+     - the tile of release 1.4, with LEF and pin lists equal to release 1.0's
+
+Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - check
+     - covers
+     - review cases
+   * - bench, new run ``overrun``
+     - a pulse in the first and the last cycle of the window and in the first
+       cycle after it, a pulse after ``ENABLE`` is cleared during a fire, a
+       ``STATUS`` write with a pulse in the same cycle and in the next,
+       saturation of ``MISSED``, each reset alone with a read in the first
+       cycle after it, a ``STATUS`` read that races a pulse, and template and
+       table reads at ``0x0040`` and ``0x2040`` with bit 4 set while the flag
+       is set
+     - M2, M4
+   * - bench, release 1.4's runs
+     - every run, ``element_mask`` included, on the changed top, with only
+       the expectations of ``STATUS`` bit 4 changed by the patch and no mask
+       or check loosened
+     - M1
+   * - planted faults
+     - the element mask's five faults, release 1.3's four feeder faults and
+       at least four faults of the new logic (the flag set while armed, the
+       clear lost, the flag on another bit, a pulse during the drain not
+       counted), each caught by the bench
+     -
+   * - equivalence
+     - the changed top's netlist against the resynthesized patched RTL, in
+       sign-off and by the project's own equivalence run
+     -
+   * - spare check with the change listing
+     - the listed spares connected as listed and every other spare as in the
+       base, failing on a used spare that the listing omits
+     - M3
+   * - mask comparison
+     - release 1.5's GDS against release 1.4's, layer by layer, giving the
+       layers that change for the mask order, failing on a GDS with one cell
+       moved
+     -
+   * - frozen check
+     - release 1.4's final top as the base, with its base layers, pins, pin
+       order and outline kept, goals of 0 cells added, removed, moved and
+       resized, and ``nets_rerouted`` no more than the listing's touched nets
+     - M5
+   * - port clocking
+     - the mean insertion at ``clk`` and the clock to output of the code bus
+       and the AHB-Lite outputs, against release 1.1's at every corner
+     - M5
+   * - project checks
+     - scan shift through every chain, the four-state reset simulation on
+       the patched RTL and the changed netlist, flat timing with the change
+       listing, the floorplan checks, and the pin lists and LEF against
+       release 1.0's
+     - M3
+
+The changed top has its own sign-off configuration, ``txbf_top-overrun``,
+which includes the top's locked limits with release 1.4's tile views, the
+bench with the new run, the faults above and a ``power_mw`` goal of at most
+54.62 mW. Its ``[frozen]`` table keeps the base layers, pins, pin order and
+outline of release 1.4's final top, and holds only TopVia2 and TopMetal2,
+which carry supply alone, among the layers, so that the signal metal and via
+layers are the ones that may change. The check prints nothing that needs an
+``except`` entry. ``make signoff`` builds and signs off
+releases 1.0 to 1.5 from one clean checkout, and releases 1.0 to 1.4 still
+rebuild their GDS and DEF byte for byte. Release 1.5's hand-off in
+``build/handoff-1.5`` adds the change listing, the list of changed mask
+layers and the spare listing with the used spares marked. The results stand
+in run record 018.
