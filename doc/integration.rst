@@ -237,10 +237,61 @@ made on the routed database of the level as follows:
 
 The sign-off of such a change compares its final layout with release 1.4's:
 the same cells in the same places with fill (``[frozen]`` with
-``base_layers``, ``pins`` and ``outline`` kept, the spares used listed under
-``except`` with a reason), the function with the change's RTL, and every
+``base_layers``, ``pins`` and ``outline`` kept, and the supply-only layers
+TopVia2 and TopMetal2 held), the function with the change's RTL, and every
 other check of the level as for release 1.4. The spare check holds the base; a
 change's run record lists the spares that it used.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is release 1.4 with ``STATUS.OVERRUN`` (bit 4), made at the top
+in metal and vias alone as the section above describes (Interface, section
+Overrun). Only the top changes. Its cells, fill, pins, pin order, outline and
+supply wiring are release 1.4's, and the tile, its views and both pin lists
+are release 1.4's, equal to release 1.0's. These masks change against release
+1.4's top: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Every
+layer below Metal1, Metal1 itself, TopVia1, TopMetal1, TopVia2 and TopMetal2
+are unchanged.
+
+``make signoff`` writes release 1.5's hand-off into ``build/handoff-1.5``:
+the top's GDS, netlist, SPEF at each corner and SDC of each mode, the LEF and
+pin lists of both levels, the scan listing, the spare listing with the used
+spares marked (``txbf_top_spares.csv``), the change listing
+(``txbf_top_change.json`` and ``.txt``: each spare used with its
+connections, and every net touched) and the mask comparison
+(``txbf_top_masks.rpt``). The change uses eleven spares of cluster
+``spare_r07_c00`` and touches 27 nets. Its two new registers are on the chain
+from ``scan_in[3]``, which is two registers longer (537), and arrive 2.119 ns
+after the ``clk`` pin at the slow corner, which brings the core skew to
+0.534 ns against the limit of 0.6 ns.
+
+The routing of the change holds every other net, so the port clocking is
+release 1.4's to the picosecond. Nominal delays from
+``txbf_top_clocking.rpt`` of commit 1d9be08:
+
+======  =====================================  ================  ================  ==============
+corner  figure                                 release 1.1 (ns)  release 1.5 (ns)  change
+======  =====================================  ================  ================  ==============
+slow    mean insertion at clk, every register  1.602             1.560             -42 ps
+slow    code bus, earliest                     2.462             2.465             +3 ps
+slow    code bus, latest                       2.810             2.869             +59 ps
+slow    AHB-Lite outputs, earliest             1.627             1.599             -28 ps
+slow    AHB-Lite outputs, latest               2.558             2.565             +7 ps
+typ     mean insertion at clk, every register  1.030             1.010             -20 ps
+typ     code bus, earliest                     1.538             1.567             +29 ps
+typ     code bus, latest                       1.746             1.792             +46 ps
+typ     AHB-Lite outputs, earliest             0.986             0.956             -30 ps
+typ     AHB-Lite outputs, latest               1.532             1.542             +10 ps
+fast    mean insertion at clk, every register  0.712             0.706             -6 ps
+fast    code bus, earliest                     1.020             1.063             +43 ps
+fast    code bus, latest                       1.160             1.197             +37 ps
+fast    AHB-Lite outputs, earliest             0.647             0.618             -29 ps
+fast    AHB-Lite outputs, latest               0.952             0.962             +10 ps
+======  =====================================  ================  ================  ==============
+
+The block draws 54.31 mW with the workload at the typical corner, 0.016 mW
+more than release 1.4, for the two registers and their opened clock gate.
 
 Placing the block
 -----------------

@@ -1907,21 +1907,21 @@ and then proving the candidate on every input pattern of its cone:
 
 It takes eleven spares of cluster ``spare_r07_c00`` in the feeder column,
 34 um from the centre of those drivers: ``reg_0`` holds ``overrun_pulse_q``
-and ``reg_1`` holds ``overrun``, behind the cluster's clock gate, whose
-enable moves to the cluster's tie-high net and whose test enable to
-``net3038``. The gate keeps its clock pin on ``clknet_leaf_80_clk``, where
-release 1.4 hung it. ``nor2_0`` and ``mux2_0`` decode FIRING or DRAIN from
-the state, ``nor2_1`` and ``and2_0`` give the pulse register's next state,
-``o21ai_0`` and ``inv_0`` the flag's, and ``inv_1`` with ``a21oi_0`` puts the
-flag's term, qualified by the register index, into input A1 of ``_05970_``.
-The two registers are stitched into the chain from ``scan_in[3]`` between
-``u_sequencer.event_index[0]`` and ``u_registers.events[1]``, so that chain
-is two registers longer. The change touches 27 nets: 10 new ones, the 9 nets
-above less ``scan_en``'s and the read point's, which gain a load, the chain's
-net, the read point's net, and the cluster's five tie-low and one tie-high
-nets, whose loads change. No spare buffer or inverter pair was needed for
-hold: the worst new path has +0.168 ns of hold at the fast corner and
-+1.026 ns of setup at the slow corner, in the flow's extraction
+and ``reg_1`` holds ``overrun``, behind the cluster's clock gate, whose enable
+moves to the cluster's tie-high net and whose test enable to ``net3038``. The
+gate keeps its clock pin on ``clknet_leaf_80_clk``, where release 1.4 hung it.
+``nor2_0`` and ``mux2_0`` decode FIRING or DRAIN from the state, ``nor2_1``
+and ``and2_0`` give the pulse register's next state, ``o21ai_0`` and ``inv_0``
+the flag's, and ``inv_1`` with ``a21oi_0`` puts the flag's term, qualified by
+the register index, into input A1 of ``_05970_``. The two registers are
+stitched into the chain from ``scan_in[3]`` between
+``u_sequencer.event_index[0]`` and ``u_registers.events[1]``, so that chain is
+two registers longer. The change touches 27 nets: 10 new ones, the 9 nets of
+the table that gain a load, the chain's net and the read point's net, whose
+loads move, and the cluster's five tie-low and one tie-high nets. No spare
+buffer or inverter pair was needed for hold: the worst new path has +0.168 ns
+of hold at the fast corner and +1.026 ns of setup at the slow corner, in the
+flow's extraction
 (``build/txbf_top_overrun/final/overrun_paths_corners.rpt``).
 
 The project's checks that list the spares apart read the change listing: flat

@@ -17,6 +17,8 @@ hardened tiles (`txbf_tile`, four elements each) abutted in a row.
 
 ## Releases
 
+Release 1.5 is release 1.4 with one new status bit, `STATUS.OVERRUN`, made
+at the top in metal and vias alone from release 1.4's spare cells.
 Release 1.4 is release 1.3 with spare cells in the base layers of both
 levels, for changes in metal alone, with the same function, clock, pins,
 footprint and port clocking.
@@ -26,14 +28,16 @@ synthesis at both levels. Release 1.2 is a 150 MHz grade of release 1.1: the
 same function, registers, pins and footprint, with the core clock at
 6.666 ns in place of 7.27 ns, built anew from synthesis at both levels.
 Release 1.1 is release 1.0 with an element mask at the top level, made as a
-functional ECO on release 1.0's routed top. All five are built by one
+functional ECO on release 1.0's routed top. All six are built by one
 `make`: release 1.0 exactly as before, the ECO on top of it, the grade
-and the low-power build from release 1.1's sources, and release 1.4 from
-release 1.3's. Every level of releases 1.0 to 1.3 gives **SIGNOFF PASS**,
+and the low-power build from release 1.1's sources, release 1.4 from
+release 1.3's, and release 1.5's change on release 1.4's final top. Every level of releases 1.0 to 1.3 gives **SIGNOFF PASS**,
 and every one of the project's own checks passes on their tops. Release
 1.4's levels give **SIGNOFF PASS** too, and every project check passes on
-its top, the port clocking against release 1.1 included. Nothing is listed
-in `signoff/pending`.
+its top, the port clocking against release 1.1 included. Release 1.5's
+changed top gives **SIGNOFF PASS** with its recorded figures, and its own
+checks pass; the fresh-clone run of all six releases is described in its
+section. Nothing is listed in `signoff/pending`.
 
 | level | configuration | signed off |
 | --- | --- | --- |
@@ -46,6 +50,66 @@ in `signoff/pending`.
 | `txbf_top-lp` (1.3) | `signoff/txbf_top_lp.toml` | the top's limits with the low-power tiles, the element mask's five faults, four faults of the feeder's held registers and the block's power goal of 67.27 mW (32 checks with the record) |
 | `txbf_tile-spare` (1.4) | `signoff/txbf_tile_spare.toml` | the tile's limits on the tile with spares, the bench's twelve runs with the low-power checks, release 1.3's seven tile faults and the power goal of 11.75 mW (30 checks with the record) |
 | `txbf_top-spare` (1.4) | `signoff/txbf_top_spare.toml` | the top's limits with release 1.4's tiles, the element mask's five faults, release 1.3's four feeder faults and the block's power goal of 54.62 mW (32 checks with the record) |
+| `txbf_top-overrun` (1.5) | `signoff/txbf_top_overrun.toml` | the top's limits on release 1.4's top changed in metal, with the bench's new run, the element mask's five faults, release 1.3's four feeder faults, eleven faults of the flag, a frozen table on release 1.4's final top with goals of no cell added, removed, moved or resized and 27 nets rerouted, and the power goal of 54.62 mW (32 checks with the record) |
+
+### Release 1.5: overrun flag as a metal-only change (figures of commit 1d9be08)
+
+Release 1.5 is release 1.4 with one new status bit, `STATUS.OVERRUN` (bit 4),
+made at the top in metal and vias alone from release 1.4's spare cells. A
+fire pulse during a fire or its drain, whatever `ENABLE` is, sets it, so an
+overrun can be told from the pulses that `MISSED` also counts while the
+block is disabled or in setup (interface document, section Overrun). The
+tile is release 1.4's, and every cell, fill cell and diffusion shape of
+release 1.4's final top stays where it is.
+
+The RTL, model and bench change is one patch, `eco/overrun.patch`, applied to
+a copy of release 1.4's sources; its synthesis is the reference for
+equivalence. The layout is release 1.4's final top changed by a scripted
+stage (`make overrun`; specification, section Overrun flag as a metal-only
+change). It finds each net it needs by function in release 1.4's netlist,
+proven on every input pattern of its cone, takes eleven spares of the
+nearest cluster (`spare_r07_c00`, in the feeder column), opens the cluster's
+clock gate, stitches the two new registers into the chain from `scan_in[3]`,
+and routes the 27 touched nets with every other net held as special wiring,
+splicing only their wiring into the changed DEF. The change listing
+(`build/txbf_top_overrun/final/change.txt`) gives each spare used with its
+connections and every net touched, and the checks that name spares apart
+read it.
+
+| figure | release 1.4 | target | release 1.5 |
+| --- | --- | --- | --- |
+| sign-off of the changed top | | PASS | PASS, 32 checks with the record |
+| bench | twelve runs | release 1.4's runs with only bit 4 expectations changed, and a run of the flag | twelve runs: the `sequencer` run's one bit 4 expectation changed, the `overrun` run in the same entry |
+| planted faults caught | 9 | the element mask's 5, release 1.3's 4, at least 4 new | 20 of 20 (11 new) |
+| cells added / removed / moved / resized | | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+| nets rerouted | | the listing's touched nets | 27 of 27 |
+| masks that change | | metal and via layers only | Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5 |
+| top setup at slow / hold at fast | +1.102 / +0.126 ns | >= 0 / >= 0 | +1.028 / +0.126 ns |
+| new paths, worst setup at slow / hold at fast | | >= 0 / >= 0 | +1.026 / +0.168 ns (flow's extraction) |
+| block power, workload | 54.29 mW | <= 54.62 mW | 54.31 mW |
+| core skew, slow / fast (new registers' arrival) | 0.429 / 0.185 ns | <= 0.6 ns | 0.534 / 0.254 ns (2.119 / 0.955 ns) |
+| scan | 6 chains | the same 6, the new registers on one | 6 chains, `scan_in[3]` at 537 |
+| port clocking against release 1.1, every corner | -42 to +59 ps | within 0.1 ns | the same as release 1.4's |
+| pin lists and LEF against release 1.0 | equal | equal | equal |
+
+![Release 1.5: the top with the change framed](doc/images/txbf_top_overrun.png)
+
+![Release 1.5: the used spares (magenta) and the touched nets (blue)](doc/images/txbf_top_overrun_change.png)
+
+The locked bench could not pass unchanged, since its `sequencer` run pulses
+during a fire and then reads `STATUS` bit 4 as 0; the patch changes that one
+expectation. Sign-off takes twelve bench runs at most, so one entry now
+names several tests, each after a power-on reset of both domains, and the
+`overrun` run follows the `sequencer` run. The project's equivalence run
+proves the changed top against the patched RTL with the opened spare gate
+taken as a buffer, since the checker left the registers behind it undecided
+(tools notes, section Equivalence); sign-off's `equiv` proves it with the
+gate in place. The figures come from the build of commit 1d9be08, signed off
+with `--record` (`runs/018-overrun-flag-15.rst`, with the nets and spares,
+the new paths, the power by group and the mask layers). Its hand-off goes to
+`build/handoff-1.5`.
+
+FRESHCLONE15
 
 ### Release 1.4: spare cells in the base layers (figures of commits bc7eacf and f66ca15)
 
@@ -453,6 +517,24 @@ worst paths of each level and what limits a 10% faster clock are in
   of tile 0's position is 0 already, loaded every cycle from a tied pin),
   but it is not a proof.
 
+- Release 1.5: the project's equivalence run takes the opened spare clock
+  gate as a buffer, after checking that its enable is tied high, because the
+  checker left the registers behind the gate undecided under five settings.
+  The gate's latch loads its enable in the clock's first low phase, so the
+  two registers can miss the first clock edge after power-up; the core reset
+  is held for longer. Sign-off's `equiv` proves the netlist with the gate.
+- Release 1.5: the two new registers are the latest core registers, 2.119 ns
+  at the slow corner, and bring the flat core skew to 0.534 ns, 66 ps inside
+  the 0.6 ns limit. Their gate stays on the leaf that release 1.4 chose.
+- Release 1.5: the `overrun` run's clear and read races are aligned for the
+  7.27 ns core and 20 ns fabric clocks; at other periods their check that
+  the result changes exactly once can fail with nothing wrong. The run is
+  about 159,000 core cycles long, most of it the 65,536 pulses that saturate
+  `MISSED`.
+- Release 1.5: the sign-off command takes twelve bench runs at most, so the
+  `overrun` run shares its entry with the `sequencer` run, each after a
+  power-on reset of both domains, rather than having an entry of its own.
+
 RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
 both outlines are frozen with it.
 
@@ -461,16 +543,18 @@ both outlines are frozen with it.
 | command | what it does |
 | --- | --- |
 | `make test` | model unit tests, generated cases up to date, the eleven bench runs of release 1.0 on the RTL with the memory assertions bound in |
-| `make ci` | the CI checks: the above, the patched model's tests and cases, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched RTL of release 1.1, its lock and design checks on both levels of the grade, the low-power build and release 1.4, the low-power build's power goals and period, the fault step's bad input, the tile flow to global placement with its floorplan and scan check at both grades and in the low-power build, the release 1.4 tile through the spare step with its floorplan check and spare check and their bad inputs, equivalence of both placed tile netlists, and early sign-off of release 1.0's tile and top and of the placed tiles of releases 1.2 and 1.4. The bench runs of releases 1.1 to 1.4 beyond these, the element mask's coverage and mutants, the planted faults and everything after placement run in `make signoff` |
-| `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives, then the ECO, the grade, the low-power build and release 1.4 |
+| `make ci` | the CI checks: the above, the patched models' tests and cases (releases 1.1 and 1.5), the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched RTL of release 1.1, its lock and design checks on both levels of the grade, the low-power build and releases 1.4 and 1.5, the low-power build's power goals and period, the fault step's bad input, the tile flow to global placement with its floorplan and scan check at both grades and in the low-power build, the release 1.4 tile through the spare step with its floorplan check and spare check and their bad inputs, equivalence of both placed tile netlists, and early sign-off of release 1.0's tile and top and of the placed tiles of releases 1.2 and 1.4. The bench runs of releases 1.1 to 1.4 beyond these, the element mask's coverage and mutants, the planted faults and everything after placement run in `make signoff` |
+| `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives, then the ECO, the grade, the low-power build, release 1.4 and release 1.5's change |
 | `make handoff` | into `build/handoff`, for both levels: GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, pin lists and scan chain listings, and the block's clocking report, which needs the sign-off's parasitics (see [doc/integration.rst](doc/integration.rst)) |
 | `make eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's top, to GDS, with the frozen table checked against the change record and the picture of the changed region |
 | `make grade` | release 1.2: the grade's patched copy, and synthesis to routed GDS of the grade's tile and top, with the tile's views, the floorplan checks and the pictures |
-| `make signoff` | rebuilds every level, the ECO, the grade, the low-power build and release 1.4, runs the sign-off command on the tile, the top, the changed top and both levels of the grade, the low-power build and release 1.4, two runs at a time on 7 threads each with each top after its tile, then the project's own checks on every top, the hand-off of every release, the low-power build's faults, the power tables, the spare check and the digests of releases 1.0 to 1.3, and last release 1.4's port clocking check (`SIGNOFF_FLAGS=--record SIGNOFF_JOBS=1` writes `runs/signoff.csv`) |
+| `make signoff` | rebuilds every level, the ECO, the grade, the low-power build, release 1.4 and release 1.5, runs the sign-off command on the tile, the top, the changed top and both levels of the grade, the low-power build and release 1.4, and release 1.5's top, two runs at a time on 7 threads each with each top after its tile, then the project's own checks on every top, the hand-off of every release, the low-power build's faults, the power tables, the spare check and the digests of releases 1.0 to 1.4, release 1.4's port clocking check, and last release 1.5's checks (`SIGNOFF_FLAGS=--record SIGNOFF_JOBS=1` writes `runs/signoff.csv`) |
 | `make lowpower` | release 1.3: the low-power patched copy, and synthesis to routed GDS of its tile and top, with the tile's views, the floorplan checks and the pictures |
 | `make lowpower-signoff-checks lowpower-equiv lowpower-faults` | the project's checks on release 1.3, its hand-off into `build/handoff-1.3` with its pins held to release 1.0's and its port clocking to release 1.1's, the check of both power goals, the period and the absence of power settings, the equivalence of its placed netlists, and its twelve planted faults against the low-power checks |
 | `make spare` | release 1.4: synthesis to routed GDS of the tile and top with spare cells, with the tile's views, the floorplan checks and the pictures with the clusters marked |
-| `make spare-signoff-checks spare-equiv spare-check check-release-digests` | the project's checks on release 1.4, its hand-off into `build/handoff-1.4` with the spare listing of each level, its pins held to release 1.0's and its port clocking to release 1.1's, the power goals and period, the equivalence of its placed netlists with release 1.3's references, the spare check of both final layouts, and the GDS and DEF of releases 1.0 to 1.3 against their digests |
+| `make spare-signoff-checks spare-equiv spare-check check-release-digests` | the project's checks on release 1.4, its hand-off into `build/handoff-1.4` with the spare listing of each level, its pins held to release 1.0's and its port clocking to release 1.1's, the power goals and period, the equivalence of its placed netlists with release 1.3's references, the spare check of both final layouts, and the GDS and DEF of releases 1.0 to 1.4 against their digests |
+| `make overrun` | release 1.5: the patched copy, its synthesis, the change stage on release 1.4's final top to GDS, the change listing, the new paths' report and the pictures of the change |
+| `make overrun-signoff-checks` | the project's checks on release 1.5 with the change listing (scan shift, flat timing, floorplan, spare check, reset X), the rerouted-net goal, the mask comparison against release 1.4, the equivalence run, the hand-off into `build/handoff-1.5` with its pins held to release 1.0's and its port clocking to release 1.1's, and the bad inputs of each |
 | `make power-table-1.1 power-table-1.3 power-table-1.4` | power by group and by unit from the sign-off reports, with the clock trunk, the gates with their subtrees and the hold buffers by path class as rows of their own, into `build/checks/power` |
 | `make power-estimate LEVEL=... STAGE=...` | the workload's power at a flow stage, the port dump of the bench (`make workload-vcd`) played through the stage's netlist |
 | `make grade-signoff-checks grade-equiv` | the project's checks on the grade, its hand-off into `build/handoff-1.2` with its pins held to release 1.0's and its code bus timing to release 1.1's, the check of its period, and the equivalence of its placed netlists with release 1.1's RTL |
@@ -491,16 +575,17 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | folder | contents |
 | --- | --- |
 | `doc/` | specification, interface, integration notes, design review |
-| `eco/` | the element mask patch of release 1.1 and its planted faults |
+| `eco/` | the element mask patch of release 1.1, the overrun patch of release 1.5, and their planted faults |
 | `grade/` | the RTL patch of the 150 MHz grade (release 1.2), empty since the grade needs no RTL change |
 | `lowpower/` | the RTL patch of the low-power build (release 1.3), its checks of the held registers and their planted faults |
 | `spare.mk`, `spare_checks.mk` | the build and checks of release 1.4, whose spare step is `flow/spares.tcl` with the cluster in `flow/spare_cluster.tcl`, and whose top's output window stage is `flow/port_window.tcl` |
+| `overrun.mk`, `overrun_checks.mk` | the build and checks of release 1.5, whose change stage is `flow/overrun_*` |
 | `model/` | bit-exact Python reference model and the case generator |
 | `rtl/` | SystemVerilog: `common/` wrappers, `tile/`, `top/` |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `constraints/` | SDC of each level, of each grade level (`*_150.sdc`) and of each low-power level (`*_lp.sdc`), modes `func` and `shift` |
-| `flow/` | one script per layout stage, per-level settings (the grade's as `*_150.*`, the low-power build's as `*_lp.*`, release 1.4's as `*_spare.*`), the ECO stages (`eco_*`) |
+| `flow/` | one script per layout stage, per-level settings (the grade's as `*_150.*`, the low-power build's as `*_lp.*`, release 1.4's as `*_spare.*`), the ECO stages (`eco_*`), release 1.5's change stage (`overrun_*`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
