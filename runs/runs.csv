@@ -73,3 +73,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017,txbf_top-spare,sign-off,1.102,,0.126,,0,275535,release 1.4 top: whole run PASS (31 checks); block 54.29 mW; AHB-Lite outputs 110 to 278 ps off release 1.1's
 017,txbf_top-spare,5_3_window,,,,,,271937,output window stage (attempt 4): AHB-Lite outputs -28 / +7 ps against release 1.1 at slow on the flow's extraction; slack figures in the functional mode without port drivers
 017,txbf_top-spare,sign-off,1.102,,0.126,,0,275564,release 1.4 top with the output window stage (commit f66ca15): PASS (31 checks with the record); AHB-Lite outputs -30 to +10 ps against release 1.1
+018,txbf_top-overrun,change,1.011,0.000,0.126,,0,275564,first change stage: control reset net chosen on random patterns alone (a clear on a register write); the project's equivalence run left the pulse register without partner
+018,txbf_top-overrun,change,1.026,0.000,0.126,,0,275564,change stage with every net proven on its cone: 11 spares of spare_r07_c00; 27 nets rerouted; flow's extraction; functional mode
+018,txbf_top-overrun,sign-off,,,,,,,first whole run: design check FAIL (13 bench runs; at most 12); stopped
+018,txbf_top-overrun,sign-off,1.028,,0.126,,0,275564,release 1.5 top (commit 1d9be08): PASS (32 checks with the record); 54.31 mW; no cell changed; 27 nets rerouted
