@@ -109,7 +109,11 @@ with `--record` (`runs/018-overrun-flag-15.rst`, with the nets and spares,
 the new paths, the power by group and the mask layers). Its hand-off goes to
 `build/handoff-1.5`.
 
-FRESHCLONE15
+A fresh clone of commit 1d9be08 with an empty build folder, with the locked
+files beside it from the start, is running
+`make THREADS=8 all signoff SIGNOFF_FLAGS=--release`; until its result is
+written here, release 1.5's place in that run, and the release bars on
+`txbf_top-overrun`, are open.
 
 ### Release 1.4: spare cells in the base layers (figures of commits bc7eacf and f66ca15)
 
