@@ -358,11 +358,9 @@ def main():
     change = {}
     if options.change:
         try:
-            listing = read_listing(options.change)
+            listing = read_listing(options.change, options.top)
         except ListingError as error:
             fail(str(error))
-        if listing["design"] != options.top:
-            fail(f"the change listing {options.change} is of {listing['design']}, not {options.top}")
         change = {name: listing["scan"]["chain"] for name in listing["scan"]["registers"]}
         functions = {spare["instance"]: spare["function"] for spare in listing["spares"]}
         say(f"change listing {options.change}: {len(change)} registers on the chain from {listing['scan']['chain']}")

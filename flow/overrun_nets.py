@@ -96,6 +96,26 @@ def read_places(path):
     return places
 
 
+# A net's value from its driver's function and the values of the driver's inputs. A net that
+# no cell drives, such as a memory or tile output, takes free values where a source is given.
+def drive(design, net, value_of, free):
+    if net in design.assigns:
+        return value_of(design.assigns[net])
+    if net not in design.driver:
+        if free is None:
+            raise KeyError(f"net {net} has no driver and no value")
+        return free(PATTERNS)
+    name, pin = design.driver[net]
+    instance = design.instances[name]
+    cell = design.cells[instance["cell"]]
+    key = (instance["cell"], pin)
+    if key not in design.functions:
+        design.functions[key] = compile_function(cell["outputs"][pin], cell["inputs"])
+    inputs = {input_pin: value_of(instance["pins"][input_pin]) if input_pin in instance["pins"] else 0
+              for input_pin in cell["inputs"]}
+    return design.functions[key](inputs)
+
+
 class Design:
     def __init__(self, cells, instances, inputs, assigns, places):
         self.cells = cells
@@ -131,25 +151,9 @@ class Design:
             self.value(net)
 
     def value(self, net):
-        if net in self.values:
-            return self.values[net]
-        if net in self.assigns:
-            result = self.value(self.assigns[net])
-        elif net in self.driver:
-            name, pin = self.driver[net]
-            instance = self.instances[name]
-            cell = self.cells[instance["cell"]]
-            key = (instance["cell"], pin)
-            if key not in self.functions:
-                self.functions[key] = compile_function(cell["outputs"][pin], cell["inputs"])
-            inputs = {input_pin: self.value(instance["pins"][input_pin]) if input_pin in instance["pins"] else 0
-                      for input_pin in cell["inputs"]}
-            result = self.functions[key](inputs)
-        else:
-            # Outputs of the memories and tiles are free
-            result = self.generator.getrandbits(PATTERNS)
-        self.values[net] = result
-        return result
+        if net not in self.values:
+            self.values[net] = drive(self, net, self.value, self.generator.getrandbits)
+        return self.values[net]
 
     def place_of_net(self, net):
         if net in self.driver:
@@ -263,22 +267,9 @@ def exhaustive(sources):
 
 
 def evaluate(design, net, values):
-    if net in values:
-        return values[net]
-    if net in design.assigns:
-        result = evaluate(design, design.assigns[net], values)
-    else:
-        name, pin = design.driver[net]
-        instance = design.instances[name]
-        cell = design.cells[instance["cell"]]
-        key = (instance["cell"], pin)
-        if key not in design.functions:
-            design.functions[key] = compile_function(cell["outputs"][pin], cell["inputs"])
-        inputs = {input_pin: evaluate(design, instance["pins"][input_pin], values) if input_pin in instance["pins"]
-                  else 0 for input_pin in cell["inputs"]}
-        result = design.functions[key](inputs)
-    values[net] = result
-    return result
+    if net not in values:
+        values[net] = drive(design, net, lambda other: evaluate(design, other, values), None)
+    return values[net]
 
 
 # Prove over every input pattern of the cone that nets compute what check() asks of them

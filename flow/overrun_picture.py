@@ -55,13 +55,19 @@ view.max_hier()
 view.clear_layers()
 layout = view.active_cellview().layout()
 top = layout.top_cell()
-for (layer, datatype), color in shown.items():
+
+
+def show(layer, datatype, color):
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layer}/{datatype}@1"
     properties.fill_color = color
     properties.frame_color = color
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
+
+
+for (layer, datatype), color in shown.items():
+    show(layer, datatype, color)
 
 # Mark the used spares and the touched nets' wires
 spare_layer = layout.layer(pya.LayerInfo(*SPARE_LAYER))
@@ -72,13 +78,8 @@ for name, (master, x, y) in places.items():
     top.shapes(spare_layer).insert(pya.DBox(x, y, x + cell_width, y + 3.78))
 for (x0, y0), (x1, y1) in segments:
     top.shapes(net_layer).insert(pya.DPath([pya.DPoint(x0, y0), pya.DPoint(x1, y1)], 1.0))
-for (layer, datatype), color in ((SPARE_LAYER, 0xd000d0), (NET_LAYER, 0x00a0e0)):
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{layer}/{datatype}@1"
-    properties.fill_color = color
-    properties.frame_color = color
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
+show(*SPARE_LAYER, 0xd000d0)
+show(*NET_LAYER, 0x00a0e0)
 
 # The whole top, with a frame round the change, then the change alone
 area = pya.DBox()

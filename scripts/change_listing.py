@@ -11,7 +11,7 @@ class ListingError(Exception):
     pass
 
 
-def read_listing(path):
+def read_listing(path, design=None):
     """The listing's design, used spares, scan stitching and touched nets, checked for form."""
     try:
         listing = json.loads(Path(path).read_text())
@@ -56,6 +56,8 @@ def read_listing(path):
     need(sorted(scan["registers"]) == sorted(registers),
          f"scan registers {scan['registers']} are not the listed registers {registers}")
     need(all(isinstance(net, str) and net for net in listing["nets"]), "a touched net that is not a name")
+    if design is not None and listing["design"] != design:
+        raise ListingError(f"the change listing {path} is of {listing['design']}, not {design}")
     return listing
 
 

@@ -130,11 +130,9 @@ def main():
     used = []
     if options.change:
         try:
-            listing = read_listing(options.change)
+            listing = read_listing(options.change, options.top)
         except ListingError as error:
             fail(str(error))
-        if listing["design"] != options.top:
-            fail(f"the change listing {options.change} is of {listing['design']}, not {options.top}")
         used = change_registers(listing)
         say(f"change listing {options.change}: {len(used)} spare registers count as function registers")
 

@@ -155,11 +155,9 @@ def main():
     used = []
     if options.change:
         try:
-            listing = read_listing(options.change)
+            listing = read_listing(options.change, options.top)
         except ListingError as error:
             fail(str(error))
-        if listing["design"] != options.top:
-            fail(f"the change listing {options.change} is of {listing['design']}, not {options.top}")
         used = listing["scan"]["registers"]
         grown = [chain for chain in chains if chain["in"] == listing["scan"]["chain"]]
         if not grown:
