@@ -406,10 +406,32 @@ def main():
     def cluster_place(cluster):
         places = [design.places[name] for name in clusters[cluster]]
         return (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
-    cluster = min(clusters, key=lambda c: distance(cluster_place(c), centre))
+
+    # Take the nearest cluster whose needed cells are all free: every input on a tie net of the
+    # cluster and no output with a load
+    needed = ["reg_0", "reg_1", "clkgate_0", "nor2_0", "nor2_1", "mux2_0", "and2_0", "o21ai_0", "inv_0", "inv_1",
+              "a21oi_0"]
+    def free(cluster):
+        for cell in needed:
+            instance = design.instances.get(f"{cluster}_{cell}")
+            if instance is None:
+                return False
+            master = cells[instance["cell"]]
+            for pin, net in instance["pins"].items():
+                if pin in master["outputs"]:
+                    if design.loads.get(net) and not cell.startswith("clkgate"):
+                        return False
+                elif pin in ("D", "SCD", "SCE", "GATE", "RESET_B", "A", "B", "A0", "A1", "A2", "S", "B1") and \
+                        not re.match(rf"^{cluster}_(lo|hi)_\d+$", net):
+                    return False
+        return True
+    usable = [cluster for cluster in clusters if free(cluster)]
+    if not usable:
+        fail("no cluster has every cell that the change needs free")
+    cluster = min(usable, key=lambda c: distance(cluster_place(c), centre))
     here = cluster_place(cluster)
-    say(f"sources centred at ({centre[0]:.1f}, {centre[1]:.1f}) um; nearest cluster {cluster} at "
-        f"({here[0]:.1f}, {here[1]:.1f}) um, {distance(here, centre):.1f} um away")
+    say(f"sources centred at ({centre[0]:.1f}, {centre[1]:.1f}) um; {len(usable)} of {len(clusters)} clusters have "
+        f"the cells free, the nearest {cluster} at ({here[0]:.1f}, {here[1]:.1f}) um, {distance(here, centre):.1f} um away")
 
     # The nearest net of each function with room for the loads that it gains
     gained = {"state_0": 1, "state_1": 1, "idle_or_setup": 1, "firing": 1, "pulse_n": 1, "reset": 1,
@@ -437,10 +459,6 @@ def main():
 
     # The spares of the cluster
     spare = lambda kind, number=0: f"{cluster}_{kind}_{number}"
-    for kind, number in [("reg", 0), ("reg", 1), ("clkgate", 0), ("nor2", 0), ("nor2", 1), ("mux2", 0),
-                         ("and2", 0), ("o21ai", 0), ("inv", 0), ("inv", 1), ("a21oi", 0)]:
-        if spare(kind, number) not in instances:
-            fail(f"cluster {cluster} has no {spare(kind, number)}")
     high = design.instances[spare("reg", 0)]["pins"]["RESET_B"]
 
     # The nearest core register whose scan data comes from another core register
