@@ -1984,7 +1984,9 @@ Verification and sign-off
    * - bench, release 1.4's runs
      - every run, ``element_mask`` included, on the changed top, with only
        the expectations of ``STATUS`` bit 4 changed by the patch and no mask
-       or check loosened
+       or check loosened. Sign-off takes twelve runs at most, so one entry
+       may name several tests, each after a power-on reset of both domains,
+       and the ``overrun`` run follows the ``sequencer`` run in its entry
      - M1
    * - planted faults
      - the element mask's five faults, release 1.3's four feeder faults and
