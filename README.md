@@ -109,6 +109,11 @@ with `--record` (`runs/018-overrun-flag-15.rst`, with the nets and spares,
 the new paths, the power by group and the mask layers). Its hand-off goes to
 `build/handoff-1.5`.
 
+CI (`.ci/run`, `make ci`), which now also runs the patched model's tests and
+the lock and design checks of `txbf_top-overrun`, passed in 15 min 12 s at 4
+threads in a clean clone of commit 6730b78 with an empty home folder, beside
+the fresh-clone build below (not on an idle machine).
+
 A fresh clone of commit 1d9be08 with an empty build folder, with the locked
 files beside it from the start, is running
 `make THREADS=8 all signoff SIGNOFF_FLAGS=--release`; until its result is
