@@ -23,7 +23,7 @@ OV_TYP_LIB := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: overrun overrun-src overrun-synth overrun-layout
 
-overrun: $(TOPOV)/final/txbf_top.gds $(TOPOV)/final/change.json $(TOPOV)/final/overrun_paths_corners.rpt \
+overrun: $(OV_SRC)/applied $(TOPOV)/synth/txbf_top.v $(TOPOV)/final/txbf_top.gds $(TOPOV)/final/change.json $(TOPOV)/final/overrun_paths_corners.rpt \
   doc/images/txbf_top_overrun.png
 
 # Patched copy: release 1.4's sources, then the overrun patch on rtl/, model/, tb/ and tests/
