@@ -165,5 +165,24 @@ does an unused gate named as opened.
 Times
 -----
 
-The fresh-clone build of commit 1d9be08 is described in the README (section
-Release 1.5).
+A fresh clone of commit 1d9be08 with an empty build folder and the locked
+files beside it from the start ran ``make THREADS=8 all signoff
+SIGNOFF_FLAGS=--release``: the flow of every level took 21 min, and the nine
+configurations of releases 1.0 to 1.4 gave **SIGNOFF PASS** with the release
+bars, each with its lock check passing. ``txbf_top-overrun`` failed there, in
+25 min: its design, bench, synthesis, equivalence, power and fault checks
+found no patched sources and no synthesized netlist (``there is no file
+build/overrun_15/src/...``), since ``make overrun`` built the layout alone and
+nothing else asked for them; the working build had both from earlier steps.
+Commit cbae6f2 makes ``make overrun`` build them. Pulled into the same clone,
+``make overrun`` built them in 22 s and rebuilt nothing else: release 1.5's
+GDS, DEF, netlist and synthesized netlist there are byte for byte those of
+the working build, and its pictures those of the repository. The rest of
+``make signoff`` then ran on that clone:
+
+``signoff run signoff/txbf_top_overrun.toml --release`` gave **SIGNOFF PASS**
+with 33 checks (47 min at 10 threads), every recorded figure within 2%; the
+project's checks of releases 1.0 to 1.4, their hand-offs, equivalence runs,
+faults, power tables, the spare check and ``check-release-digests`` (releases
+1.0 to 1.4 byte for byte) passed (12 min); and ``make
+overrun-signoff-checks`` passed with its bad inputs (10 min).

@@ -115,10 +115,18 @@ threads in a clean clone of commit 6730b78 with an empty home folder, beside
 the fresh-clone build below (not on an idle machine).
 
 A fresh clone of commit 1d9be08 with an empty build folder, with the locked
-files beside it from the start, is running
-`make THREADS=8 all signoff SIGNOFF_FLAGS=--release`; until its result is
-written here, release 1.5's place in that run, and the release bars on
-`txbf_top-overrun`, are open.
+files beside it from the start, ran `make THREADS=8 all signoff
+SIGNOFF_FLAGS=--release`: the nine configurations of releases 1.0 to 1.4
+gave **SIGNOFF PASS** with the release bars, but `txbf_top-overrun` failed,
+because `make overrun` did not build the patched sources and their synthesis
+that its sign-off reads. After the fix (commit cbae6f2), pulled into the same
+clone, `make overrun` built them and left release 1.5's layout byte for byte
+as before; `signoff run --release` on `txbf_top-overrun` then gave **SIGNOFF
+PASS** (33 checks), and the rest of `make signoff` (every project check of
+releases 1.0 to 1.5, the digests of releases 1.0 to 1.4, release 1.5's checks
+and bad inputs) passed (`runs/018-overrun-flag-15.rst`, section Times). One
+uninterrupted `make signoff` from a clean clone of the fixed commit has not
+been run.
 
 ### Release 1.4: spare cells in the base layers (figures of commits bc7eacf and f66ca15)
 
