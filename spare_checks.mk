@@ -203,10 +203,10 @@ spare-check-clocking-bad: $(SP_BASE_CLOCKING)
 
 # Each clock gate's place against the centroid of its registers, on both final layouts of the
 
-# Layouts of releases 1.0 to 1.3, which the spare step must leave as they were. Their digests
-# were recorded from a build at 8 threads (make release-digests writes the record), and routing
-# differs at another thread count, so the check runs at 8 only.
-RELEASE_LAYOUTS := $(BUILD)/txbf_tile/final/txbf_tile.def $(BUILD)/txbf_tile/final/txbf_tile.gds $(BUILD)/txbf_tile_150/final/txbf_tile.def $(BUILD)/txbf_tile_150/final/txbf_tile.gds $(BUILD)/txbf_tile_lp/final/txbf_tile.def $(BUILD)/txbf_tile_lp/final/txbf_tile.gds $(BUILD)/txbf_top/final/txbf_top.def $(BUILD)/txbf_top/final/txbf_top.gds $(BUILD)/txbf_top_150/final/txbf_top.def $(BUILD)/txbf_top_150/final/txbf_top.gds $(BUILD)/txbf_top_element_mask/final/txbf_top.def $(BUILD)/txbf_top_element_mask/final/txbf_top.gds $(BUILD)/txbf_top_lp/final/txbf_top.def $(BUILD)/txbf_top_lp/final/txbf_top.gds $(BUILD)/txbf_tile_spare/final/txbf_tile.def $(BUILD)/txbf_tile_spare/final/txbf_tile.gds $(BUILD)/txbf_top_spare/final/txbf_top.def $(BUILD)/txbf_top_spare/final/txbf_top.gds
+# Layouts of releases 1.0 to 1.5, and release 1.5's netlist, which later releases must leave as
+# they were. Their digests were recorded from a build at 8 threads (make release-digests writes
+# the record), and routing differs at another thread count, so the check runs at 8 only.
+RELEASE_LAYOUTS := $(BUILD)/txbf_tile/final/txbf_tile.def $(BUILD)/txbf_tile/final/txbf_tile.gds $(BUILD)/txbf_tile_150/final/txbf_tile.def $(BUILD)/txbf_tile_150/final/txbf_tile.gds $(BUILD)/txbf_tile_lp/final/txbf_tile.def $(BUILD)/txbf_tile_lp/final/txbf_tile.gds $(BUILD)/txbf_top/final/txbf_top.def $(BUILD)/txbf_top/final/txbf_top.gds $(BUILD)/txbf_top_150/final/txbf_top.def $(BUILD)/txbf_top_150/final/txbf_top.gds $(BUILD)/txbf_top_element_mask/final/txbf_top.def $(BUILD)/txbf_top_element_mask/final/txbf_top.gds $(BUILD)/txbf_top_lp/final/txbf_top.def $(BUILD)/txbf_top_lp/final/txbf_top.gds $(BUILD)/txbf_tile_spare/final/txbf_tile.def $(BUILD)/txbf_tile_spare/final/txbf_tile.gds $(BUILD)/txbf_top_spare/final/txbf_top.def $(BUILD)/txbf_top_spare/final/txbf_top.gds $(BUILD)/txbf_top_overrun/final/txbf_top.def $(BUILD)/txbf_top_overrun/final/txbf_top.gds $(BUILD)/txbf_top_overrun/final/txbf_top.v
 RELEASE_DIGESTS := runs/release-digests.sha256
 RELEASE_DIGEST_THREADS := 8
 
@@ -218,7 +218,7 @@ check-release-digests:
 	@if [ "$(THREADS)" != "$(RELEASE_DIGEST_THREADS)" ]; then \
 	  echo "check-release-digests: FAIL  the digests hold at $(RELEASE_DIGEST_THREADS) threads, not $(THREADS)"; exit 1; fi
 	sha256sum --strict -c $(RELEASE_DIGESTS)
-	@echo "check-release-digests: PASS  releases 1.0 to 1.4 rebuilt byte for byte"
+	@echo "check-release-digests: PASS  releases 1.0 to 1.5 rebuilt byte for byte"
 
 # Change one digit of the first digest
 check-release-digests-bad:
