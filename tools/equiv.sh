@@ -29,10 +29,21 @@ blackboxes=()
 scan_ports=(scan_out)
 if [ "$module" = txbf_top ]; then
   sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-  libs+=($sram/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
+  for macro in $(python3 -c 'import json, sys; print(" ".join(m for m in json.load(open(sys.argv[1]))["macros"] if m.startswith("RM_")))' "$reference"); do
+    libs+=($sram/${macro}_slow_1p08V_125C.lib)
+  done
   libs+=($tile_views/txbf_tile_slow.lib)
   blackboxes=(--blackbox txbf_tile)
   scan_ports=(scan_out tile_scan_out)
+fi
+
+# Write the design's defines ahead of its files, since the reference reader takes none
+python3 -c 'import json, sys; v = json.load(open(sys.argv[1])).get("defines") or {}
+for k, x in (v.items() if isinstance(v, dict) else (d.split("=", 1) for d in v)): print(f"`define {k} {x}")' \
+  "$reference" > "$work/in/defines.svh"
+if [ -s "$work/in/defines.svh" ]; then
+  files="$work/in/defines.svh $files"
+  echo "equiv: defines $(grep -c . "$work/in/defines.svh") of $reference"
 fi
 
 # Write the reference without the scan outputs

@@ -1,15 +1,16 @@
 #!/usr/bin/env bash
 # Top-level testbench runs in poppy or Verilator
 # Usage: tools/run_bench.sh [poppy|verilator] [PLUSARGS...]
-# Without plusargs every run listed in designs/txbf_top.json is made. The memory access
-# assertions in tb/sram_binds.sv are bound into the RTL here; gate-level runs leave them out.
+# Without plusargs every run listed in the design description (BENCH_DESIGN, by default
+# designs/txbf_top.json) is made, with its SRAM models and defines. The memory access assertions
+# in tb/sram_binds.sv are bound into the RTL here; gate-level runs leave them out.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 engine=${1:-poppy}
 shift || true
-design=designs/txbf_top.json
-work=build/tb/$engine
+design=${BENCH_DESIGN:-designs/txbf_top.json}
+work=${BENCH_WORK:-build/tb/$engine}
 mkdir -p "$work"
 
 # Read the sources, runs and core clock period from the design description
@@ -20,6 +21,8 @@ mapfile -t rtl < <(json 'print("\n".join(d["files"]))')
 mapfile -t bench < <(json 'print("\n".join(d["bench"]["files"]))')
 period=$(json 'print(d["clocks"][0]["period_ns"])')
 top=$(json 'print(d["bench"]["top"])')
+mapfile -t srams < <(json 'print("\n".join(m for m in d["macros"] if m.startswith("RM_")))')
+mapfile -t defines < <(json 'v = d.get("defines") or {}; print("\n".join(f"{k}={x}" for k, x in v.items()) if isinstance(v, dict) else "\n".join(v))')
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
@@ -37,18 +40,24 @@ cells=$work/kit_cells.v
   echo '`endcelldefine'
 } > "$cells"
 grep -q "module sg13g2_slgcp_1" "$cells"
-memories=(
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-)
+memories=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+for sram in "${srams[@]}"; do
+  memories+=("$kit/sg13g2_sram/verilog/$sram.v")
+done
+verilator_defines=()
+poppy_defines=()
+for define in "${defines[@]}"; do
+  [ -n "$define" ] || continue
+  verilator_defines+=("-D$define")
+  poppy_defines+=("+define+$define")
+done
 checks=(tb/sram_checks.sv tb/sram_binds.sv)
 sources=("$cells" "${memories[@]}" "${rtl[@]}" "${bench[@]}" "${checks[@]}")
 
 # Build once for Verilator
 if [ "$engine" = verilator ]; then
   echo "building with Verilator in $work"
-  verilator --binary --timing --assert -Wno-fatal -DFUNCTIONAL -j 8 --top-module "$top" \
+  verilator --binary --timing --assert -Wno-fatal -DFUNCTIONAL "${verilator_defines[@]}" -j 8 --top-module "$top" \
     -Mdir "$work/obj" -o simv "${sources[@]}" > "$work/build.log" 2>&1 ||
     { tail -20 "$work/build.log"; exit 1; }
 elif [ "$engine" != poppy ]; then
@@ -67,7 +76,7 @@ for run in "${runs[@]}"; do
   if [ "$engine" = verilator ]; then
     "$work/obj/simv" "${arguments[@]}" "+period_ns=$period" > "$log" 2>&1 || status=$?
   else
-    poppy sim --top "$top" --threads 4 --cache "$work/cache" -nospecify +define+FUNCTIONAL \
+    poppy sim --top "$top" --threads 4 --cache "$work/cache" -nospecify +define+FUNCTIONAL "${poppy_defines[@]}" \
       "${sources[@]}" "${arguments[@]}" "+period_ns=$period" > "$log" 2>&1 || status=$?
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

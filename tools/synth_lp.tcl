@@ -38,6 +38,11 @@ set read_options [list -top $top]
 foreach block $::env(SYNTH_BLACKBOXES) {
   lappend read_options -blackbox $block
 }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend read_options -define $define
+  }
+}
 read_rtl {*}$read_options {*}$::env(SYNTH_FILES)
 
 set ::env(TXBF_SDC_MODE) implement

@@ -27,12 +27,20 @@ read -r -a arguments <<< "$run"
 
 # Take the clock gate model and the kit's SRAM models
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models=(
-  scripts/sg13g2_slgcp_1.v
-  "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$kit/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-  "$kit/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-)
+models=(scripts/sg13g2_slgcp_1.v "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+mapfile -t srams < <(json 'print("\n".join(m for m in d["macros"] if m.startswith("RM_")))')
+for sram in "${srams[@]}"; do
+  models+=("$kit/$sram.v")
+done
+
+# Take the design's defines
+defines=()
+mapfile -t names < <(json 'v = d.get("defines") or {}; print("\n".join(f"{k}={x}" for k, x in v.items()) if isinstance(v, dict) else "\n".join(v))')
+for name in "${names[@]}"; do
+  if [ -n "$name" ]; then
+    defines+=("+define+$name")
+  fi
+done
 
 # Run the workload with the dump module as a second top
 echo "workload: $design, $run, dump to $vcd"
@@ -41,7 +49,7 @@ log=$work/run.log
 start=$(date +%s.%N)
 status=0
 poppy sim --top "$top" --top workload_dump --threads "${WORKLOAD_THREADS:-4}" --cache "$work/cache" \
-  -nospecify +define+FUNCTIONAL "${models[@]}" "${rtl[@]}" "${bench[@]}" "$dump" \
+  -nospecify +define+FUNCTIONAL "${defines[@]}" "${models[@]}" "${rtl[@]}" "${bench[@]}" "$dump" \
   "${arguments[@]}" "+period_ns=$period" "+workload_vcd=$vcd" > "$log" 2>&1 || status=$?
 printf 'workload: ran in %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
 
