@@ -17,8 +17,7 @@ POWER_BAD := $(POWER_OUT)/bad
 # Liberty gives the pin directions, registers and clock gates. The typical corner is the power
 # corner, though any corner would do.
 POWER_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-POWER_MACRO_LIBERTY := $(SRAM_KIT)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
-  $(SRAM_KIT)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(TILE)/views/txbf_tile_typ.lib
+POWER_MACRO_LIBERTY = $(foreach sram,$(SRAM_NAMES),$(SRAM_KIT)/lib/$(sram)_typ_1p20V_25C.lib) $(TILE)/views/txbf_tile_typ.lib
 
 # Table of one level: sign-off folder, netlist, register record, clocks, options, output name
 power_table = python3 -B scripts/power_table.py --signoff $(1) --netlist $(2) --registers $(3) \

@@ -42,9 +42,11 @@ SIGNOFF_REPORTS ?= $(BUILD)/signoff/txbf_tile/report.json $(BUILD)/signoff/txbf_
 TILE_SDC ?= constraints/txbf_tile.sdc
 TOP_SDC ?= constraints/txbf_top.sdc
 
-SRAM_LEFS := $(SRAM_KIT)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(SRAM_KIT)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-SRAM_MODELS := $(addprefix $(SRAM_KIT)/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v)
+# SRAM macros of the level checked, which the timing sessions read too
+SRAM_NAMES ?= RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export CHECK_SRAMS = $(SRAM_NAMES)
+SRAM_LEFS := $(foreach sram,$(SRAM_NAMES),$(SRAM_KIT)/lef/$(sram).lef)
+SRAM_MODELS := $(addprefix $(SRAM_KIT)/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addsuffix .v,$(SRAM_NAMES)))
 CELL_MODELS := $(CHECKS)/cells/sg13g2_stdcell.v scripts/sg13g2_slgcp_1.v
 
 # Run a check that must fail on a bad input with the given words in its report

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -33,10 +34,14 @@ def main():
     options = parser.parse_args()
 
     sources = []
+    defines = []
     if options.design:
         if not options.design.is_file():
             fail(f"missing design description {options.design}")
-        sources += [Path(name) for name in json.loads(options.design.read_text())["files"]]
+        design = json.loads(options.design.read_text())
+        sources += [Path(name) for name in design["files"]]
+        given = design.get("defines") or {}
+        defines = [f"{name}={value}" for name, value in given.items()] if isinstance(given, dict) else list(given)
     for replacement in options.replace:
         original, other = map(Path, replacement.split("=", 1))
         if original not in sources:
@@ -62,10 +67,15 @@ def main():
     command = [options.simulator, "reset_x_tb", str(options.work), str(options.bench),
                *map(str, options.models), *map(str, sources)]
     say("running the simulator: " + " ".join(command))
+    environment = dict(os.environ)
+    if defines:
+        environment["SIM_DEFINES"] = " ".join([*environment.get("SIM_DEFINES", "").split(), *defines])
+        say("defines of the design: " + " ".join(defines))
     result_line = None
     with open(log, "w") as output:
         try:
-            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                       env=environment)
         except OSError as error:
             fail(f"the simulator does not start: {error}")
         for line in process.stdout:

@@ -17,13 +17,19 @@ proc need_file {path} {
   return $path
 }
 
+# SRAM macros of the level, by default those of the released tops
+set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(CHECK_SRAMS)] && [string trim $::env(CHECK_SRAMS)] ne ""} {
+  set srams $::env(CHECK_SRAMS)
+}
+
 # Read the kit's cells and the SRAMs at the corner. The kit has the fast SRAM views at
 # -55 C only, the nearest to the cells' -40 C.
 proc read_corner_libraries {with_srams} {
   read_liberty [need_file $::platform/lib/sg13g2_stdcell_$::corner_name.lib]
   if {$with_srams} {
     set sram_corner [string map {m40C m55C} $::corner_name]
-    foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    foreach sram $::srams {
       set file $::platform/lib/${sram}_$sram_corner.lib
       if {![file isfile $file]} {
         set file $::sram_folder/lib/${sram}_$sram_corner.lib
