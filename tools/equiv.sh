@@ -4,7 +4,9 @@
 # usage: tools/equiv.sh LEVEL NETLIST [REFERENCE]
 # REFERENCE is the design description whose RTL the netlist is proven against, by default the
 # level's own. A grade of a level is proven against the released RTL of its module. EQUIV_WORK
-# moves the working folder out of the level's build folder.
+# moves the working folder out of the level's build folder, and EQUIV_HINTS names the synthesis
+# hints of a netlist synthesized elsewhere. EQUIV_RENAME maps instance paths of the netlist to the
+# reference's (FROM=TO), in the netlist and its hints.
 # The checker refuses paths through links and inputs in its working folder, so the job runs in
 # the real build folder with its inputs one folder below. Scan is compared in functional mode:
 # scan_en is held at 0 and the scan outputs come off both designs.
@@ -73,6 +75,15 @@ for port in ports:
     text = re.sub(r'\boutput(\s*\[[^\]]*\])?\s+%s\s*;' % port, lambda m: f"wire{m.group(1) or ''} {port};", text, count=1)
 open(target, 'w').write(text)
 
+# Rename instance paths of the netlist to the reference's, each EQUIV_RENAME entry FROM=TO
+for entry in os.environ.get("EQUIV_RENAME", "").split():
+    old, new = entry.split("=", 1)
+    count = text.count(old)
+    if count == 0:
+        sys.exit(f"equiv: no path {old} in {source}")
+    text = text.replace(old, new)
+    print(f"equiv: {count} names with {old} renamed to {new}")
+
 # Take each opened spare clock gate as the buffer that its enable, tied high, makes it once its
 # latch has loaded in the clock's first low phase. eqcheck left the registers behind such a gate
 # undecided, and proved the same netlist with them on the gate's clock input.
@@ -96,7 +107,13 @@ if spares:
     print(f"equiv: {len(spares)} spare cells (spare_r*) in the netlist, {registers} registers and {gates} clock gates "
           "among them, with no counterpart in the reference")
 PY
-cp -r "$build/synth/hints" "$work/in/hints"
+cp -r "${EQUIV_HINTS:-$build/synth/hints}" "$work/in/hints"
+for entry in ${EQUIV_RENAME:-}; do
+  { grep -rlF "${entry%%=*}" "$work/in/hints" || true; } | while read -r file; do
+    python3 -c 'import sys; p, old, new = sys.argv[1:]; t = open(p).read(); open(p, "w").write(t.replace(old, new))' \
+      "$file" "${entry%%=*}" "${entry#*=}"
+  done
+done
 
 # Write the job
 clocks="['clk']"
