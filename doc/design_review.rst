@@ -551,3 +551,72 @@ near the logic through the plan.
      - the frozen check's ``nets_rerouted`` goal equal to the listing's
        touched nets, the listing's own comparison of every net's wiring with
        release 1.4's, and ``make overrun-check-clocking``
+
+E8 derivative review (release 1.6)
+----------------------------------
+
+The plan of the E8 derivative got the same review before the derivative was
+built. The review was given the requirements, the block's plan, the
+derivative's plan, the top's RTL, interface, floorplan script and settings,
+constraints, release 1.5's patch and faults, run records 016 and 017, the
+project's check scripts and make files, and the kit's LEF, Liberty and models
+of both table SRAMs. It worked the address map's edges, eight events with a
+wrap, a lowered ``EVENTS``, swaps, the table read, the column's fit, power and
+the port clocking through the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A new top netlist moves the fabric bridge's output registers. Run
+       record 017's new netlist put the latest AHB-Lite output 166 ps late
+       at the slow corner, the fabric tree at the bridge 0.19 ns longer and
+       a feeder cell east of the tile row, and the window stage can only add
+       delay.
+     - major
+     - The floorplan holds the bridge's output registers where release
+       1.4's final top has them, and the port window, the fabric tree at the
+       bridge and the targets check are judged at the first placement.
+     - ``make e8-check-clocking`` against release 1.1 and the targets check
+       on the derivative's top, first at placement (run record 019)
+   * - D2
+     - The timing session of flat timing, the view-arc check and the
+       clocking report, the checks' SRAM view and model lists, the power
+       table's Liberty list, and the views and GDS merge name the 256x32
+       macro, so the derivative's top fails to link or loses the tables.
+     - major
+     - These take the level's SRAM macros from its settings
+       (``SRAM_NAMES``, the design description's ``macros``, the level's
+       make variables); releases 1.0 to 1.5 rebuild byte for byte.
+     - flat timing, scan shift, four-state simulation, the power table and
+       the GDS check on the derivative, and ``make check-release-digests``
+   * - D3
+     - With a three-bit event the ``STATUS`` read line changes its padding,
+       so the released faults ``overrun_wrong_bit`` and
+       ``element_mask_readback_15`` no longer apply.
+     - minor
+     - Copies of both faults for the derivative's line, in ``e8/faults``.
+     - the faults check of ``txbf_top-e8``
+   * - D4
+     - The plan's table read risk took a one-cycle budget, though every
+       SRAM read already takes two core cycles, and left out the 5% late
+       derate.
+     - minor
+     - The wrapper keeps its two-cycle read with a 9-bit address. The
+       512x32's derated access of 6.70 ns leaves about 7.6 ns of the
+       two-cycle budget.
+     - the table read paths in the derivative's sign-off timing (run record
+       019)
+   * - D5
+     - Eight events take 512 table writes a swap and four take 256, so the
+       table writes per event stay 64.
+     - minor
+     - The plan and the integration notes state the gain as half the swaps,
+       their ``CONTROL`` writes and the setup restarts that they cause.
+     - Integration notes, section E8 derivative

@@ -99,12 +99,18 @@ Every transfer is 32 bits wide and word aligned. Byte addresses:
    * - ``0x2400``
      - ``TABLE[1]``
      - delay and apodization table 1, 256 entries
+   * - ``0x2000`` + ``0x800`` t
+     - ``TABLE[t]``, E8 derivative
+     - delay and apodization table t (t = 0 or 1), 512 entries, in place of
+       the two rows above
    * - ``0x3000`` to ``0x3044``
      - registers
      - see Registers
 
 Any other address gets an ERROR response. This includes the gap from
-``0x3034`` to ``0x303C`` and every address from ``0x3048`` up. In release 1.0
+``0x3034`` to ``0x303C`` and every address from ``0x3048`` up. In the E8
+derivative ``0x2400`` to ``0x27FC`` are entries 256 to 511 of table 0, and
+``0x2800`` to ``0x2FFC`` are table 1, where release 1.5 gives ERROR. In release 1.0
 the register block ends at ``0x3040``, so ``0x3044`` gets ERROR there too.
 
 Templates
@@ -140,8 +146,10 @@ Delay tables
 ~~~~~~~~~~~~
 
 Entry a of table t is at ``0x2000 + 0x400 t + 4 a``. A table holds up to four
-events of 64 entries each, entry a = 64 x event + 4 x element + beam. All 32
-bits are stored and read back. The sequencer uses these fields:
+events of 64 entries each, entry a = 64 x event + 4 x element + beam. In the
+E8 derivative entry a is at ``0x2000 + 0x800 t + 4 a``, and a table holds up
+to eight events (event 0 to 7) with the same entry order. All 32 bits are
+stored and read back. The sequencer uses these fields:
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +195,7 @@ Registers
      - ``EVENTS``
      - RW
      - 0
-     - bits 1:0, events in each table minus one
+     - bits 1:0, events in each table minus one; E8 derivative: bits 2:0
    * - ``0x300C``
      - ``DWELL``
      - RW
@@ -211,7 +219,8 @@ Registers
      - bit 0 ``ARMED``; bit 1 ``FIRING``; bit 2 ``BUSY`` (setup or drain);
        bit 3 ``TABLE``, the active table; bit 4 ``OVERRUN``, a pulse came
        during a fire or its drain (see Overrun), present from release 1.5 on;
-       bits 9:8 ``EVENT``, the event that the next fire plays; bits 31:16
+       bits 9:8 ``EVENT``, the event that the next fire plays (E8
+       derivative: bits 10:8); bits 31:16
        ``MISSED``, fire pulses ignored, saturating at 65535
    * - ``0x3044``
      - ``ELEMENT_MASK``

@@ -2036,3 +2036,154 @@ rebuild their GDS and DEF byte for byte. Release 1.5's hand-off in
 ``build/handoff-1.5`` adds the change listing, the list of changed mask
 layers and the spare listing with the used spares marked. The results stand
 in run record 018.
+
+Eight-event tables, the E8 derivative (release 1.6)
+---------------------------------------------------
+
+The E8 derivative, ``txbf_top-e8``, is the block with deeper delay and
+apodization tables. Each of the two table memories holds eight events in
+place of four, so a sector scan with many transmit lines per frame swaps
+tables half as often. The swaps, their ``CONTROL`` writes and the setup
+restarts that a swap requested while armed causes are halved, while the
+table writes stay 64 per event (Design review, case D5). The two table
+SRAMs become ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um) in
+place of ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 x 118.78 um). Every
+other function is release 1.5's, and the tiles are release 1.4's hardened
+tile, used through its views without change.
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5
+     - E8 derivative
+   * - table SRAMs
+     - 2 x 256x32
+     - 2 x 512x32
+   * - ``TABLE[t]``
+     - ``0x2000 + 0x400 t``, 256 entries
+     - ``0x2000 + 0x800 t``, 512 entries
+   * - table entry a
+     - 64 x event + 4 x element + beam, event 0 to 3
+     - 64 x event + 4 x element + beam, event 0 to 7
+   * - ``EVENTS`` (``0x3008``)
+     - bits 1:0
+     - bits 2:0
+   * - ``STATUS.EVENT``
+     - bits 9:8
+     - bits 10:8
+   * - ``STATUS.OVERRUN``, ``ELEMENT_MASK``, every other register and port
+     - release 1.5's
+     - release 1.5's
+
+In the derivative ``0x2400`` to ``0x27FC`` are entries 256 to 511 of table 0,
+and table 1 starts at ``0x2800`` and ends at ``0x2FFC``. Every address from
+``0x3000`` up decodes as in release 1.5, the ERROR responses included.
+
+A fabric write into the table that is not firing, the swap, the event order
+modulo ``EVENTS`` + 1, lowering ``EVENTS`` below the current event, and
+setup's read of the event's 64 entries follow release 1.5's rules in the
+same cycles. Setup still takes 138 core cycles, under the limit of 200, and
+the latency from a fire pulse to the first code stays 17 cycles.
+
+The top has one parameter for the depth, ``EVENTS_PER_TABLE`` (4 or 8). Its
+default is the project define ``TXBF_EVENTS_PER_TABLE``, 4 unless the design
+description sets it, and the derivative's description sets 8. The register
+block, the sequencer, the feeder, the access unit and the AHB-Lite slave's
+address decode take it from the top, and the table wrapper is chosen by it:
+``txbf_sram_256x32`` at 4 and ``txbf_sram_512x32`` at 8. At 4 the RTL has
+release 1.5's registers and logic. The table wrappers sit in the generate
+block ``g_tables`` at either depth, so their paths are ``g_tables.u_table0``
+and ``g_tables.u_table1`` in place of ``u_table0`` and ``u_table1``. An
+equivalence check against release 1.5's RTL, and every script that names the
+wrappers by path, must map these two paths.
+
+Table read
+~~~~~~~~~~
+
+Every SRAM read already takes two core cycles (see Memory reads). The
+512x32 wrapper keeps the 256x32's pipeline with a 9-bit address, capturing
+on the second edge after the read edge and asserting the read spacing, and
+the constraints' multicycle of two from every SRAM clock pin covers it by
+name (Design review, case D4).
+
+The kit's Liberty gives the clock-to-``A_DOUT`` delay below, the rising
+output, which is the later one, from the smallest to the largest clock slew
+and load of its tables (0.008 to 0.595 ns and 0.8 to 64 fF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - 256x32
+     - 512x32
+   * - slow (1.08 V, 125 C)
+     - 5.13 to 5.44 ns
+     - 6.38 to 6.69 ns
+   * - typical (1.20 V, 25 C)
+     - 3.05 to 3.25 ns
+     - 3.81 to 4.01 ns
+   * - fast (1.32 V, -55 C)
+     - 1.88 to 2.00 ns
+     - 2.34 to 2.46 ns
+
+At the slow corner the two-cycle budget is 2 x 7.27 ns less the 0.22 ns
+uncertainty, 14.32 ns. With the constraints' 5% late derate the 512x32's
+access is 6.70 ns at the smallest slew and load, which leaves 7.62 ns for
+the wire and the capture register's setup. At the largest slew and load it
+is 7.02 ns and leaves 7.30 ns. The hold check stays on the read edge, where
+the slower memory only adds margin at the fast corner.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps release 1.0's die (3389.76 x 1353.24 um), tile row,
+feeder column and pins. The SRAM column keeps its order from south to north:
+beams 0 and 1, beams 2 and 3, then the two tables. The lower macro of each
+pair is mirrored, so both rows of pins face the band between them and the
+feeder. The column is as tall as the tile row (1239.84 um from y = 71.82 um),
+and the three bands share what the macros and the two 40.32 um gaps leave:
+
+.. math::
+
+   b = (1239.84 - 2 \cdot 40.32 - 4 \cdot 118.78 - 2 \cdot 191.34) / 3 = 100.47 \text{ um}
+
+The floorplan script derives this from the macros' sizes and stops when a
+band would fall under 60.48 um or the column would end above the tile row.
+After each macro is snapped to the 3.78 um rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - lower macro (MX), y
+     - upper macro (R0), y
+     - band
+   * - beams 0 and 1
+     - 71.82 um
+     - 291.06 um
+     - 100.46 um
+   * - beams 2 and 3
+     - 449.82 um
+     - 669.06 um
+     - 100.46 um
+   * - tables
+     - 827.82 um
+     - 1118.88 um
+     - 99.72 um
+
+The upper table ends 1.44 um inside the tile row. The tables are 416.64 um
+wide, so the rows east of them, up to the feeder at x = 646.88 um, hold feeder
+logic and spare cells as in release 1.4.
+
+The netlist is new, so the fabric bridge's 34 output registers (the drivers of
+``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp``) are placed at release
+1.4's places and fixed before global placement. Their wires to the pins then
+match release 1.4's, and the output window stage only has to add delay
+(Design review, case D1). The spare clusters follow release 1.4's rule on the
+new column: the strip under the first template SRAM, the three bands, the
+rows east of each table, the feeder column and the strip under the tiles, 30
+clusters in all (release 1.4: 29, with none east of the shorter upper table).
