@@ -64,7 +64,7 @@ txbf_top_TILE := $(TILE)
 .PHONY: all synth-tile global-tile place-tile cts-tile route-tile final-tile gds-tile abstract-tile check-tile \
   synth-top global-top place-top cts-top route-top final-top gds-top check-top signoff handoff handoff-layout clean-tile clean-top FORCE
 
-all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top) $(if $(txbf_top_FILES),handoff-layout) grade lowpower spare overrun
+all: $(if $(txbf_tile_FILES),gds-tile check-tile) $(if $(txbf_top_FILES),gds-top check-top) $(if $(txbf_top_FILES),handoff-layout) grade lowpower spare overrun e8
 
 synth-tile: $(TILE)/synth/txbf_tile.v
 global-tile: $(TILE)/4_1_global.odb
@@ -95,12 +95,12 @@ $(1)_SDC ?= constraints/$(1).sdc
 $(1)_CHECK_STAGE ?= 4_1_global
 $(BUILD)/$(1)/synth/inputs: FORCE $$(filter $(BUILD)/%,$$($(1)_MACRO_LIBS))
 	@mkdir -p $(BUILD)/$(1)/logs
-	@$$(call stamp,$$@,$$($(1)_DESIGN) $$($(1)_FILES) $$($(1)_SDC) $$($(1)_SYNTH_SCRIPT) tools/tools.mk $$(KIT_VIEWS) $$($(1)_MACRO_LIBS),$$($(1)_RESETS) $$($(1)_BLACKBOXES))
+	@$$(call stamp,$$@,$$($(1)_DESIGN) $$($(1)_FILES) $$($(1)_SDC) $$($(1)_SYNTH_SCRIPT) tools/tools.mk $$(KIT_VIEWS) $$($(1)_MACRO_LIBS),$$($(1)_RESETS) $$($(1)_BLACKBOXES) $$($(1)_DEFINES))
 
 $(BUILD)/$(1)/synth/$(2).v: $(BUILD)/$(1)/synth/inputs
 	SYNTH_TOP=$(2) SYNTH_OUT=$$(@D) SYNTH_THREADS=$$(THREADS) SYNTH_SDC=$$($(1)_SDC) \
 	SYNTH_FILES="$$($(1)_FILES)" SYNTH_RESETS="$$($(1)_RESETS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
-	SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" $$(SYNTH) $$($(1)_SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/$(1)/logs/1_synth.log
+	SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" SYNTH_DEFINES="$$($(1)_DEFINES)" $$(SYNTH) $$($(1)_SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/$(1)/logs/1_synth.log
 
 $(BUILD)/$(1)/2_floorplan.inputs: $(BUILD)/$(1)/synth/$(2).v FORCE $$(filter $(BUILD)/%,$$($(1)_VIEWS))
 	@$$(call stamp,$$@,$$< flow/floorplan.tcl flow/$(1).cfg.tcl$$($(1)_EXTRA) flow/$(1).floorplan.tcl $$($(1)_SDC) $$(FLOW_COMMON) $$($(1)_VIEWS),)
@@ -294,8 +294,9 @@ $(HANDOFF)/txbf_top_clocking.rpt: $(TOP)/final/txbf_top.v $(TILE)/final/txbf_til
 	  --work $(TOP)/handoff_clocking --out $@ 2>&1 | tee $(TOP)/logs/handoff_clocking.log
 
 # Sign-off of the tile, the top, the top with the element mask change, both levels of the
-# 150 MHz grade, of the low-power build and of the build with spare cells, and the top with the
-# overrun flag, then the project's own checks and the hand-off of every release. The sign-off runs go two at a time, each on 7
+# 150 MHz grade, of the low-power build and of the build with spare cells, the top with the
+# overrun flag and the E8 derivative's top, then the project's own checks and the hand-off of
+# every release. The sign-off runs go two at a time, each on 7
 # threads, since the levels are built by then; a top's run waits for its tile's.
 SIGNOFF_OUT := $(BUILD)/signoff
 # Extra flags of the sign-off command, such as --record to write runs/signoff.csv, which runs one
@@ -306,9 +307,9 @@ SIGNOFF_THREADS ?= 7
 
 # Configuration and output folder of each sign-off run
 SIGNOFF_RUNS := txbf_tile txbf_tile_lp txbf_tile_spare txbf_tile_150 txbf_top txbf_top_element_mask txbf_top_lp \
-  txbf_top_spare txbf_top_150 txbf_top_overrun
+  txbf_top_spare txbf_top_150 txbf_top_overrun txbf_top_e8
 signoff_config = $(or $(filter %/$(1).toml,$(ECO_CONFIG) $(GRADE_TILE_CONFIG) $(GRADE_TOP_CONFIG) $(LP_TILE_CONFIG) \
-  $(LP_TOP_CONFIG) $(SP_TILE_CONFIG) $(SP_TOP_CONFIG) $(OV_CONFIG)),signoff/$(1).toml)
+  $(LP_TOP_CONFIG) $(SP_TILE_CONFIG) $(SP_TOP_CONFIG) $(OV_CONFIG) $(E8_CONFIG)),signoff/$(1).toml)
 signoff_out = $(if $(filter txbf_top_element_mask,$(1)),$(ECO_SIGNOFF),$(SIGNOFF_OUT)/$(1))
 
 .PHONY: signoff-runs $(addprefix signoff-run-,$(SIGNOFF_RUNS))
@@ -318,16 +319,17 @@ signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 signoff-run-txbf_top signoff-run-txbf_top_element_mask: signoff-run-txbf_tile
 signoff-run-txbf_top_150: signoff-run-txbf_tile_150
 signoff-run-txbf_top_lp: signoff-run-txbf_tile_lp
-signoff-run-txbf_top_spare signoff-run-txbf_top_overrun: signoff-run-txbf_tile_spare
+signoff-run-txbf_top_spare signoff-run-txbf_top_overrun signoff-run-txbf_top_e8: signoff-run-txbf_tile_spare
 
 $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
 	time $(SIGNOFF) run $(call signoff_config,$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(call signoff_out,$*)
 
-signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds eco grade lowpower spare overrun
+signoff: $(TILE)/final/txbf_tile.gds $(TILE_VIEWS) $(TOP)/final/txbf_top.gds eco grade lowpower spare overrun e8
 	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-runs
 	$(MAKE) checks handoff eco-checks eco-handoff grade-signoff-checks grade-equiv lowpower-signoff-checks \
 	  lowpower-equiv lowpower-faults lowpower-gate-centroid power-table-1.1 power-table-1.3 \
-	  spare-equiv spare-check power-table-1.4 check-release-digests spare-signoff-checks overrun-signoff-checks
+	  spare-equiv spare-check power-table-1.4 check-release-digests spare-signoff-checks overrun-signoff-checks \
+	  e8-signoff-checks
 
 -include scripts/checks.mk
 include tools/size.mk
@@ -344,5 +346,7 @@ include lowpower_faults.mk
 include spare_checks.mk
 include overrun.mk
 include overrun_checks.mk
+include e8.mk
+include e8_checks.mk
 include power.mk
 include estimate.mk

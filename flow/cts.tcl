@@ -23,6 +23,13 @@ if {[info exists spare_grid]} {
 }
 report_clock_latency -digits 3 > $build/5_1_cts.latency.rpt
 
+# Delay the clock pins of hardened blocks to the arrival that the level sets
+if {[info exists block_clock_arrival]} {
+  source flow/clock_trim.tcl
+  set_propagated_clock [all_clocks]
+  clock_trim $block_clock_arrival $block_clock_cell $block_clock_tolerance
+}
+
 # Read the constraints again, so that the port budgets count from the registers' mean
 # clock arrival through the tree
 set ::clock_tree_built 1

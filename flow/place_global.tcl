@@ -6,6 +6,12 @@ load_stage 3_power
 # Put a buffer on every port, as sign-off expects a cell at each switching port
 buffer_ports
 
+# Port buffers that the level holds at given places
+if {[info exists held_registers] && [dict exists $held_registers places]} {
+  source flow/held_cells.tcl
+  held_place_buffers [held_read_places [dict get $held_registers places]]
+}
+
 global_placement -timing_driven -density $place_density
 
 # Stitch the chains by location

@@ -103,9 +103,11 @@ proc scan_remove_tie {net} {
 }
 
 # Follow a net back through the buffers and inverters that repair inserts, to the net that a
-# port, a tie cell or a logic cell drives
+# port, a tie cell or a logic cell drives. Timing-driven placement put more than 32
+# buffers in series on the tie net of the resets held high in the E8 derivative's top, so the
+# bound is far above that.
 proc scan_source_net {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       return $net
     }
@@ -124,7 +126,7 @@ proc scan_source_net {net} {
     }
     set net [[$driver findITerm A] getNet]
   }
-  error "scan: more than 32 buffers ahead of [$net getName]"
+  error "scan: more than 256 buffers ahead of [$net getName]"
 }
 
 # A first synchronizer stage takes its data from another clock domain, a tie cell or a port,
