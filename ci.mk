@@ -5,7 +5,7 @@ SIGNOFF := signoff
 
 .PHONY: ci test ci-model ci-sim ci-bench ci-settings ci-faults ci-flow ci-floorplan-bad ci-equiv ci-early
 
-ci: ci-model eco-model overrun-model ci-sim ci-bench ci-settings ci-faults ci-flow ci-equiv ci-early
+ci: ci-model eco-model overrun-model e8-model ci-sim ci-bench ci-settings ci-faults ci-flow ci-equiv ci-early
 	@echo "ci: every check passed"
 
 # Model unit tests, and the committed cases equal to what the generator writes
@@ -24,7 +24,7 @@ ci-sim:
 # of the element mask change, and the lock and design of every other configuration. The bench
 # runs of the later releases, the element mask's coverage and mutants, and the planted faults
 # run in make signoff, which keeps CI near 20 minutes at 4 threads.
-ci-bench: eco-src grade-src lowpower-src overrun-src
+ci-bench: eco-src grade-src lowpower-src overrun-src e8-src
 	$(SIGNOFF) run signoff/txbf_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_bench
 	$(SIGNOFF) run signoff/txbf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_bench
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(CI_OUT)/element_mask_bench
@@ -35,6 +35,7 @@ ci-bench: eco-src grade-src lowpower-src overrun-src
 	$(SIGNOFF) run $(SP_TILE_CONFIG) --only lock,design --out $(CI_OUT)/tile_spare_design
 	$(SIGNOFF) run $(SP_TOP_CONFIG) --only lock,design --out $(CI_OUT)/top_spare_design
 	$(SIGNOFF) run $(OV_CONFIG) --only lock,design --out $(CI_OUT)/top_overrun_design
+	$(SIGNOFF) run $(E8_CONFIG) --only lock,design --out $(CI_OUT)/top_e8_design
 
 # Power goals and period of the low-power build, and the check on its bad inputs
 ci-settings: lowpower-check-settings lowpower-check-settings-bad
