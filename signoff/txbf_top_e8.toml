@@ -138,7 +138,8 @@ name = "lowpower_schedule_entry_late"
 build = "patch -d build/e8_16/src -p1 < lowpower/faults/schedule_entry_late.patch"
 fails = "bench"
 
-# Faults of the overrun flag, each caught by the testbench
+# Faults of the overrun flag, each caught by the testbench. The wrong-bit fault takes a copy
+# with the derivative's STATUS line as context, since the three-bit event changes its padding.
 [[fault]]
 name = "overrun_clear_lost"
 build = "patch -d build/e8_16/src -p1 < eco/faults/overrun_clear_lost.patch"
@@ -192,6 +193,43 @@ fails = "bench"
 [[fault]]
 name = "overrun_wrong_bit"
 build = "patch -d build/e8_16/src -p1 < e8/faults/overrun_wrong_bit_e8.patch"
+fails = "bench"
+
+# Faults of the derivative's change, each caught by the testbench's table_events run (the
+# slave's decode also by the ahb_access run)
+[[fault]]
+name = "e8_event_counter_wrap_4"
+build = "patch -d build/e8_16/src -p1 < e8/faults/event_counter_wrap_4.patch"
+fails = "bench"
+
+[[fault]]
+name = "e8_feeder_table_address_bit8"
+build = "patch -d build/e8_16/src -p1 < e8/faults/feeder_table_address_bit8.patch"
+fails = "bench"
+
+[[fault]]
+name = "e8_table1_at_2400"
+build = "patch -d build/e8_16/src -p1 < e8/faults/table1_at_2400.patch"
+fails = "bench"
+
+[[fault]]
+name = "e8_status_event_bit10_zero"
+build = "patch -d build/e8_16/src -p1 < e8/faults/status_event_bit10_zero.patch"
+fails = "bench"
+
+[[fault]]
+name = "e8_access_address_bit8"
+build = "patch -d build/e8_16/src -p1 < e8/faults/access_address_bit8.patch"
+fails = "bench"
+
+[[fault]]
+name = "e8_events_two_bits"
+build = "patch -d build/e8_16/src -p1 < e8/faults/events_two_bits.patch"
+fails = "bench"
+
+[[fault]]
+name = "e8_slave_map_2800_error"
+build = "patch -d build/e8_16/src -p1 < e8/faults/slave_map_2800_error.patch"
 fails = "bench"
 
 # Power of the block on the workload run at the typical corner, each tile counted at its own
