@@ -33,8 +33,9 @@ UNITS = {
     'txbf_top': [
         ('schedule array', r'u_feeder\.u_schedule\.'),
         ('feeder', r'u_feeder\.'),
-        ('SRAM macros', r'u_(template|table)\d+\.u_sram$'),
-        ('memory wrappers', r'u_(template|table)\d+\.'),
+        ('template SRAM macros', r'u_template\d+\.u_sram$'),
+        ('table SRAM macros', r'(g_tables\.)?u_table\d+\.u_sram$'),
+        ('memory wrappers', r'(g_tables\.)?u_(template|table)\d+\.'),
         ('reset synchronizers', r'(u_core_reset_sync|u_control_reset_sync|u_access\.u_fabric_(reset|control)_sync'
                                 r'|u_ahb\.u_core_reset_sync)\.'),
         ('access unit', r'u_access\.'),
@@ -46,7 +47,7 @@ UNITS = {
         ('tiles', r'u_tile\d+$'),
     ],
 }
-MACRO_UNITS = {'SRAM macros', 'tiles'}
+MACRO_UNITS = {'template SRAM macros', 'table SRAM macros', 'tiles'}
 
 TRUNK = 'clock trunk above the gates'
 FREE_LEAVES = 'clock leaves without a gate'

@@ -16,7 +16,7 @@ UNITS = [
     ("feeder", ["u_feeder"]),
     ("schedule array", ["u_feeder.u_schedule"]),
     ("template memory wrappers", ["u_template0", "u_template1", "u_template2", "u_template3"]),
-    ("table memory wrappers", ["u_table0", "u_table1"]),
+    ("table memory wrappers", ["u_table0", "u_table1", "g_tables.u_table0", "g_tables.u_table1"]),
     ("top level (code register, memory selects)", [""]),
 ]
 CLOCK_GATES = "clock gates"
