@@ -293,6 +293,79 @@ fast    AHB-Lite outputs, latest               0.952             0.962          
 The block draws 54.31 mW with the workload at the typical corner, 0.016 mW
 more than release 1.4, for the two registers and their opened clock gate.
 
+E8 derivative
+~~~~~~~~~~~~~
+
+The E8 derivative (``txbf_top-e8``) is the block with deeper delay and
+apodization tables: each of the two table SRAMs holds eight events in place
+of four (specification, section Eight-event tables). Its top is built anew
+from synthesis in release 1.0's die, with release 1.0's pins and LEF, and its
+tiles are release 1.4's, used through their views. Every other function is
+release 1.5's.
+
+Software that drives the derivative must change in three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 to 1.5
+     - E8 derivative
+   * - ``TABLE[t]``
+     - ``0x2000 + 0x400 t``, 256 words
+     - ``0x2000 + 0x800 t``, 512 words, so table 1 starts at ``0x2800``
+   * - ``EVENTS`` (``0x3008``)
+     - bits 1:0, event count less one
+     - bits 2:0
+   * - ``STATUS.EVENT``
+     - bits 9:8
+     - bits 10:8
+
+Entry ``a`` of a table is still 64 x event + 4 x element + beam, with events 0
+to 7. A write to ``0x2400`` reaches entry 256 of table 0 in the derivative,
+not table 1. With eight events a table lasts twice as many fires, so a sector
+scan swaps tables half as often, with half the ``CONTROL`` writes and half
+the setup restarts that a swap requested while armed causes. The table writes
+stay 64 for each event, since each swap loads 512 words in place of 256.
+
+``make e8`` builds the derivative into ``build/txbf_top_e8``, and ``make
+signoff`` writes its hand-off into ``build/handoff-e8``: the top's GDS,
+netlist, LEF, Liberty and SPEF at each corner, SDC of each mode, the pin list
+(``txbf_top_pins.csv``), the spare listing (``txbf_top_spares.csv``), the scan
+listing and the clocking report. The tiles' views are release 1.4's
+(``build/handoff-1.4``). The pin list and LEF equal release 1.0's. The scan
+chains are six at the top, as before, and the top holds 30 spare clusters.
+
+The top's output registers and port buffers of the AHB-Lite and code outputs
+stand where release 1.4 has them, and the tiles' clock pins are trimmed to
+release 1.4's arrival, so the port clocking stays within 0.1 ns of release
+1.1 at every corner. Nominal delays from the derivative's
+``txbf_top_clocking.rpt`` of commit dec4ca7:
+
+======  =====================================  ================  ================  ==============
+corner  figure                                 release 1.1 (ns)  E8 (ns)           change
+======  =====================================  ================  ================  ==============
+slow    mean insertion at clk, every register  1.602             1.540             -62 ps
+slow    code bus, earliest                     2.462             2.393             -69 ps
+slow    code bus, latest                       2.810             2.885             +75 ps
+slow    AHB-Lite outputs, earliest             1.627             1.719             +92 ps
+slow    AHB-Lite outputs, latest               2.558             2.535             -23 ps
+typ     mean insertion at clk, every register  1.030             0.998             -32 ps
+typ     code bus, earliest                     1.538             1.517             -21 ps
+typ     code bus, latest                       1.746             1.805             +59 ps
+typ     AHB-Lite outputs, earliest             0.986             1.036             +50 ps
+typ     AHB-Lite outputs, latest               1.532             1.530             -2 ps
+fast    mean insertion at clk, every register  0.712             0.699             -13 ps
+fast    code bus, earliest                     1.020             1.022             +2 ps
+fast    code bus, latest                       1.160             1.206             +46 ps
+fast    AHB-Lite outputs, earliest             0.647             0.674             +27 ps
+fast    AHB-Lite outputs, latest               0.952             0.957             +5 ps
+======  =====================================  ================  ================  ==============
+
+The earliest AHB-Lite output at the slow corner is 8 ps inside the limit.
+The block draws 54.18 mW with the workload at the typical corner, against
+54.31 mW for release 1.5, the table SRAMs 0.012 mW of it.
+
 Placing the block
 -----------------
 

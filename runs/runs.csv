@@ -77,3 +77,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,txbf_top-overrun,change,1.026,0.000,0.126,,0,275564,change stage with every net proven on its cone: 11 spares of spare_r07_c00; 27 nets rerouted; flow's extraction; functional mode
 018,txbf_top-overrun,sign-off,,,,,,,first whole run: design check FAIL (13 bench runs; at most 12); stopped
 018,txbf_top-overrun,sign-off,1.028,,0.126,,0,275564,release 1.5 top (commit 1d9be08): PASS (32 checks with the record); 54.31 mW; no cell changed; 27 nets rerouted
+019,txbf_top-e8,placement,-0.033,,,,,,first placement: address decode into the memory wrappers' enables; targets: one feeder register 76 um east of the tile row
+019,txbf_top-e8,sign-off timing,0.039,,0.121,,,,build 1: bridge registers' places lost by the scan swap; AHB-Lite outputs +152 ps late at slow
+019,txbf_top-e8,sign-off timing,0.486,,0.111,,,,build 2: bridge output registers held; code bus +189 ps late at slow
+019,txbf_top-e8,sign-off timing,1.055,,0.138,,,,build 3: code registers' lead 0.45 ns; AHB-Lite outputs +256 ps late at slow
+019,txbf_top-e8,sign-off timing,0.665,,0.133,,,,build 4: output registers and port buffers held; mean insertion -144 ps at slow
+019,txbf_top-e8,sign-off timing,0.981,,0.135,,,,build 5 (release): tiles' clock pins trimmed; port clocking within 92 ps of release 1.1
+019,txbf_top-e8,sign-off timing,1.196,,0.124,,,,targets attempt: soft blockage under the first tile; code bus +148 ps late at slow; set aside

@@ -17,6 +17,9 @@ hardened tiles (`txbf_tile`, four elements each) abutted in a row.
 
 ## Releases
 
+The E8 derivative (release 1.6) is release 1.5's function with two 512x32
+table SRAMs that hold eight events each, built anew from synthesis in
+release 1.0's die with release 1.0's pins and release 1.4's tiles.
 Release 1.5 is release 1.4 with one new status bit, `STATUS.OVERRUN`, made
 at the top in metal and vias alone from release 1.4's spare cells.
 Release 1.4 is release 1.3 with spare cells in the base layers of both
@@ -28,16 +31,22 @@ synthesis at both levels. Release 1.2 is a 150 MHz grade of release 1.1: the
 same function, registers, pins and footprint, with the core clock at
 6.666 ns in place of 7.27 ns, built anew from synthesis at both levels.
 Release 1.1 is release 1.0 with an element mask at the top level, made as a
-functional ECO on release 1.0's routed top. All six are built by one
+functional ECO on release 1.0's routed top. All seven are built by one
 `make`: release 1.0 exactly as before, the ECO on top of it, the grade
 and the low-power build from release 1.1's sources, release 1.4 from
-release 1.3's, and release 1.5's change on release 1.4's final top. Every level of releases 1.0 to 1.3 gives **SIGNOFF PASS**,
+release 1.3's, release 1.5's change on release 1.4's final top, and the
+derivative from release 1.5's sources. Every level of releases 1.0 to 1.3 gives **SIGNOFF PASS**,
 and every one of the project's own checks passes on their tops. Release
 1.4's levels give **SIGNOFF PASS** too, and every project check passes on
 its top, the port clocking against release 1.1 included. Release 1.5's
 changed top gives **SIGNOFF PASS** with its recorded figures, and its own
 checks pass; the fresh-clone run of all six releases is described in its
-section. Nothing is listed in `signoff/pending`.
+section. The derivative's top gives **SIGNOFF PASS** with its recorded
+figures, and every project check passes on it but the targets check, which
+finds one feeder register east of the tile row, and the pin comparison
+with release 1.0, which finds four VSS straps 0.41 um longer (section E8
+derivative).
+Nothing is listed in `signoff/pending`.
 
 | level | configuration | signed off |
 | --- | --- | --- |
@@ -51,6 +60,67 @@ section. Nothing is listed in `signoff/pending`.
 | `txbf_tile-spare` (1.4) | `signoff/txbf_tile_spare.toml` | the tile's limits on the tile with spares, the bench's twelve runs with the low-power checks, release 1.3's seven tile faults and the power goal of 11.75 mW (30 checks with the record) |
 | `txbf_top-spare` (1.4) | `signoff/txbf_top_spare.toml` | the top's limits with release 1.4's tiles, the element mask's five faults, release 1.3's four feeder faults and the block's power goal of 54.62 mW (32 checks with the record) |
 | `txbf_top-overrun` (1.5) | `signoff/txbf_top_overrun.toml` | the top's limits on release 1.4's top changed in metal, with the bench's new run, the element mask's five faults, release 1.3's four feeder faults, eleven faults of the flag, a frozen table on release 1.4's final top with goals of no cell added, removed, moved or resized and 27 nets rerouted, and the power goal of 54.62 mW (32 checks with the record) |
+
+| `txbf_top-e8` (1.6) | `signoff/txbf_top_e8.toml` | the top's limits on the derivative's new top with release 1.4's tiles, the bench with the derivative's run, the element mask's five faults, release 1.3's four feeder faults, release 1.5's eleven overrun faults (two as copies for the derivative's `STATUS` line), seven faults of the derivative and the block's power goal of 54.85 mW (32 checks with the record) |
+
+### E8 derivative, release 1.6 (figures of commit dec4ca7)
+
+The derivative's two delay and apodization tables are
+`RM_IHPSG13_1P_512x32_c2_bm_bist` in place of the 256x32, so each table holds
+eight events and a sector scan swaps tables half as often. Software sees a
+new map (`TABLE[t]` at `0x2000 + 0x800 t`, 512 words), `EVENTS` in bits 2:0
+and `STATUS.EVENT` in bits 10:8 (interface document and integration notes,
+section E8 derivative). Everything else is release 1.5's.
+
+The RTL, model and bench change is one patch, `e8/txbf_e8.patch`, on a copy
+of release 1.5's sources. The top takes the events per table as a parameter
+(4 or 8) whose default, 4, comes from the define `TXBF_EVENTS_PER_TABLE`, and
+the derivative's design description sets 8. At 4 the patched RTL is proven
+equal to release 1.5's (`make e8-equiv-at4`), with the tables' new paths
+under `g_tables` mapped to the old ones. The top is built by `make e8` with
+release 1.4's spare step, window stage, scan stitching and tree, in release
+1.0's die, with the SRAM column's bands derived from the macros (100.5 um
+each). Its AHB-Lite and code outputs keep release 1.1's port clocking
+because their registers and port buffers stand where release 1.4's top has
+them and the tiles' clock pins are trimmed to release 1.4's arrival
+(`runs/019-e8-derivative-16.rst`, section Port clocking).
+
+| figure | release 1.5 | target | E8 derivative |
+| --- | --- | --- | --- |
+| sign-off of the top | PASS | PASS | PASS, 32 checks with the record |
+| bench | twelve runs | release 1.5's runs, map and width expectations changed, and a run of eight events | twelve entries, `table_events` in the `pingpong` entry |
+| planted faults caught | 20 | release 1.5's 20 (two as copies) and at least 4 new | 27 of 27 (7 new, 2 copies) |
+| top setup at slow / hold at fast | +1.028 / +0.126 ns | >= 0 / >= 0 | +0.981 / +0.135 ns (flat +0.531 / +0.094 ns) |
+| table reads, worst setup at slow | +8.232 ns | >= 0 | +7.022 ns |
+| core skew, slow (flat) | 0.534 ns | <= 0.6 ns | 0.389 ns |
+| top insertion, slow (flat) | | <= 4.6 ns | 1.586 to 1.975 ns |
+| block power, workload | 54.31 mW | <= 54.85 mW | 54.18 mW |
+| static IR drop | | <= 3% a rail | 0.06% at the top on each rail |
+| scan | 6 chains | 6 chains, full scan | 6 chains, 2,773 flops, 60 spare registers apart |
+| spare clusters at the top | 29 | release 1.4's rule | 30, worst cell 192.3 um from one |
+| port clocking against release 1.1, every corner | -42 to +59 ps | within 0.1 ns | -69 to +92 ps |
+| pin lists and LEF against release 1.0 | equal | equal | signal pins equal; the four VSS straps over the SRAM column end 0.41 um higher |
+| tile row: channels, feeder west of the row | 0 um, west | <= 20 um, west | 0 um, one feeder register 76 um east |
+
+![E8 derivative: the top, spare clusters marked](doc/images/txbf_top_e8.png)
+
+The targets check fails on one cell: the feeder register
+`u_feeder.bus_word[28]` stands at x = 973.44 um, in the strip under the first
+tile, 76 um east of the row's west edge. Three ways to keep the feeder west
+were tried (an inclusive region, which stopped global placement, and two soft
+placement blockages, which broke the port clocking by up to 148 ps); the
+release keeps the build whose port clocking passes and lists this miss. The
+bench's runs take 54 s together, over the 40 s that the sign-off command
+advises. Its hand-off goes to `build/handoff-e8`. The figures are in
+`runs/019-e8-derivative-16.rst`.
+
+A clean clone of commit dec4ca7 with an empty build folder ran `make
+THREADS=8 all` (36 min) and `make eco`: `check-release-digests` then held
+releases 1.0 to 1.5 byte for byte, and the derivative's GDS, DEF and netlist
+equalled the signed-off build's. One uninterrupted `make signoff` of
+all eleven configurations from a clean clone, which takes over four hours on
+this machine, was not run for this commit; the run of commit 3f8e11e below
+covers the ten of releases 1.0 to 1.5.
 
 ### Release 1.5: overrun flag as a metal-only change (figures of commit 1d9be08)
 
@@ -124,9 +194,17 @@ clone, `make overrun` built them and left release 1.5's layout byte for byte
 as before; `signoff run --release` on `txbf_top-overrun` then gave **SIGNOFF
 PASS** (33 checks), and the rest of `make signoff` (every project check of
 releases 1.0 to 1.5, the digests of releases 1.0 to 1.4, release 1.5's checks
-and bad inputs) passed (`runs/018-overrun-flag-15.rst`, section Times). One
-uninterrupted `make signoff` from a clean clone of the fixed commit has not
-been run.
+and bad inputs) passed (`runs/018-overrun-flag-15.rst`, section Times).
+
+A clean clone of commit 3f8e11e, whose release 1.5 is that of the fixed
+commit and whose digests hold release 1.5's top GDS, DEF and netlist, with an
+empty build folder and the locked files beside it from the start, then ran
+`make THREADS=8 all signoff SIGNOFF_FLAGS=--release` once without
+interruption, at a lowered priority beside other work: it exited 0 after
+4 h 17 min. All ten configurations of releases 1.0 to 1.5 gave **SIGNOFF
+PASS** with the release bars (`txbf_top-overrun` 33 checks), every project
+check and bad input passed, and `check-release-digests` held releases 1.0 to
+1.5 byte for byte (`runs/019-e8-derivative-16.rst`, section Times).
 
 ### Release 1.4: spare cells in the base layers (figures of commits bc7eacf and f66ca15)
 
@@ -551,6 +629,37 @@ worst paths of each level and what limits a 10% faster clock are in
 - Release 1.5: the sign-off command takes twelve bench runs at most, so the
   `overrun` run shares its entry with the `sequencer` run, each after a
   power-on reset of both domains, rather than having an entry of its own.
+- E8 derivative: the targets check fails. The feeder register
+  `u_feeder.bus_word[28]` stands 76 um east of the tile row's west edge, in
+  the strip under the first tile. An inclusive region for the feeder stopped
+  global placement, and two soft blockages over the strip kept the feeder
+  west but left the port clocking up to 148 ps outside release 1.1's window;
+  the release keeps the build whose port clocking passes.
+- E8 derivative: the pin list and LEF differ from release 1.0's in the
+  supply pins alone. The four VSS straps on TopMetal1 over the SRAM column
+  end at y = 1342.53 um in place of 1342.12 um; every signal pin, the pin
+  order and the outline are equal (`make e8-check-pins` fails on it). The
+  straps' ends follow the power grid's trimming near the column's top
+  macros, which the taller tables move; the derivative was signed off
+  without a rebuild for this.
+- E8 derivative: one uninterrupted `make signoff` of all eleven
+  configurations from a clean clone has not been run for the derivative's
+  commit. Releases 1.0 to 1.5 were run so at commit 3f8e11e, and the
+  derivative's top was signed off in the working build with `--record`.
+- E8 derivative: the table wrappers stand in the generate block `g_tables`
+  at either depth, so their paths differ from release 1.5's. The proof at four
+  events maps them (`EQUIV_RENAME`), and the power table and unit sizes know
+  both paths; `scripts/workload_dump.sv` still names release 1.5's paths and
+  serves only releases 1.0 to 1.5.
+- E8 derivative: the bench's runs take 54 s together on this machine, over
+  the 40 s that the sign-off command advises, and `table_events` checks its
+  codes against the bench's own model of the arithmetic, with delays of at
+  most 39 samples; larger delays are covered by the locked cases alone.
+- E8 derivative: the port clocking holds by two means that follow release
+  1.4's layout (its registers' and port buffers' places, and its tiles' clock
+  arrival). The earliest AHB-Lite output is 8 ps inside the limit at the slow
+  corner, and builds that moved the placement a little missed it by up to
+  256 ps (run record 019).
 
 RTL is frozen at ac22a96 (see the specification, section RTL freeze), and
 both outlines are frozen with it.
@@ -560,17 +669,19 @@ both outlines are frozen with it.
 | command | what it does |
 | --- | --- |
 | `make test` | model unit tests, generated cases up to date, the eleven bench runs of release 1.0 on the RTL with the memory assertions bound in |
-| `make ci` | the CI checks: the above, the patched models' tests and cases (releases 1.1 and 1.5), the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched RTL of release 1.1, its lock and design checks on both levels of the grade, the low-power build and releases 1.4 and 1.5, the low-power build's power goals and period, the fault step's bad input, the tile flow to global placement with its floorplan and scan check at both grades and in the low-power build, the release 1.4 tile through the spare step with its floorplan check and spare check and their bad inputs, equivalence of both placed tile netlists, and early sign-off of release 1.0's tile and top and of the placed tiles of releases 1.2 and 1.4. The bench runs of releases 1.1 to 1.4 beyond these, the element mask's coverage and mutants, the planted faults and everything after placement run in `make signoff` |
-| `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives, then the ECO, the grade, the low-power build, release 1.4 and release 1.5's change |
+| `make ci` | the CI checks: the above, the patched models' tests and cases (releases 1.1 and 1.5 and the derivative), the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched RTL of release 1.1, its lock and design checks on both levels of the grade, the low-power build, releases 1.4 and 1.5 and the derivative, the low-power build's power goals and period, the fault step's bad input, the tile flow to global placement with its floorplan and scan check at both grades and in the low-power build, the release 1.4 tile through the spare step with its floorplan check and spare check and their bad inputs, equivalence of both placed tile netlists, and early sign-off of release 1.0's tile and top and of the placed tiles of releases 1.2 and 1.4. The bench runs of releases 1.1 to 1.4 beyond these, the element mask's coverage and mutants, the planted faults and everything after placement run in `make signoff` |
+| `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives, then the ECO, the grade, the low-power build, release 1.4, release 1.5's change and the E8 derivative |
 | `make handoff` | into `build/handoff`, for both levels: GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, pin lists and scan chain listings, and the block's clocking report, which needs the sign-off's parasitics (see [doc/integration.rst](doc/integration.rst)) |
 | `make eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's top, to GDS, with the frozen table checked against the change record and the picture of the changed region |
 | `make grade` | release 1.2: the grade's patched copy, and synthesis to routed GDS of the grade's tile and top, with the tile's views, the floorplan checks and the pictures |
-| `make signoff` | rebuilds every level, the ECO, the grade, the low-power build, release 1.4 and release 1.5, runs the sign-off command on the tile, the top, the changed top and both levels of the grade, the low-power build and release 1.4, and release 1.5's top, two runs at a time on 7 threads each with each top after its tile, then the project's own checks on every top, the hand-off of every release, the low-power build's faults, the power tables, the spare check and the digests of releases 1.0 to 1.4, release 1.4's port clocking check, and last release 1.5's checks (`SIGNOFF_FLAGS=--record SIGNOFF_JOBS=1` writes `runs/signoff.csv`) |
+| `make signoff` | rebuilds every level, the ECO, the grade, the low-power build, releases 1.4 and 1.5 and the derivative, runs the sign-off command on the tile, the top, the changed top and both levels of the grade, the low-power build and release 1.4, release 1.5's top and the derivative's top, two runs at a time on 7 threads each with each top after its tile, then the project's own checks on every top, the hand-off of every release, the low-power build's faults, the power tables, the spare check and the digests of releases 1.0 to 1.5, release 1.4's port clocking check, release 1.5's checks, and last the derivative's (`SIGNOFF_FLAGS=--record SIGNOFF_JOBS=1` writes `runs/signoff.csv`) |
 | `make lowpower` | release 1.3: the low-power patched copy, and synthesis to routed GDS of its tile and top, with the tile's views, the floorplan checks and the pictures |
 | `make lowpower-signoff-checks lowpower-equiv lowpower-faults` | the project's checks on release 1.3, its hand-off into `build/handoff-1.3` with its pins held to release 1.0's and its port clocking to release 1.1's, the check of both power goals, the period and the absence of power settings, the equivalence of its placed netlists, and its twelve planted faults against the low-power checks |
 | `make spare` | release 1.4: synthesis to routed GDS of the tile and top with spare cells, with the tile's views, the floorplan checks and the pictures with the clusters marked |
 | `make spare-signoff-checks spare-equiv spare-check check-release-digests` | the project's checks on release 1.4, its hand-off into `build/handoff-1.4` with the spare listing of each level, its pins held to release 1.0's and its port clocking to release 1.1's, the power goals and period, the equivalence of its placed netlists with release 1.3's references, the spare check of both final layouts, and the GDS and DEF of releases 1.0 to 1.4 against their digests |
 | `make overrun` | release 1.5: the patched copy, its synthesis, the change stage on release 1.4's final top to GDS, the change listing, the new paths' report and the pictures of the change |
+| `make e8` | the E8 derivative: its patched copy, and synthesis to routed GDS of its top with the views, the floorplan check and the picture |
+| `make e8-signoff-checks` | the project's checks on the derivative's top (scan shift, four-state simulation, flat timing, targets, floorplan, spare check), equivalence of its placed and final netlists and of the patched RTL at four events with release 1.5's, the hand-off into `build/handoff-e8`, its pins against release 1.0's, its power table, its port clocking against release 1.1's, and the bad inputs |
 | `make overrun-signoff-checks` | the project's checks on release 1.5 with the change listing (scan shift, flat timing, floorplan, spare check, reset X), the rerouted-net goal, the mask comparison against release 1.4, the equivalence run, the hand-off into `build/handoff-1.5` with its pins held to release 1.0's and its port clocking to release 1.1's, and the bad inputs of each |
 | `make power-table-1.1 power-table-1.3 power-table-1.4` | power by group and by unit from the sign-off reports, with the clock trunk, the gates with their subtrees and the hold buffers by path class as rows of their own, into `build/checks/power` |
 | `make power-estimate LEVEL=... STAGE=...` | the workload's power at a flow stage, the port dump of the bench (`make workload-vcd`) played through the stage's netlist |
@@ -597,6 +708,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `lowpower/` | the RTL patch of the low-power build (release 1.3), its checks of the held registers and their planted faults |
 | `spare.mk`, `spare_checks.mk` | the build and checks of release 1.4, whose spare step is `flow/spares.tcl` with the cluster in `flow/spare_cluster.tcl`, and whose top's output window stage is `flow/port_window.tcl` |
 | `overrun.mk`, `overrun_checks.mk` | the build and checks of release 1.5, whose change stage is `flow/overrun_*` |
+| `e8/`, `e8.mk`, `e8_checks.mk` | the E8 derivative's patch and planted faults, and its build and checks; its settings are `flow/txbf_top_e8.*`, the held places `flow/held_*` and the tiles' clock trim `flow/clock_trim.tcl` |
 | `model/` | bit-exact Python reference model and the case generator |
 | `rtl/` | SystemVerilog: `common/` wrappers, `tile/`, `top/` |
 | `tb/` | self-checking top-level testbench |
