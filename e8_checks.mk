@@ -160,13 +160,15 @@ e8-check-pins: $(E8_HANDOFF)/txbf_top_pins.csv $(TOPE8)/views/txbf_top.lef scrip
 e8-check-clocking: $(E8_HANDOFF)/txbf_top_clocking.rpt $(SP_BASE_CLOCKING)
 	$(call spare_compare_clocking,$<)
 
-# Power of the top by group and unit, with the tiles at their own run's power
+# Power of the top by group and unit, with the tiles at their own run's power, the derivative's
+# SRAMs and release 1.4's tile view
+e8-power-table: SRAM_NAMES := $(E8_SRAMS)
+e8-power-table: TILE := $(TILESP)
 e8-power-table:
 	mkdir -p $(POWER_OUT)
-	$(MAKE) power-table SRAM_NAMES='$(E8_SRAMS)' TILE=$(TILESP) POWER_SIGNOFF=$(E8_TOP_SIGNOFF) \
-	  POWER_NETLIST=$(TOPE8)/final/txbf_top.v POWER_RECORD=$(TOPE8)/synth/registers.tsv POWER_CLOCKS='clk ahb_hclk' \
-	  POWER_FLAGS='--block-report txbf_tile=$(SP_TILE_SIGNOFF)/report.json' POWER_NAME=release_1.6_e8_top \
-	  POWER_TITLE='Power of the E8 derivative'\''s top'
+	$(call power_table,$(E8_TOP_SIGNOFF),$(TOPE8)/final/txbf_top.v,$(TOPE8)/synth/registers.tsv,clk ahb_hclk, \
+	  --block-report txbf_tile=$(SP_TILE_SIGNOFF)/report.json --title 'Power of the top of the E8 derivative', \
+	  $(POWER_OUT)/release_1.6_e8_top)
 
 # Bad inputs of the project's checks on the derivative
 e8-checks-bad: e8-floorplan-bad

@@ -159,8 +159,8 @@ flops in six chains and 30 spare clusters of 22 cells.
 Sign-off
 --------
 
-``signoff run signoff/txbf_top_e8.toml --record`` gave SIGNOFF PASS with 32
-checks. Excerpts of the report::
+``signoff run signoff/txbf_top_e8.toml --record`` gave SIGNOFF PASS with 31
+checks, the record written (90 min at 10 threads beside other runs). Excerpts of the report::
 
     PASS  slack        48 of 48 items passed
     PASS  bench        16 of 16 items passed
@@ -172,6 +172,9 @@ checks. Excerpts of the report::
     PASS  drc          3 of 3 items passed
     PASS  lvs          12 of 12 items passed
     PASS  goals        3 of 3 items passed
+    PASS  faults       27 of 27 items passed
+    figures: ... cell_area_um2=2.7914e+05 ... power_mw=54.176 period_ns=7.27 setup_slack_ns=0.98132 hold_slack_ns=0.13545
+    SIGNOFF PASS txbf_top-e8: 31 passed; not applicable: frozen, rebuilt, record
 
 The project's checks on the derivative's top (``make e8-signoff-checks``):
 flat timing (setup +0.531 ns, hold +0.094 ns, skew 0.389 ns at slow, top

@@ -93,6 +93,23 @@ txbf_top-150,setup_slack_ns,0.524336
 txbf_top-150,synth_cells,6654
 txbf_top-150,timed_endpoints,14794
 txbf_top-150,wire_length_um,1.09677e+06
+txbf_top-e8,bench_codes_per_cycle,16
+txbf_top-e8,bench_cycles,24406
+txbf_top-e8,bench_latency_cycles,17
+txbf_top-e8,cell_area_um2,279136
+txbf_top-e8,core_area_um2,4.48345e+06
+txbf_top-e8,die_area_um2,4.58716e+06
+txbf_top-e8,excepted_endpoints,2287
+txbf_top-e8,exceptions,13
+txbf_top-e8,hold_slack_ns,0.135449
+txbf_top-e8,max_delays_ns,112.54
+txbf_top-e8,multicycles,3
+txbf_top-e8,period_ns,7.27
+txbf_top-e8,power_mw,54.1761
+txbf_top-e8,setup_slack_ns,0.981323
+txbf_top-e8,synth_cells,6663
+txbf_top-e8,timed_endpoints,14896
+txbf_top-e8,wire_length_um,1.10724e+06
 txbf_top-element_mask,bench_codes_per_cycle,16
 txbf_top-element_mask,bench_cycles,24406
 txbf_top-element_mask,bench_latency_cycles,17

@@ -61,7 +61,7 @@ Nothing is listed in `signoff/pending`.
 | `txbf_top-spare` (1.4) | `signoff/txbf_top_spare.toml` | the top's limits with release 1.4's tiles, the element mask's five faults, release 1.3's four feeder faults and the block's power goal of 54.62 mW (32 checks with the record) |
 | `txbf_top-overrun` (1.5) | `signoff/txbf_top_overrun.toml` | the top's limits on release 1.4's top changed in metal, with the bench's new run, the element mask's five faults, release 1.3's four feeder faults, eleven faults of the flag, a frozen table on release 1.4's final top with goals of no cell added, removed, moved or resized and 27 nets rerouted, and the power goal of 54.62 mW (32 checks with the record) |
 
-| `txbf_top-e8` (1.6) | `signoff/txbf_top_e8.toml` | the top's limits on the derivative's new top with release 1.4's tiles, the bench with the derivative's run, the element mask's five faults, release 1.3's four feeder faults, release 1.5's eleven overrun faults (two as copies for the derivative's `STATUS` line), seven faults of the derivative and the block's power goal of 54.85 mW (32 checks with the record) |
+| `txbf_top-e8` (1.6) | `signoff/txbf_top_e8.toml` | the top's limits on the derivative's new top with release 1.4's tiles, the bench with the derivative's run, the element mask's five faults, release 1.3's four feeder faults, release 1.5's eleven overrun faults (two as copies for the derivative's `STATUS` line), seven faults of the derivative and the block's power goal of 54.85 mW (31 checks, the record written with `--record`) |
 
 ### E8 derivative, release 1.6 (figures of commit dec4ca7)
 
@@ -87,14 +87,14 @@ them and the tiles' clock pins are trimmed to release 1.4's arrival
 
 | figure | release 1.5 | target | E8 derivative |
 | --- | --- | --- | --- |
-| sign-off of the top | PASS | PASS | PASS, 32 checks with the record |
+| sign-off of the top | PASS | PASS | PASS, 31 checks, the record written |
 | bench | twelve runs | release 1.5's runs, map and width expectations changed, and a run of eight events | twelve entries, `table_events` in the `pingpong` entry |
 | planted faults caught | 20 | release 1.5's 20 (two as copies) and at least 4 new | 27 of 27 (7 new, 2 copies) |
 | top setup at slow / hold at fast | +1.028 / +0.126 ns | >= 0 / >= 0 | +0.981 / +0.135 ns (flat +0.531 / +0.094 ns) |
 | table reads, worst setup at slow | +8.232 ns | >= 0 | +7.022 ns |
 | core skew, slow (flat) | 0.534 ns | <= 0.6 ns | 0.389 ns |
 | top insertion, slow (flat) | | <= 4.6 ns | 1.586 to 1.975 ns |
-| block power, workload | 54.31 mW | <= 54.85 mW | 54.18 mW |
+| block power, workload | 54.31 mW | <= 54.85 mW | 54.18 mW (table SRAMs 0.012 mW) |
 | static IR drop | | <= 3% a rail | 0.06% at the top on each rail |
 | scan | 6 chains | 6 chains, full scan | 6 chains, 2,773 flops, 60 spare registers apart |
 | spare clusters at the top | 29 | release 1.4's rule | 30, worst cell 192.3 um from one |
@@ -113,6 +113,11 @@ release keeps the build whose port clocking passes and lists this miss. The
 bench's runs take 54 s together, over the 40 s that the sign-off command
 advises. Its hand-off goes to `build/handoff-e8`. The figures are in
 `runs/019-e8-derivative-16.rst`.
+
+CI, which now also runs the derivative's model tests and its lock and
+design checks, passed in 24 min 24 s at 4 threads in a clean clone of commit
+dec4ca7 with an empty home folder, beside the derivative's sign-off and a
+fresh-clone build (not on an idle machine).
 
 A clean clone of commit dec4ca7 with an empty build folder ran `make
 THREADS=8 all` (36 min) and `make eco`: `check-release-digests` then held
