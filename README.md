@@ -650,7 +650,8 @@ worst paths of each level and what limits a 10% faster clock are in
 - E8 derivative: one uninterrupted `make signoff` of all eleven
   configurations from a clean clone has not been run for the derivative's
   commit. Releases 1.0 to 1.5 were run so at commit 3f8e11e, and the
-  derivative's top was signed off in the working build with `--record`.
+  derivative's top was signed off in the working build with `--record`;
+  `signoff run --release` has not been run on `txbf_top-e8`.
 - E8 derivative: the table wrappers stand in the generate block `g_tables`
   at either depth, so their paths differ from release 1.5's. The proof at four
   events maps them (`EQUIV_RENAME`), and the power table and unit sizes know
