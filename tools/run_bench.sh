@@ -3,7 +3,8 @@
 # Usage: tools/run_bench.sh [poppy|verilator] [PLUSARGS...]
 # Without plusargs every run listed in the design description (BENCH_DESIGN, by default
 # designs/txbf_top.json) is made, with its SRAM models and defines. The memory access assertions
-# in tb/sram_binds.sv are bound into the RTL here; gate-level runs leave them out.
+# in sram_binds.sv beside the bench's top file are bound into the RTL here; gate-level runs leave
+# them out.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -51,7 +52,13 @@ for define in "${defines[@]}"; do
   verilator_defines+=("-D$define")
   poppy_defines+=("+define+$define")
 done
-checks=(tb/sram_checks.sv tb/sram_binds.sv)
+# The memory checks and their binds come from the folder of the bench's top file, so a patched
+# copy's bench binds the copy's wrappers
+checks_dir=$(dirname "${bench[-1]}")
+checks=("$checks_dir/sram_checks.sv" "$checks_dir/sram_binds.sv")
+for file in "${checks[@]}"; do
+  [ -f "$file" ] || { echo "run_bench: no memory check file $file beside the bench"; exit 1; }
+done
 sources=("$cells" "${memories[@]}" "${rtl[@]}" "${bench[@]}" "${checks[@]}")
 
 # Build once for Verilator
@@ -69,7 +76,7 @@ fi
 failed=0
 for run in "${runs[@]}"; do
   read -r -a arguments <<< "$run"
-  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g; s/,cases=[^,]*//; s#/#_#g')
   log=$work/$name.log
   start=$(date +%s.%N)
   status=0
@@ -86,6 +93,7 @@ for run in "${runs[@]}"; do
     printf '%-28s PASS  %6.1f s\n' "$name" "$seconds"
   else
     printf '%-28s FAIL  %6.1f s  (%s)\n' "$name" "$seconds" "$log"
+    grep -m 3 -E 'BENCH FAIL|%Error|Assertion failed|^ERROR|Error:' "$log" | sed 's/^/    /' || true
     failed=1
   fi
 done
