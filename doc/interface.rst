@@ -206,7 +206,7 @@ Registers
      - RW
      - 0
      - bits 7:0 ``BASE``, first template word; bits 24:16 ``LENGTH``, template
-       length in words (0 to 256)
+       length in words (0 to 511)
    * - ``0x3020`` + 4 i
      - ``LEVEL[i]``
      - RW
@@ -219,8 +219,10 @@ Registers
      - bit 0 ``ARMED``; bit 1 ``FIRING``; bit 2 ``BUSY`` (setup or drain);
        bit 3 ``TABLE``, the active table; bit 4 ``OVERRUN``, a pulse came
        during a fire or its drain (see Overrun), present from release 1.5 on;
-       bits 9:8 ``EVENT``, the event that the next fire plays (E8
-       derivative: bits 10:8); bits 31:16
+       bits 9:8 ``EVENT``, the event that setup prepares, that is armed, or
+       that the fire in progress and its drain play (E8 derivative: bits
+       10:8). While the block is idle it holds its value, and a core reset or
+       a drain that ends with ``ENABLE`` clear sets it to 0; bits 31:16
        ``MISSED``, fire pulses ignored, saturating at 65535
    * - ``0x3044``
      - ``ELEMENT_MASK``
@@ -263,10 +265,10 @@ a register write during a fire changes only later fires.
 
 Clearing ``ENABLE`` while armed or in setup disarms at once. Clearing it during
 a fire lets the fire and its drain finish, and the block then stays idle.
-Setting it again (from 0 to 1) starts at event 0. Writing 1 while it is
-already set restarts setup for the same event. When ``EVENTS`` is lowered
-below the current event, the current event is still played once and the
-sequencer then returns to event 0.
+Setting it again (from 0 to 1) starts at event 0, also during a fire or its
+drain. Writing 1 while it is already set restarts setup for the same event.
+When ``EVENTS`` is lowered below the current event, the current event is still
+played once and the sequencer then returns to event 0.
 
 Overrun
 ~~~~~~~
@@ -344,16 +346,17 @@ counted in ``MISSED``. Register writes take effect at once. A template or
 active-table write that arrives during setup waits until setup is done and
 then restarts it. A fire pulse in the cycle in which a write completes while
 armed, or in the cycle after, still fires with the copies taken before the
-write, and setup runs again after that fire. Writes to the idle table and to
-``STATUS``, reads, and transfers that get an ERROR response do not restart
-setup.
+write, and the setup of the next event follows that fire as usual. Writes to
+the idle table and to ``STATUS``, reads, and transfers that get an ERROR
+response do not restart setup.
 
 Table swap
 ~~~~~~~~~~
 
 Writing 1 to ``SWAP`` requests a swap. The next setup takes the other table as
-the active one, starts at event 0 and clears ``SWAP``. Because a write to
-``CONTROL`` while armed restarts setup, a swap requested while armed takes
+the active one in its first cycle, starts at event 0 and clears ``SWAP``.
+Clearing ``ENABLE`` later in that setup leaves the swap taken. Because a write
+to ``CONTROL`` while armed restarts setup, a swap requested while armed takes
 effect before the next fire. A swap requested during a fire takes effect at
 the setup after it. You can write the idle table at any time.
 
@@ -416,7 +419,8 @@ as AHB-Lite requires.
    * - transfer while the core domain is in reset
      - ERROR, nothing is written
    * - core reset asserted while a transfer waits for the core domain
-     - ERROR; the write may or may not have been done, and is never done twice
+     - ERROR, or OKAY if the core domain had already answered (see Resets);
+       the write may or may not have been done, and is never done twice
    * - anything else
      - OKAY
 
@@ -433,7 +437,8 @@ fire, and sets every element's code to 2. It also clears the setup's copy of
 ``ELEMENT_MASK``, so no element is masked after it, and clears ``OVERRUN``
 with ``MISSED``. The slave sees the core reset through a two-flop
 synchronizer. A transfer that waits for the core domain when ``rst_n`` falls
-ends with ERROR within three fabric cycles, and every transfer while the core
+ends with ERROR within five fabric cycles, or with OKAY and its data if the
+core domain's answer reaches the slave first. Every transfer while the core
 domain is in reset gets ERROR. Once ``rst_n`` has been high for four fabric
 cycles, transfers are served again. The core control logic is released through
 two synchronizer stages of two edges each.
