@@ -172,7 +172,7 @@ e8-power-table:
 
 # Bad inputs of the project's checks on the derivative
 e8-checks-bad: e8-floorplan-bad
-	$(MAKE) check-scan-bad check-flat-timing-bad check-targets-bad $(E8_CHECK_VARS)
+	$(MAKE) check-scan-bad check-flat-timing-bad check-flat-timing-memory-bad check-targets-bad $(E8_CHECK_VARS)
 
 # The floorplan stops when the column does not fit: tables 60 um taller than the 512x32
 e8-floorplan-bad: $(TOPE8)/synth/txbf_top.v

@@ -55,7 +55,8 @@ expect_failure = if $(1) > $(2).log 2>&1; then cat $(2).log; echo "$@: the check
   echo "$@: the check failed on the bad input with: $(3)"
 
 .PHONY: checks check-scan check-reset-x check-flat-timing check-view-arcs check-targets \
-  check-scan-bad check-reset-x-bad check-flat-timing-bad check-view-arcs-bad check-targets-bad \
+  check-scan-bad check-reset-x-bad check-flat-timing-bad check-flat-timing-memory-bad check-view-arcs-bad \
+  check-targets-bad \
   worst-paths worst-paths-bad handoff-pins-bad handoff-scan-bad handoff-clocking-bad
 
 checks: check-scan check-reset-x check-flat-timing check-view-arcs check-targets
@@ -131,6 +132,18 @@ check-flat-timing-bad: $(estimated_spefs)
 	done
 	$(call expect_failure,$(flat_timing) --block-lib "$(CHECKS)/bad/txbf_tile_{role}.lib" \
 	  --work $(CHECKS)/bad/flat_timing,$(CHECKS)/bad/flat_timing,flat and view slack differ)
+
+# Time the top with the clock wire of one SRAM 300 times more resistive, which makes the SRAM the
+# latest sink of the core domain
+check-flat-timing-memory-bad: $(estimated_spefs)
+	mkdir -p $(CHECKS)/bad
+	for role in slow fast; do \
+	  spef=$$(python3 -B -c "import sys; sys.path.insert(0, 'scripts'); import corners; print(corners.expand('$(TOP_SPEF)', '$$role'))"); \
+	  python3 -B scripts/resistive_clock.py --spef $$spef --instance u_template0.u_sram --factor 300 \
+	    --out $(CHECKS)/bad/txbf_top_late_memory_$$role.spef || exit 1; \
+	done
+	$(call expect_failure,$(subst $(TOP_SPEF),$(CHECKS)/bad/txbf_top_late_memory_{role}.spef,$(flat_timing)) \
+	  --block-lib "$(TILE_VIEW)" --work $(CHECKS)/bad/flat_timing_memory,$(CHECKS)/bad/flat_timing_memory,ns at slow over 0.6)
 
 # Boundary arcs of the tile views against the extracted tile. The views are written in the
 # implementation mode, and the top derates their delays by the constraints' 5%.

@@ -173,7 +173,7 @@ def main():
                 if not ok:
                     failures.append(f"{name} {check} at {corner}: flat and view slack differ by {difference:+.3f} ns")
 
-        # Clock insertion and skew over every register of the core domain. Both come from the
+        # Clock insertion and skew over every sink of the core domain. Both come from the
         # late arrivals, so that the spread of the derates between early and late is no skew.
         registers = [row for row in flat_rows if row[0] == "register"]
         spares = [row for row in registers if spare_register(row[2], used)]
@@ -198,11 +198,20 @@ def main():
                     say(f"{corner} {options.clock}: {name} of the change, arrival {arrival:.3f} ns")
             unclocked = {name for name in used if not math.isfinite(arrival_of.get(name, 0.0))}
             registers = [row for row in registers if instance_of(row[2]) not in unclocked]
-        late = [float(row[3]) for row in registers]
+        # The SRAM clock pins count among the sinks
+        memories = [row for row in flat_rows if row[0] == "memory"]
+        if not memories:
+            fail(f"the flat report at {corner} lacks the SRAM clock pins")
+        memory_late = [float(row[3]) for row in memories]
+        if not all(math.isfinite(arrival) for arrival in memory_late):
+            fail(f"no clock edge reaches an SRAM clock pin at {corner}")
+        late = [float(row[3]) for row in registers] + memory_late
         insertion = max(late)
         skew = max(late) - min(late)
-        say(f"{corner} {options.clock}: {len(registers)} registers, insertion {min(late):.3f} to {insertion:.3f} ns "
-            f"(limit {TOP_INSERTION_NS}), skew {skew:.3f} ns (limit {SKEW_NS})")
+        say(f"{corner} {options.clock}: {len(memories)} SRAM clock pins, arrival {min(memory_late):.3f} to "
+            f"{max(memory_late):.3f} ns")
+        say(f"{corner} {options.clock}: {len(registers)} registers and {len(memories)} SRAM clock pins, insertion "
+            f"{min(late):.3f} to {insertion:.3f} ns (limit {TOP_INSERTION_NS}), skew {skew:.3f} ns (limit {SKEW_NS})")
         if insertion > TOP_INSERTION_NS:
             failures.append(f"insertion delay {insertion:.3f} ns at {corner} over {TOP_INSERTION_NS}")
         if skew > SKEW_NS:

@@ -82,6 +82,21 @@ if {$view eq "flat"} {
   }
   puts "timing: clock arrival at $count register clock pins"
 
+  # Arrival at the clock pin of each SRAM, a sink of the core domain like the registers
+  set memories 0
+  foreach sram $srams {
+    foreach cell [get_cells -hierarchical -filter "ref_name == $sram" *] {
+      set pin [get_pins [get_full_name $cell]/A_CLK]
+      lappend rows [list memory top [get_full_name $pin] [get_property $pin arrival_max_rise] \
+        [get_property $pin arrival_min_rise]]
+      incr memories
+    }
+  }
+  if {$memories == 0} {
+    error "no SRAM of $srams in the flat view"
+  }
+  puts "timing: clock arrival at $memories SRAM clock pins"
+
   # Arrival at each block's clock port, taken at the first cells inside it
   foreach instance $instances {
     set loads [get_pins -of_objects [get_nets $instance/$::env(CHECK_CLOCK)] -filter "direction == input"]
