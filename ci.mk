@@ -3,9 +3,9 @@
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
 
-.PHONY: ci test ci-model ci-sim ci-bench ci-settings ci-faults ci-flow ci-floorplan-bad ci-equiv ci-early
+.PHONY: ci test ci-model ci-sim ci-e8-bench ci-bench ci-settings ci-faults ci-flow ci-floorplan-bad ci-equiv ci-early
 
-ci: ci-model eco-model overrun-model e8-model ci-sim ci-bench ci-settings ci-faults ci-flow ci-equiv ci-early
+ci: ci-model eco-model overrun-model e8-model ci-sim ci-e8-bench ci-bench ci-settings ci-faults ci-flow ci-equiv ci-early
 	@echo "ci: every check passed"
 
 # Model unit tests, and the committed cases equal to what the generator writes
@@ -19,6 +19,10 @@ test: ci-model ci-sim
 
 ci-sim:
 	$(BENCH_RUN)
+
+# The derivative's testbench with the memory checks bound, and the capture check on a table
+# wrapper that captures early
+ci-e8-bench: e8-bench e8-bench-bad
 
 # Testbench, coverage and mutants on the RTL at both levels, the testbench on the patched RTL
 # of the element mask change, and the lock and design of every other configuration. The bench

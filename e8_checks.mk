@@ -181,6 +181,25 @@ e8-floorplan-bad: $(TOPE8)/synth/txbf_top.v
 	  FLOW_THREADS=$(THREADS) FLOW_HELD_PLACES=$(E8_HELD_PLACES) CHECK_TABLE_GROWTH=60 CHECK_NETLIST=$< \
 	  $(PNR_RUN) scripts/e8_floorplan_bad.tcl,$(E8_BAD)/floorplan/run,is smaller than the)
 
+# The derivative's bench with the memory checks of its own copy bound into its wrappers
+.PHONY: e8-bench e8-bench-bad
+e8-bench: $(E8_SRC)/applied
+	BENCH_DESIGN=$(E8_DESIGN) BENCH_WORK=$(E8_CHECKS)/bench $(BENCH_RUN)
+
+# The bound capture check stops a table wrapper that captures one edge after the read
+E8_BENCH_BAD := $(E8_BAD)/bench
+comma := ,
+e8-bench-bad: $(E8_SRC)/applied
+	rm -rf $(E8_BENCH_BAD)
+	mkdir -p $(E8_BENCH_BAD)/src
+	cp -r $(E8_SRC)/rtl $(E8_SRC)/tb $(E8_SRC)/tests $(E8_BENCH_BAD)/src/
+	sed -i 's/capture_q <= read_edge_q;/capture_q <= read_q;/' $(E8_BENCH_BAD)/src/rtl/common/txbf_sram_512x32.sv
+	grep -q 'capture_q <= read_q;' $(E8_BENCH_BAD)/src/rtl/common/txbf_sram_512x32.sv
+	python3 -B scripts/moved_design.py --design $(E8_DESIGN) --source build/e8_16/src --target $(E8_BENCH_BAD)/src \
+	  --out $(E8_BENCH_BAD)/design.json
+	$(call expect_failure,BENCH_DESIGN=$(E8_BENCH_BAD)/design.json BENCH_WORK=$(E8_BENCH_BAD)/work $(BENCH_RUN) \
+	  '+test=pingpong$(comma)table_events +cases=$(E8_BENCH_BAD)/src/tests/cases',$(E8_BENCH_BAD)/run,u_table0.u_checks.capture_timing: capture not exactly two cycles after a read)
+
 # Clock to output of the ports at the first placement, ideal clocks and estimated wires, against
 # release 1.4's placement, for the run record
 E8_PLACED_PORTS := $(E8_CHECKS)/placed_ports_txbf_top_e8.tsv $(E8_CHECKS)/placed_ports_txbf_top_spare.tsv
