@@ -630,7 +630,11 @@ from every SRAM clock pin, and keep the hold check on the read edge itself.
 Each memory wrapper asserts that no read is requested in the cycle after a
 read and that a read and a write are never requested together, which keeps the
 memory's output stable until it is captured. A write in the cycle between
-leaves the output unchanged.
+leaves the output unchanged. The bench binds a memory check into every wrapper
+that also requires the capture exactly two edges after each read and at no
+other edge, the memory output held until then, and the captured word equal to
+it. A core reset at the read edge or at the edge after it cancels that
+capture, which the check accepts.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1234,8 +1238,10 @@ Every run reports ``BENCH PASS`` or ``BENCH FAIL``. The first fire with an
 active code gives ``FIGURE latency_cycles``, which must be 17 (see Fire
 sequence and latency). The workload gives ``FIGURE codes_per_cycle``, the
 element codes that match the model per core cycle of its fires, which must be
-16. The memory wrappers' assertions (see Memory reads) are active in every
-run.
+16. The memory wrappers' own assertions (see Memory reads) are active in every
+run. The bound memory checks run in every run of the project's bench runner,
+which CI makes for release 1.0 and the E8 derivative, and not in the sign-off
+command's bench runs, which take no binds.
 
 Beyond the sign-off checks, the project's own scripts cover a scan shift
 simulation through every chain, a four-state simulation in which no control

@@ -32,8 +32,9 @@ module txbf_sram_checks #(
     else $error("%m: memory output changed before its capture");
 
   // the capture register loads exactly two cycles after each read, and at no other edge
+  // A reset at either edge after a read clears the read tracking and cancels that capture.
   capture_timing: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    capture == $past(read_access, 2))
+    capture == ($past(read_access, 2) && $past(reset_n, 1) === 1'b1 && $past(reset_n, 2) === 1'b1))
     else $error("%m: capture not exactly two cycles after a read");
 
   capture_data: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
