@@ -84,3 +84,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 019,txbf_top-e8,sign-off timing,0.665,,0.133,,,,build 4: output registers and port buffers held; mean insertion -144 ps at slow
 019,txbf_top-e8,sign-off timing,0.981,,0.135,,,,build 5 (release): tiles' clock pins trimmed; port clocking within 92 ps of release 1.1
 019,txbf_top-e8,sign-off timing,1.196,,0.124,,,,targets attempt: soft blockage under the first tile; code bus +148 ps late at slow; set aside
+020,txbf_top-e8,bench,,,,,,,reset_core with 1.5 ns core reset pulses across three reads: pass with the checks bound; the earlier capture check fails 36 times
+020,txbf_top-e8,flat timing,0.531,,0.094,,,,six SRAM clock pins counted among the sinks: slow skew 0.389 ns unchanged

@@ -63,6 +63,28 @@ Nothing is listed in `signoff/pending`.
 
 | `txbf_top-e8` (1.6) | `signoff/txbf_top_e8.toml` | the top's limits on the derivative's new top with release 1.4's tiles, the bench with the derivative's run, the element mask's five faults, release 1.3's four feeder faults, release 1.5's eleven overrun faults (two as copies for the derivative's `STATUS` line), seven faults of the derivative and the block's power goal of 54.85 mW (31 checks, the record written with `--record`) |
 
+### Core-domain clock of every top (figures of commit 9d779e2)
+
+The flat insertion and skew figures count every core-domain sink of the
+block: the top's registers, the tiles' registers and the six SRAM clock pins.
+`make checks` and each release's checks give them from the sign-off's
+parasitics on the final layouts, which `make` rebuilds byte for byte. The
+SRAM clock pins lie inside the registers' range on every top, so each figure
+equals the registers' own.
+
+| top | SRAM clock pins, slow | insertion, slow | skew, slow | skew, fast |
+| --- | --- | --- | --- | --- |
+| release 1.0 | 1.762 to 1.781 ns | 1.563 to 1.993 ns | 0.430 ns | 0.194 ns |
+| release 1.1 | 1.764 to 1.786 ns | 1.568 to 1.993 ns | 0.426 ns | 0.195 ns |
+| release 1.2 | 1.805 to 1.862 ns | 1.647 to 1.989 ns | 0.343 ns | 0.154 ns |
+| release 1.3 | 1.832 to 1.857 ns | 1.674 to 2.069 ns | 0.395 ns | 0.179 ns |
+| release 1.4 | 1.781 to 1.855 ns | 1.585 to 2.015 ns | 0.429 ns | 0.185 ns |
+| release 1.5 | 1.781 to 1.855 ns | 1.585 to 2.119 ns | 0.534 ns | 0.254 ns |
+| E8 derivative | 1.672 to 1.871 ns | 1.586 to 1.975 ns | 0.389 ns | 0.173 ns |
+
+The limits are 4.6 ns of insertion and 0.6 ns of skew. Run record 020 has
+the fast corner's pin arrivals.
+
 ### E8 derivative, release 1.6 (figures of commit dec4ca7)
 
 The derivative's two delay and apodization tables are
@@ -113,6 +135,13 @@ release keeps the build whose port clocking passes and lists this miss. The
 bench's runs take 54 s together, over the 40 s that the sign-off command
 advises. Its hand-off goes to `build/handoff-e8`. The figures are in
 `runs/019-e8-derivative-16.rst`.
+
+The bench runner binds the memory checks of the derivative's own copy into
+its wrappers, the 512x32 tables included, and CI makes the derivative's twelve
+runs so (`make e8-bench`, about 20 s). A table wrapper that captures one edge
+early fails it (`make e8-bench-bad`). The core reset run sweeps a 1.5 ns
+`rst_n` pulse across a template read and a read of each table, and every read
+ends with ERROR or with the stored word (run record 020).
 
 CI, which now also runs the derivative's model tests and its lock and
 design checks, passed in 24 min 24 s at 4 threads in a clean clone of commit
@@ -464,7 +493,7 @@ top. Open points, none of which fails a check, are listed under Open below.
 | core clock, setup at slow, 1.08 V, 125 C | 7.27 ns, slack >= 0 | +0.526 ns | +1.272 ns on the tile views; +0.525 ns flat |
 | hold at fast | slack >= 0 | +0.089 ns | +0.123 ns; +0.101 ns flat |
 | fabric clock, scan shift | 20 ns, 40 ns | met in both modes | met in both modes |
-| clock insertion delay, slow | tile <= 2.7 ns, top <= 4.6 ns | 1.00 to 1.21 ns | 1.56 to 1.99 ns (flat, every core register) |
+| clock insertion delay, slow | tile <= 2.7 ns, top <= 4.6 ns | 1.00 to 1.21 ns | 1.56 to 1.99 ns (flat, every core register and SRAM clock pin) |
 | core-domain skew, flat | <= 0.6 ns | 0.19 ns | 0.430 ns over the whole block |
 | fixed latency, fire to code | <= 18 cycles | 17 | 17 |
 | throughput | 16 codes per cycle | 16 | 16 |
@@ -661,6 +690,10 @@ worst paths of each level and what limits a 10% faster clock are in
   the 40 s that the sign-off command advises, and `table_events` checks its
   codes against the bench's own model of the arithmetic, with delays of at
   most 39 samples; larger delays are covered by the locked cases alone.
+- E8 derivative: the bench runner's Verilator engine does not build the
+  derivative's bench, because its design description lists the unused
+  256x32 wrapper but not that SRAM's model; the project's simulator builds
+  it.
 - E8 derivative: the port clocking holds by two means that follow release
   1.4's layout (its registers' and port buffers' places, and its tiles' clock
   arrival). The earliest AHB-Lite output is 8 ps inside the limit at the slow
@@ -675,7 +708,7 @@ both outlines are frozen with it.
 | command | what it does |
 | --- | --- |
 | `make test` | model unit tests, generated cases up to date, the eleven bench runs of release 1.0 on the RTL with the memory assertions bound in |
-| `make ci` | the CI checks: the above, the patched models' tests and cases (releases 1.1 and 1.5 and the derivative), the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched RTL of release 1.1, its lock and design checks on both levels of the grade, the low-power build, releases 1.4 and 1.5 and the derivative, the low-power build's power goals and period, the fault step's bad input, the tile flow to global placement with its floorplan and scan check at both grades and in the low-power build, the release 1.4 tile through the spare step with its floorplan check and spare check and their bad inputs, equivalence of both placed tile netlists, and early sign-off of release 1.0's tile and top and of the placed tiles of releases 1.2 and 1.4. The bench runs of releases 1.1 to 1.4 beyond these, the element mask's coverage and mutants, the planted faults and everything after placement run in `make signoff` |
+| `make ci` | the CI checks: the above, the patched models' tests and cases (releases 1.1 and 1.5 and the derivative), the derivative's twelve bench runs with the memory checks bound into its own wrappers and the bad input whose table wrapper captures early, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched RTL of release 1.1, its lock and design checks on both levels of the grade, the low-power build, releases 1.4 and 1.5 and the derivative, the low-power build's power goals and period, the fault step's bad input, the tile flow to global placement with its floorplan and scan check at both grades and in the low-power build, the release 1.4 tile through the spare step with its floorplan check and spare check and their bad inputs, equivalence of both placed tile netlists, and early sign-off of release 1.0's tile and top and of the placed tiles of releases 1.2 and 1.4. The bench runs of releases 1.1 to 1.4 beyond these, the element mask's coverage and mutants, the planted faults and everything after placement run in `make signoff` |
 | `make` | synthesis to routed GDS at both levels, with the tile's views, the floorplan checks, the layout pictures, and the hand-off views that the layout gives, then the ECO, the grade, the low-power build, release 1.4, release 1.5's change and the E8 derivative |
 | `make handoff` | into `build/handoff`, for both levels: GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode, pin lists and scan chain listings, and the block's clocking report, which needs the sign-off's parasitics (see [doc/integration.rst](doc/integration.rst)) |
 | `make eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's top, to GDS, with the frozen table checked against the change record and the picture of the changed region |
