@@ -113,3 +113,37 @@ fails on the skew::
 
 The same wire also breaks hold into that SRAM, which the check reports as
 well.
+
+Fresh clone
+-----------
+
+A clean clone of commit 202ed39, with the locked files beside it and an empty
+build folder, ran ``make THREADS=8 all signoff SIGNOFF_FLAGS=--release`` in
+108 min. Each sign-off run gave SIGNOFF PASS with the release bars:
+
+=====================  ======  ==============
+configuration          checks  time (min:s)
+=====================  ======  ==============
+txbf_tile              29      6:51
+txbf_tile-lp           30      11:08
+txbf_tile-spare        30      9:59
+txbf_tile-150          29      6:40
+txbf_top               31      7:00
+txbf_top-element_mask  33      10:51
+txbf_top-lp            32      12:29
+txbf_top-spare         32      12:31
+txbf_top-150           32      10:12
+txbf_top-overrun       33      23:00
+txbf_top-e8            32      38:46
+=====================  ======  ==============
+
+The project's checks of releases 1.0 to 1.5 and their bad inputs passed, and
+``check-release-digests`` held releases 1.0 to 1.5 byte for byte. The
+derivative's GDS, DEF and netlist equalled those of the build signed off with
+``--record``. The run stopped on the derivative's targets check, the miss of
+run record 019. The rest of ``make e8-signoff-checks`` and ``make e8-bench
+e8-bench-bad``, run with ``make -k`` in the same clone, passed but for
+``e8-check-pins``, the other miss of run record 019, and each bad input
+failed as it should. CI passed in 9 min 28 s at 4 threads in a second clean
+clone of the same commit with an empty home folder, beside the first clone's
+build.

@@ -40,8 +40,9 @@ and every one of the project's own checks passes on their tops. Release
 1.4's levels give **SIGNOFF PASS** too, and every project check passes on
 its top, the port clocking against release 1.1 included. Release 1.5's
 changed top gives **SIGNOFF PASS** with its recorded figures, and its own
-checks pass; the fresh-clone run of all six releases is described in its
-section. The derivative's top gives **SIGNOFF PASS** with its recorded
+checks pass. In one `make signoff` from a clean clone of commit 202ed39,
+all eleven configurations gave **SIGNOFF PASS** with the release bars
+(section E8 derivative). The derivative's top gives **SIGNOFF PASS** with its recorded
 figures, and every project check passes on it but the targets check, which
 finds one feeder register east of the tile row, and the pin comparison
 with release 1.0, which finds four VSS straps 0.41 um longer (section E8
@@ -61,7 +62,7 @@ Nothing is listed in `signoff/pending`.
 | `txbf_top-spare` (1.4) | `signoff/txbf_top_spare.toml` | the top's limits with release 1.4's tiles, the element mask's five faults, release 1.3's four feeder faults and the block's power goal of 54.62 mW (32 checks with the record) |
 | `txbf_top-overrun` (1.5) | `signoff/txbf_top_overrun.toml` | the top's limits on release 1.4's top changed in metal, with the bench's new run, the element mask's five faults, release 1.3's four feeder faults, eleven faults of the flag, a frozen table on release 1.4's final top with goals of no cell added, removed, moved or resized and 27 nets rerouted, and the power goal of 54.62 mW (32 checks with the record) |
 
-| `txbf_top-e8` (1.6) | `signoff/txbf_top_e8.toml` | the top's limits on the derivative's new top with release 1.4's tiles, the bench with the derivative's run, the element mask's five faults, release 1.3's four feeder faults, release 1.5's eleven overrun faults (two as copies for the derivative's `STATUS` line), seven faults of the derivative and the block's power goal of 54.85 mW (31 checks, the record written with `--record`) |
+| `txbf_top-e8` (1.6) | `signoff/txbf_top_e8.toml` | the top's limits on the derivative's new top with release 1.4's tiles, the bench with the derivative's run, the element mask's five faults, release 1.3's four feeder faults, release 1.5's eleven overrun faults (two as copies for the derivative's `STATUS` line), seven faults of the derivative and the block's power goal of 54.85 mW (31 checks, the record written with `--record`, and 32 with the release bars) |
 
 ### Core-domain clock of every top (figures of commit 9d779e2)
 
@@ -109,7 +110,7 @@ them and the tiles' clock pins are trimmed to release 1.4's arrival
 
 | figure | release 1.5 | target | E8 derivative |
 | --- | --- | --- | --- |
-| sign-off of the top | PASS | PASS | PASS, 31 checks, the record written |
+| sign-off of the top | PASS | PASS | PASS, 31 checks, the record written; 32 with the release bars |
 | bench | twelve runs | release 1.5's runs, map and width expectations changed, and a run of eight events | twelve entries, `table_events` in the `pingpong` entry |
 | planted faults caught | 20 | release 1.5's 20 (two as copies) and at least 4 new | 27 of 27 (7 new, 2 copies) |
 | top setup at slow / hold at fast | +1.028 / +0.126 ns | >= 0 / >= 0 | +0.981 / +0.135 ns (flat +0.531 / +0.094 ns) |
@@ -143,18 +144,21 @@ early fails it (`make e8-bench-bad`). The core reset run sweeps a 1.5 ns
 `rst_n` pulse across a template read and a read of each table, and every read
 ends with ERROR or with the stored word (run record 020).
 
-CI, which now also runs the derivative's model tests and its lock and
-design checks, passed in 24 min 24 s at 4 threads in a clean clone of commit
-dec4ca7 with an empty home folder, beside the derivative's sign-off and a
-fresh-clone build (not on an idle machine).
+CI, which also runs the derivative's model tests, its lock and design checks
+and its bench with the memory checks bound, passed in 9 min 28 s at 4 threads
+in a clean clone of commit 202ed39 with an empty home folder, beside a
+fresh-clone build.
 
-A clean clone of commit dec4ca7 with an empty build folder ran `make
-THREADS=8 all` (36 min) and `make eco`: `check-release-digests` then held
+A clean clone of commit 202ed39 with an empty build folder ran `make
+THREADS=8 all signoff SIGNOFF_FLAGS=--release` once, without interruption,
+in 108 min. All eleven configurations gave **SIGNOFF PASS** with the release
+bars (the derivative's top with 32 checks, its record included), every
+project check of releases 1.0 to 1.5 passed, `check-release-digests` held
 releases 1.0 to 1.5 byte for byte, and the derivative's GDS, DEF and netlist
-equalled the signed-off build's. One uninterrupted `make signoff` of
-all eleven configurations from a clean clone, which takes over four hours on
-this machine, was not run for this commit; the run of commit 3f8e11e below
-covers the ten of releases 1.0 to 1.5.
+equalled the signed-off build's. The run then stopped, as expected, on the
+derivative's targets check. The rest of `make e8-signoff-checks`, run with
+`make -k` in the same clone, passed but for the pin comparison, and every
+bad input failed as it should.
 
 ### Release 1.5: overrun flag as a metal-only change (figures of commit 1d9be08)
 
@@ -676,11 +680,9 @@ worst paths of each level and what limits a 10% faster clock are in
   straps' ends follow the power grid's trimming near the column's top
   macros, which the taller tables move; the derivative was signed off
   without a rebuild for this.
-- E8 derivative: one uninterrupted `make signoff` of all eleven
-  configurations from a clean clone has not been run for the derivative's
-  commit. Releases 1.0 to 1.5 were run so at commit 3f8e11e, and the
-  derivative's top was signed off in the working build with `--record`;
-  `signoff run --release` has not been run on `txbf_top-e8`.
+- E8 derivative: `make signoff` exits with an error, because the
+  derivative's targets check fails (above) and `make e8-signoff-checks`
+  stops there; the checks after it run with `make -k`.
 - E8 derivative: the table wrappers stand in the generate block `g_tables`
   at either depth, so their paths differ from release 1.5's. The proof at four
   events maps them (`EQUIV_RENAME`), and the power table and unit sizes know
