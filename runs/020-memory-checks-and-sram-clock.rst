@@ -24,7 +24,10 @@ requires ``reset_n`` high at both edges before the one it judges. The other
 bound properties and the wrappers' own asserts have no such window:
 ``output_held`` and ``capture_data`` judge the memory output and the capture
 register, which the reset does not touch, and the wrappers' asserts sample
-their reset with the same edge as the registers they read.
+their reset with the same edge as the registers they read. The low-power
+checks bound into the feeder and the tiles are disabled only until seven
+edges after power-up and compare against copies loaded in every cycle, so a
+reset moves both sides alike; they stayed silent through the sweep below.
 
 The derivative's ``reset_core`` run now sweeps a 1.5 ns pulse across a
 template read (beam 3, word 201) and a read of each table in event 7, which
