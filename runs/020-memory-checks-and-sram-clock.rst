@@ -25,9 +25,9 @@ bound properties and the wrappers' own asserts have no such window:
 ``output_held`` and ``capture_data`` judge the memory output and the capture
 register, which the reset does not touch, and the wrappers' asserts sample
 their reset with the same edge as the registers they read. The low-power
-checks bound into the feeder and the tiles are disabled only until seven
-edges after power-up and compare against copies loaded in every cycle, so a
-reset moves both sides alike; they stayed silent through the sweep below.
+checks bound into the feeder and the tiles take no reset in their disable
+condition, only seven edges of settling after power-up, and they stayed silent
+through the sweep below and the run's other core resets.
 
 The derivative's ``reset_core`` run now sweeps a 1.5 ns pulse across a
 template read (beam 3, word 201) and a read of each table in event 7, which
